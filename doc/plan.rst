@@ -1,0 +1,295 @@
+Pasiphae-ACL implementation plan
+================================
+
+Pasiphae-ACL is a two-lane range classifier for a switch ASIC, built on ASAP7
+for a core clock of 1.45 GHz at the long-life grade. The top level
+``pasiphae_acl`` holds six instances of one hardened partition ``set_engine``
+(``u_set_0`` to ``u_set_5``), each with ten SRAM macros, and its own logic:
+key ingress, the dependent match array, the result merge, the update and scrub
+engine and the register bridge. What is seen at the ports and registers is in
+``interface.rst``.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - Top module and level
+     - ``pasiphae_acl``
+   * - Partition module and level
+     - ``set_engine``, placed as ``u_set_0`` to ``u_set_5``
+   * - Clocks
+     - ``core_clk`` (689.6 ps), ``cfg_clk`` (5 ns)
+   * - Modes
+     - ``func``, ``shift``
+   * - Sizing parameter
+     - ``LANES``, lookup lanes, 1 to 2, built at 2
+
+The six partitions use the same RTL with no parameter override. The set number
+of a partition is known only to the top, which adds it to the index.
+
+Top pipeline
+------------
+
+Edges are counted from the input register, which samples the key at edge 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Work registered at that edge
+   * - 0
+     - Key, valid and tag in the input registers at the west end of the spine
+   * - 1
+     - Column-0 key register, feeding ``u_set_0`` and ``u_set_3``
+   * - 2, 3
+     - Column-1 and column-2 key registers, each one edge after the last
+   * - 2 to 11
+     - Partition edges 0 to 9 for column 0 (one edge later per column)
+   * - 12
+     - Column-0 merge: the dependent result with the results of sets 0 and 3
+   * - 13, 14
+     - Column-1 and column-2 merges, each taking the running best from the
+       column to its west
+   * - 15
+     - Output registers at the east end: default action on a miss, error
+       action on an error
+
+The key to result latency is 15 cycles against the limit of 22. Because the
+keys reach column *c* one edge after column *c* − 1 and the running best
+leaves column *c* one edge later too, every partition's result meets the
+running best on the same edge, and one key bus and one result bus per lane
+cross each cut of the spine. The dependent match has edges 1 to 11 for its
+compare and priority select, and the tag and valid travel in a delay line.
+
+Partition pipeline
+------------------
+
+Edges are counted from the partition's input register. Each lane has its own
+pipeline. Levels 1 and 2 are flops shared by both lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Work registered at that edge
+   * - 0
+     - Key and valid at the partition boundary
+   * - 1
+     - Field select, level-1 compare and parity, giving *c1*
+   * - 2
+     - Level-2 node select: 224 separator bits and 7 parity bits out of 1,792
+   * - 3
+     - Level-2 compare and parity, giving *c2*; tree address register
+   * - 4
+     - Tree SRAM samples the address
+   * - 5
+     - Tree row read, syndromes of its four codewords
+   * - 6
+     - Correction and level-3 compare, giving *c3*; rule address register
+   * - 7
+     - Rule SRAM bank samples the address
+   * - 8
+     - Rule row read from both halves of the bank, syndromes
+   * - 9
+     - Correction, five range compares, hit, priority, action, leaf and error
+       at the partition output registers
+
+The address registers at edges 3 and 6 spend two of the seven spare cycles of
+the latency budget, so that each SRAM is driven straight from a register and
+the rule row is corrected and compared within two periods of its read.
+
+A table operation takes a macro's slot in the address register's cycle: the
+address register's input selects the lookup when the lookup is valid and reads
+that macro, and the operation otherwise.
+
+Partition interface
+-------------------
+
+All partition signals are in the ``core_clk`` domain, registered on both sides
+of the boundary unless stated. Vectors are packed with lane 0 in the low bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     - Core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - Synchronous reset, active low, registered in the top
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable, also the clock gates' test enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - Scan chains, stitched after synthesis (``scan_out`` is 0 in the RTL)
+   * - ``key_valid``
+     - in
+     - LANES
+     - Key present
+   * - ``key_tuple``
+     - in
+     - 104 × LANES
+     - Key
+   * - ``res_hit``
+     - out
+     - LANES
+     - Candidate hits (0 when the lookup gives an error)
+   * - ``res_error``
+     - out
+     - LANES
+     - Error candidate
+   * - ``res_leaf``
+     - out
+     - 9 × LANES
+     - Leaf of a hit, 0 otherwise
+   * - ``res_priority``
+     - out
+     - 12 × LANES
+     - Priority of a hit, 0 otherwise
+   * - ``res_action``
+     - out
+     - 4 × LANES
+     - Action of a hit, 0 otherwise
+   * - ``config_write``
+     - in
+     - 1
+     - One-cycle strobe: store ``config_select``, ``config_enable``
+   * - ``config_select``
+     - in
+     - 3
+     - Field code
+   * - ``config_enable``
+     - in
+     - 1
+     - Set enable
+   * - ``config_flip``
+     - in
+     - 1
+     - With ``config_write``: invert the stored parity bit
+   * - ``cmd_valid``
+     - in
+     - 1
+     - One-cycle strobe: a table command for this partition
+   * - ``cmd_op``
+     - in
+     - 3
+     - Operation code as in ``COMMAND``
+   * - ``cmd_row``
+     - in
+     - 9
+     - Row, leaf or separator number as in ``COMMAND``
+   * - ``cmd_lane``
+     - in
+     - 1
+     - Lane copy for row reads
+   * - ``cmd_flip_a``, ``cmd_flip_b``
+     - in
+     - 9 each
+     - [8] enable, [7:0] row bit position, as in ``INJECT``
+   * - ``cmd_data``
+     - in
+     - 228
+     - Payload (separator writes use bits 31:0)
+   * - ``cmd_done``
+     - out
+     - 1
+     - One-cycle pulse when the command is done
+   * - ``read_valid``
+     - out
+     - 1
+     - One of eight beats of a row read
+   * - ``read_word``
+     - out
+     - 32
+     - Row bits 32 × *w* + 31 to 32 × *w* on beat *w*; 0 when not valid
+   * - ``scrub_valid``
+     - in
+     - 1
+     - One-cycle strobe: scrub a row on every lane copy
+   * - ``scrub_tree``
+     - in
+     - 1
+     - 1 for a tree row, 0 for a rule leaf
+   * - ``scrub_row``
+     - in
+     - 9
+     - Row or leaf
+   * - ``scrub_done``
+     - out
+     - 1
+     - One-cycle pulse when the scrub row is done
+   * - ``event_corrected``
+     - out
+     - LANES + 1
+     - Lookup of lane *k* had a corrected row (bit *k*); scrub read of one
+       copy was corrected (bit LANES)
+   * - ``event_fatal``
+     - out
+     - LANES + 1
+     - Lookup of lane *k* gave an error candidate; scrub read of one copy was
+       uncorrectable
+   * - ``event_table``
+     - out
+     - 3
+     - Table code of the reported event, as in ``FATAL_STATUS``
+   * - ``event_lane``
+     - out
+     - 1
+     - Lane of the reported event
+   * - ``event_row``
+     - out
+     - 9
+     - Row of the reported event
+
+The reported event is the first fatal one in the order lane 0, lane 1,
+scrub, and with no fatal event the first corrected one in the same order.
+Lookup events are given with the result at edge 9. The partition holds one
+command in its own buffer, copied from the top at ``cmd_valid``. The top
+tracks each set's busy state itself: it sets it when it sends a command and
+clears it at ``cmd_done``, and never sends a command to a set that is busy.
+A scrub row is taken only when no command is held; a command that arrives
+during a scrub row waits for it. A scrub of a disabled set is done at once
+without reading.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``core_clk``
+     - ``cfg_clk``
+     - Notes
+   * - ``func``
+     - 689.6 ps
+     - 5 ns
+     - Asynchronous to each other, ``scan_en`` is 0
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - ``scan_en`` is 1, each chain on one clock
+
+Each reset is synchronized in its own domain by a reset synchronizer behind a
+wrapper. Every other flop has a synchronous reset or none, because the ASAP7
+scan flops have no asynchronous reset. The partitions receive the core reset
+from a register in the top.
+
+The register bridge keeps a four-phase handshake between its ``cfg_clk``
+side and its ``core_clk`` side, each with a two-flop synchronizer. The
+``cfg_clk`` side also synchronizes the state of the core reset, so that it
+drops its request and completes or holds its acknowledge as
+``interface.rst`` states.
