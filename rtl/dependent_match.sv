@@ -1,0 +1,261 @@
+module dependent_match #(
+  parameter int LANES = 2
+) (
+  input  logic                  core_clk,
+  input  logic                  rst_n,
+
+  input  logic [104*LANES-1:0]  key_tuple,
+
+  input  logic                  write_enable,
+  input  logic [3:0]            write_entry,
+  input  logic [3:0]            write_word,
+  input  logic [31:0]           write_data,
+  input  logic                  write_flip,
+
+  input  logic [3:0]            read_entry,
+  input  logic [3:0]            read_word,
+  output logic [31:0]           read_data,
+
+  output logic [LANES-1:0]      result_error,
+  output logic [LANES-1:0]      result_hit,
+  output logic [12*LANES-1:0]   result_priority,
+  output logic [4*LANES-1:0]    result_entry,
+  output logic [4*LANES-1:0]    result_action
+);
+
+  localparam int ENTRIES = 16;
+
+  // the match vector waits here until the priority select, which then ends
+  // on the edge before the column-0 merge
+  localparam int MATCH_DELAY = 8;
+
+  logic [103:0] entry_value [ENTRIES];
+  logic [103:0] entry_mask [ENTRIES];
+  logic [11:0]  entry_priority [ENTRIES];
+  logic [3:0]   entry_action [ENTRIES];
+  logic         entry_valid [ENTRIES];
+  logic         parity_value [ENTRIES];
+  logic         parity_mask [ENTRIES];
+  logic         parity_priority [ENTRIES];
+  logic         parity_action [ENTRIES];
+  logic         parity_valid [ENTRIES];
+
+  logic [3:0]   value_word_parity [ENTRIES];
+  logic [3:0]   mask_word_parity [ENTRIES];
+  logic         parity_error;
+
+  // entry writes
+  logic         write_word_parity;
+  logic [3:0]   written_value_parity;
+  logic [3:0]   written_mask_parity;
+
+  assign write_word_parity = (write_word[1:0] == 2'd3) ? ^write_data[7:0] : ^write_data;
+
+  // Field parity is rebuilt from the stored parities of the other words of the
+  // field. These lag the entries by one cycle, which is far shorter than the
+  // spacing of two register accesses.
+  always_comb begin
+    written_value_parity = value_word_parity[write_entry];
+    written_value_parity[write_word[1:0]] = write_word_parity;
+    written_mask_parity = mask_word_parity[write_entry];
+    written_mask_parity[write_word[1:0]] = write_word_parity;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        entry_value[e] <= '0;
+        entry_mask[e] <= '0;
+        entry_priority[e] <= '0;
+        entry_action[e] <= '0;
+        entry_valid[e] <= 1'b0;
+        parity_value[e] <= 1'b0;
+        parity_mask[e] <= 1'b0;
+        parity_priority[e] <= 1'b0;
+        parity_action[e] <= 1'b0;
+        parity_valid[e] <= 1'b0;
+      end
+    end else if (write_enable) begin
+      case (write_word)
+        4'd0, 4'd1, 4'd2: begin
+          entry_value[write_entry][32*write_word[1:0] +: 32] <= write_data;
+          parity_value[write_entry] <= ^written_value_parity ^ write_flip;
+        end
+        4'd3: begin
+          entry_value[write_entry][103:96] <= write_data[7:0];
+          parity_value[write_entry] <= ^written_value_parity ^ write_flip;
+        end
+        4'd4, 4'd5, 4'd6: begin
+          entry_mask[write_entry][32*write_word[1:0] +: 32] <= write_data;
+          parity_mask[write_entry] <= ^written_mask_parity ^ write_flip;
+        end
+        4'd7: begin
+          entry_mask[write_entry][103:96] <= write_data[7:0];
+          parity_mask[write_entry] <= ^written_mask_parity ^ write_flip;
+        end
+        4'd8: begin
+          entry_priority[write_entry] <= write_data[11:0];
+          entry_action[write_entry] <= write_data[19:16];
+          entry_valid[write_entry] <= write_data[24];
+          parity_priority[write_entry] <= ^write_data[11:0] ^ write_flip;
+          parity_action[write_entry] <= ^write_data[19:16];
+          parity_valid[write_entry] <= write_data[24];
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // entry read
+  always_comb begin
+    case (read_word)
+      4'd0, 4'd1, 4'd2: read_data = entry_value[read_entry][32*read_word[1:0] +: 32];
+      4'd3: read_data = {24'h0, entry_value[read_entry][103:96]};
+      4'd4, 4'd5, 4'd6: read_data = entry_mask[read_entry][32*read_word[1:0] +: 32];
+      4'd7: read_data = {24'h0, entry_mask[read_entry][103:96]};
+      4'd8: read_data = {7'h0, entry_valid[read_entry], 4'h0, entry_action[read_entry], 4'h0, entry_priority[read_entry]};
+      default: read_data = 32'h0;
+    endcase
+  end
+
+  // parity check
+  logic [ENTRIES-1:0] entry_parity_error;
+
+  always_ff @(posedge core_clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      for (int w = 0; w < 3; w++) begin
+        value_word_parity[e][w] <= ^entry_value[e][32*w +: 32];
+        mask_word_parity[e][w] <= ^entry_mask[e][32*w +: 32];
+      end
+      value_word_parity[e][3] <= ^entry_value[e][103:96];
+      mask_word_parity[e][3] <= ^entry_mask[e][103:96];
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      entry_parity_error[e] = (^value_word_parity[e] ^ parity_value[e])
+                            | (^mask_word_parity[e] ^ parity_mask[e])
+                            | (^entry_priority[e] ^ parity_priority[e])
+                            | (^entry_action[e] ^ parity_action[e])
+                            | (entry_valid[e] ^ parity_valid[e]);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    parity_error <= |entry_parity_error;
+  end
+
+  // per lane match and priority select
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
+    logic [103:0]       key;
+    logic [ENTRIES-1:0] match_line [1:MATCH_DELAY];
+
+    logic [7:0]         pairs_match;
+    logic [11:0]        pairs_priority [8];
+    logic [3:0]         pairs_entry [8];
+    logic [3:0]         pairs_action [8];
+
+    logic [1:0]         halves_match;
+    logic [11:0]        halves_priority [2];
+    logic [3:0]         halves_entry [2];
+    logic [3:0]         halves_action [2];
+
+    logic [3:0]         middle_match;
+    logic [11:0]        middle_priority [4];
+    logic [3:0]         middle_entry [4];
+    logic [3:0]         middle_action [4];
+
+    logic               final_match;
+    logic [11:0]        final_priority;
+    logic [3:0]         final_entry;
+    logic [3:0]         final_action;
+
+    assign key = key_tuple[104*lane +: 104];
+
+    // edge 1 compare, edges 2 to 8 wait
+    always_ff @(posedge core_clk) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        match_line[1][e] <= entry_valid[e] & ~|((key ^ entry_value[e]) & entry_mask[e]);
+      end
+      for (int stage = 2; stage <= MATCH_DELAY; stage++) begin
+        match_line[stage] <= match_line[stage - 1];
+      end
+    end
+
+    // edge 9: 16 to 8, the lower entry is on the left and wins a tie
+    always_ff @(posedge core_clk) begin
+      for (int pair = 0; pair < 8; pair++) begin
+        if (match_line[MATCH_DELAY][2*pair] && (!match_line[MATCH_DELAY][2*pair+1] || entry_priority[2*pair] >= entry_priority[2*pair+1])) begin
+          pairs_match[pair] <= 1'b1;
+          pairs_priority[pair] <= entry_priority[2*pair];
+          pairs_entry[pair] <= 4'(2*pair);
+          pairs_action[pair] <= entry_action[2*pair];
+        end else begin
+          pairs_match[pair] <= match_line[MATCH_DELAY][2*pair+1];
+          pairs_priority[pair] <= entry_priority[2*pair+1];
+          pairs_entry[pair] <= 4'(2*pair+1);
+          pairs_action[pair] <= entry_action[2*pair+1];
+        end
+      end
+    end
+
+    // edge 10: 8 to 4 to 2
+    always_comb begin
+      for (int pair = 0; pair < 4; pair++) begin
+        if (pairs_match[2*pair] && (!pairs_match[2*pair+1] || pairs_priority[2*pair] >= pairs_priority[2*pair+1])) begin
+          middle_match[pair] = 1'b1;
+          middle_priority[pair] = pairs_priority[2*pair];
+          middle_entry[pair] = pairs_entry[2*pair];
+          middle_action[pair] = pairs_action[2*pair];
+        end else begin
+          middle_match[pair] = pairs_match[2*pair+1];
+          middle_priority[pair] = pairs_priority[2*pair+1];
+          middle_entry[pair] = pairs_entry[2*pair+1];
+          middle_action[pair] = pairs_action[2*pair+1];
+        end
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      for (int pair = 0; pair < 2; pair++) begin
+        if (middle_match[2*pair] && (!middle_match[2*pair+1] || middle_priority[2*pair] >= middle_priority[2*pair+1])) begin
+          halves_match[pair] <= 1'b1;
+          halves_priority[pair] <= middle_priority[2*pair];
+          halves_entry[pair] <= middle_entry[2*pair];
+          halves_action[pair] <= middle_action[2*pair];
+        end else begin
+          halves_match[pair] <= middle_match[2*pair+1];
+          halves_priority[pair] <= middle_priority[2*pair+1];
+          halves_entry[pair] <= middle_entry[2*pair+1];
+          halves_action[pair] <= middle_action[2*pair+1];
+        end
+      end
+    end
+
+    // edge 11: 2 to 1, then the parity error overrides
+    always_comb begin
+      if (halves_match[0] && (!halves_match[1] || halves_priority[0] >= halves_priority[1])) begin
+        final_match = 1'b1;
+        final_priority = halves_priority[0];
+        final_entry = halves_entry[0];
+        final_action = halves_action[0];
+      end else begin
+        final_match = halves_match[1];
+        final_priority = halves_priority[1];
+        final_entry = halves_entry[1];
+        final_action = halves_action[1];
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      result_error[lane] <= parity_error;
+      result_hit[lane] <= final_match & ~parity_error;
+      result_priority[12*lane +: 12] <= (final_match & ~parity_error) ? final_priority : 12'h0;
+      result_entry[4*lane +: 4] <= (final_match & ~parity_error) ? final_entry : 4'h0;
+      result_action[4*lane +: 4] <= (final_match & ~parity_error) ? final_action : 4'h0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,504 @@
+module update_engine #(
+  parameter int LANES = 2
+) (
+  input  logic                       core_clk,
+  input  logic                       rst_n,
+
+  input  logic                       access_valid,
+  input  logic                       access_write,
+  input  logic [15:0]                access_addr,
+  input  logic [31:0]                access_wdata,
+  output logic                       access_done,
+  output logic [31:0]                access_rdata,
+
+  output logic                       dependent_write,
+  output logic                       dependent_flip,
+  input  logic [31:0]                dependent_rdata,
+
+  output logic [3:0]                 default_action,
+  output logic [3:0]                 error_action,
+
+  output logic [5:0]                 cmd_valid,
+  output logic [2:0]                 cmd_op,
+  output logic [8:0]                 cmd_row,
+  output logic                       cmd_lane,
+  output logic [8:0]                 cmd_flip_a,
+  output logic [8:0]                 cmd_flip_b,
+  output logic [227:0]               cmd_data,
+  output logic [5:0]                 config_write,
+  output logic [2:0]                 config_select,
+  output logic                       config_enable,
+  output logic                       config_flip,
+  output logic                       scrub_valid,
+  output logic                       scrub_tree,
+  output logic [8:0]                 scrub_row,
+
+  input  logic [5:0]                 cmd_done,
+  input  logic [5:0]                 scrub_done,
+  input  logic                       read_valid,
+  input  logic [31:0]                read_word,
+
+  input  logic [6*(LANES+1)-1:0]     event_corrected,
+  input  logic [6*(LANES+1)-1:0]     event_fatal,
+  input  logic [17:0]                event_table,
+  input  logic [5:0]                 event_lane,
+  input  logic [53:0]                event_row,
+  input  logic [LANES-1:0]           dependent_fatal
+);
+
+  localparam logic [31:0] IDENTIFICATION = 32'h5041_4331;
+  localparam int          SCRUB_ROWS = 576;
+  localparam int          EVENT_BITS = 6 * (LANES + 1);
+
+  // register numbers
+  localparam logic [7:0] ADDRESS_ID               = 8'h00;
+  localparam logic [7:0] ADDRESS_CAPS             = 8'h01;
+  localparam logic [7:0] ADDRESS_DEFAULT_ACTION   = 8'h02;
+  localparam logic [7:0] ADDRESS_ERROR_ACTION     = 8'h03;
+  localparam logic [7:0] ADDRESS_SCRUB_CONTROL    = 8'h04;
+  localparam logic [7:0] ADDRESS_STATUS           = 8'h05;
+  localparam logic [7:0] ADDRESS_COMMAND_ERROR    = 8'h06;
+  localparam logic [7:0] ADDRESS_CORRECTED_COUNT  = 8'h08;
+  localparam logic [7:0] ADDRESS_FATAL_COUNT      = 8'h09;
+  localparam logic [7:0] ADDRESS_FATAL_STATUS     = 8'h0A;
+  localparam logic [7:0] ADDRESS_CORRECTED_STATUS = 8'h0B;
+  localparam logic [7:0] ADDRESS_SCRUB_PASSES     = 8'h0C;
+  localparam logic [7:0] ADDRESS_COMMAND          = 8'h18;
+  localparam logic [7:0] ADDRESS_INJECT           = 8'h19;
+  localparam logic [7:0] ADDRESS_READBACK_STATUS  = 8'h28;
+
+  logic [3:0]   config_shadow [6];
+  logic         scrub_enable;
+  logic [15:0]  scrub_interval;
+  logic [5:0]   busy;
+  logic         read_in_flight;
+  logic [1:0]   command_error;
+  logic [31:0]  corrected_count;
+  logic [31:0]  fatal_count;
+  logic [31:0]  scrub_passes;
+  logic         fatal_status_valid;
+  logic [15:0]  fatal_status;
+  logic         corrected_status_valid;
+  logic [15:0]  corrected_status;
+  logic [31:0]  stage_word [7];
+  logic [3:0]   stage_last;
+  logic         inject_enable_a;
+  logic [7:0]   inject_position_a;
+  logic         inject_enable_b;
+  logic [7:0]   inject_position_b;
+  logic [31:0]  readback [8];
+  logic         readback_done;
+  logic [2:0]   readback_beat;
+
+  // access decode
+  logic       write_strobe;
+  logic       low_page;
+  logic [7:0] offset;
+
+  assign write_strobe = access_valid & access_write;
+  assign low_page = access_addr[15:8] == 8'h00;
+  assign offset = access_addr[7:0];
+
+  logic write_default_action;
+  logic write_error_action;
+  logic write_scrub_control;
+  logic write_command_error;
+  logic clear_corrected_count;
+  logic clear_fatal_count;
+  logic clear_fatal_status;
+  logic clear_corrected_status;
+  logic clear_scrub_passes;
+  logic write_stage;
+  logic write_command;
+  logic write_inject;
+  logic write_set_config;
+
+  assign write_default_action = write_strobe && low_page && offset == ADDRESS_DEFAULT_ACTION;
+  assign write_error_action = write_strobe && low_page && offset == ADDRESS_ERROR_ACTION;
+  assign write_scrub_control = write_strobe && low_page && offset == ADDRESS_SCRUB_CONTROL;
+  assign write_command_error = write_strobe && low_page && offset == ADDRESS_COMMAND_ERROR;
+  assign clear_corrected_count = write_strobe && low_page && offset == ADDRESS_CORRECTED_COUNT;
+  assign clear_fatal_count = write_strobe && low_page && offset == ADDRESS_FATAL_COUNT;
+  assign clear_fatal_status = write_strobe && low_page && offset == ADDRESS_FATAL_STATUS;
+  assign clear_corrected_status = write_strobe && low_page && offset == ADDRESS_CORRECTED_STATUS;
+  assign clear_scrub_passes = write_strobe && low_page && offset == ADDRESS_SCRUB_PASSES;
+  assign write_stage = write_strobe && low_page && offset[7:3] == 5'b00010;
+  assign write_command = write_strobe && low_page && offset == ADDRESS_COMMAND;
+  assign write_inject = write_strobe && low_page && offset == ADDRESS_INJECT;
+  assign write_set_config = write_strobe && low_page && offset[7:3] == 5'b01000 && offset[2:0] < 3'd6;
+  assign dependent_write = write_strobe && access_addr[15:8] == 8'h01 && access_addr[3:0] <= 4'd8;
+
+  // command commit
+  logic [2:0] command_op;
+  logic [2:0] command_set;
+  logic       command_in_range;
+  logic       command_set_busy;
+  logic       command_is_read;
+  logic       command_is_store;
+  logic       command_refused_busy;
+  logic       command_refused_read;
+  logic       command_send;
+  logic       store_write;
+
+  assign command_op = access_wdata[2:0];
+  assign command_set = access_wdata[6:4];
+  assign command_in_range = command_set < 3'd6;
+  assign command_set_busy = command_in_range && busy[command_set];
+  assign command_is_read = command_op == 3'd2 || command_op == 3'd3;
+  assign command_is_store = command_op == 3'd0 || command_op == 3'd1 || command_op == 3'd4 || command_op == 3'd5;
+  assign command_refused_busy = write_command && command_set_busy;
+  assign command_refused_read = write_command && command_in_range && !command_set_busy && command_is_read && read_in_flight;
+  assign command_send = write_command && command_in_range && !command_set_busy && !(command_is_read && read_in_flight) && (command_is_read || command_is_store);
+
+  assign store_write = (command_send && command_is_store) || write_set_config || dependent_write;
+  assign dependent_flip = inject_enable_a;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      cmd_valid <= 6'h0;
+      busy <= 6'h0;
+      command_error <= 2'b00;
+    end else begin
+      cmd_valid <= 6'h0;
+      if (command_send) begin
+        cmd_valid[command_set] <= 1'b1;
+      end
+      busy <= (busy & ~cmd_done) | ((command_send ? 6'h1 : 6'h0) << command_set);
+      if (write_command_error) begin
+        command_error <= command_error & ~access_wdata[1:0];
+      end
+      if (command_refused_busy) begin
+        command_error[0] <= 1'b1;
+      end
+      if (command_refused_read) begin
+        command_error[1] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (command_send) begin
+      cmd_op <= command_op;
+      cmd_row <= access_wdata[24:16];
+      cmd_lane <= access_wdata[8];
+      cmd_flip_a <= command_is_store ? {inject_enable_a, inject_position_a} : 9'h0;
+      cmd_flip_b <= command_is_store ? {inject_enable_b, inject_position_b} : 9'h0;
+      cmd_data <= {stage_last, stage_word[6], stage_word[5], stage_word[4], stage_word[3], stage_word[2], stage_word[1], stage_word[0]};
+    end
+  end
+
+  // set configuration
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      config_write <= 6'h0;
+      for (int set = 0; set < 6; set++) begin
+        config_shadow[set] <= 4'h0;
+      end
+    end else begin
+      config_write <= 6'h0;
+      if (write_set_config) begin
+        config_write[offset[2:0]] <= 1'b1;
+        config_shadow[offset[2:0]] <= {access_wdata[4], access_wdata[2:0]};
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (write_set_config) begin
+      config_select <= access_wdata[2:0];
+      config_enable <= access_wdata[4];
+      config_flip <= inject_enable_a;
+    end
+  end
+
+  // plain registers
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      default_action <= 4'h0;
+      error_action <= 4'hF;
+      scrub_enable <= 1'b0;
+      scrub_interval <= 16'h0;
+      inject_enable_a <= 1'b0;
+      inject_position_a <= 8'h0;
+      inject_enable_b <= 1'b0;
+      inject_position_b <= 8'h0;
+      stage_last <= 4'h0;
+      for (int word = 0; word < 7; word++) begin
+        stage_word[word] <= 32'h0;
+      end
+    end else begin
+      if (write_default_action) begin
+        default_action <= access_wdata[3:0];
+      end
+      if (write_error_action) begin
+        error_action <= access_wdata[3:0];
+      end
+      if (write_scrub_control) begin
+        scrub_enable <= access_wdata[0];
+        scrub_interval <= access_wdata[31:16];
+      end
+      if (write_inject) begin
+        inject_enable_a <= access_wdata[8];
+        inject_position_a <= access_wdata[7:0];
+        inject_enable_b <= access_wdata[24];
+        inject_position_b <= access_wdata[23:16];
+      end else if (store_write) begin
+        inject_enable_a <= 1'b0;
+        inject_enable_b <= 1'b0;
+      end
+      if (write_stage && offset[2:0] == 3'd7) begin
+        stage_last <= access_wdata[3:0];
+      end else if (write_stage) begin
+        stage_word[offset[2:0]] <= access_wdata;
+      end
+    end
+  end
+
+  // row read return
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      read_in_flight <= 1'b0;
+      readback_done <= 1'b0;
+      readback_beat <= 3'd0;
+      for (int word = 0; word < 8; word++) begin
+        readback[word] <= 32'h0;
+      end
+    end else if (command_send && command_is_read) begin
+      read_in_flight <= 1'b1;
+      readback_done <= 1'b0;
+      readback_beat <= 3'd0;
+    end else if (read_valid) begin
+      readback[readback_beat] <= read_word;
+      readback_beat <= readback_beat + 3'd1;
+      if (readback_beat == 3'd7) begin
+        read_in_flight <= 1'b0;
+        readback_done <= 1'b1;
+      end
+    end
+  end
+
+  // scrub sequencing
+  logic [9:0]  scrub_position;
+  logic [5:0]  scrub_pending;
+  logic        scrub_last;
+  logic [15:0] scrub_elapsed;
+  logic        scrub_start;
+  logic        scrub_pass_done;
+
+  assign scrub_start = scrub_enable && scrub_pending == 6'h0 && scrub_elapsed >= scrub_interval;
+  assign scrub_pass_done = scrub_last && scrub_pending != 6'h0 && (scrub_pending & ~scrub_done) == 6'h0;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      scrub_valid <= 1'b0;
+      scrub_position <= 10'd0;
+      scrub_pending <= 6'h0;
+      scrub_last <= 1'b0;
+      scrub_elapsed <= 16'hFFFF;
+    end else begin
+      scrub_valid <= scrub_start;
+      if (scrub_start) begin
+        scrub_position <= (scrub_position == 10'(SCRUB_ROWS - 1)) ? 10'd0 : scrub_position + 10'd1;
+        scrub_pending <= 6'h3F;
+        scrub_last <= scrub_position == 10'(SCRUB_ROWS - 1);
+        scrub_elapsed <= 16'h0;
+      end else begin
+        scrub_pending <= scrub_pending & ~scrub_done;
+        if (scrub_pass_done) begin
+          scrub_last <= 1'b0;
+        end
+        if (scrub_elapsed != 16'hFFFF) begin
+          scrub_elapsed <= scrub_elapsed + 16'd1;
+        end
+      end
+    end
+  end
+
+  // tree rows 0 to 63 come first, then rule leaves 0 to 511
+  always_ff @(posedge core_clk) begin
+    if (scrub_start) begin
+      scrub_tree <= scrub_position < 10'd64;
+      scrub_row <= (scrub_position < 10'd64) ? scrub_position[8:0] : 9'(scrub_position - 10'd64);
+    end
+  end
+
+  // error events
+  logic [EVENT_BITS-1:0] corrected_seen;
+  logic [EVENT_BITS-1:0] fatal_seen;
+  logic [17:0]           table_seen;
+  logic [5:0]            lane_seen;
+  logic [53:0]           row_seen;
+  logic [LANES-1:0]      dependent_seen;
+
+  always_ff @(posedge core_clk) begin
+    corrected_seen <= event_corrected;
+    fatal_seen <= event_fatal;
+    table_seen <= event_table;
+    lane_seen <= event_lane;
+    row_seen <= event_row;
+    dependent_seen <= dependent_fatal;
+  end
+
+  logic [4:0]  corrected_sum;
+  logic [4:0]  fatal_sum;
+  logic        fatal_pick_valid;
+  logic [15:0] fatal_pick;
+  logic        corrected_pick_valid;
+  logic [15:0] corrected_pick;
+  logic [4:0]  corrected_add;
+  logic [4:0]  fatal_add;
+  logic        fatal_found_valid;
+  logic [15:0] fatal_found;
+  logic        corrected_found_valid;
+  logic [15:0] corrected_found;
+
+  // The status names the lowest set, then the dependent array. A set that
+  // also had a fatal event reports that one, so it gives no corrected status.
+  always_comb begin
+    corrected_sum = 5'd0;
+    fatal_sum = 5'd0;
+    for (int bit_index = 0; bit_index < EVENT_BITS; bit_index++) begin
+      corrected_sum = corrected_sum + 5'(corrected_seen[bit_index]);
+      fatal_sum = fatal_sum + 5'(fatal_seen[bit_index]);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      fatal_sum = fatal_sum + 5'(dependent_seen[lane]);
+    end
+
+    fatal_pick_valid = 1'b0;
+    fatal_pick = 16'h0;
+    corrected_pick_valid = 1'b0;
+    corrected_pick = 16'h0;
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (dependent_seen[lane]) begin
+        fatal_pick_valid = 1'b1;
+        fatal_pick = {3'd7, 3'd5, 1'(lane), 9'd0};
+      end
+    end
+    for (int set = 5; set >= 0; set--) begin
+      if (|fatal_seen[set*(LANES+1) +: LANES+1]) begin
+        fatal_pick_valid = 1'b1;
+        fatal_pick = {3'(set), table_seen[3*set +: 3], lane_seen[set], row_seen[9*set +: 9]};
+      end
+      if (|corrected_seen[set*(LANES+1) +: LANES+1] && !(|fatal_seen[set*(LANES+1) +: LANES+1])) begin
+        corrected_pick_valid = 1'b1;
+        corrected_pick = {3'(set), table_seen[3*set +: 3], lane_seen[set], row_seen[9*set +: 9]};
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    corrected_add <= corrected_sum;
+    fatal_add <= fatal_sum;
+    fatal_found_valid <= fatal_pick_valid;
+    fatal_found <= fatal_pick;
+    corrected_found_valid <= corrected_pick_valid;
+    corrected_found <= corrected_pick;
+  end
+
+  function automatic logic [31:0] saturating_add(input logic [31:0] base, input logic [4:0] addend);
+    logic [32:0] sum;
+    sum = {1'b0, base} + {28'h0, addend};
+    return sum[32] ? 32'hFFFF_FFFF : sum[31:0];
+  endfunction
+
+  // A clearing write and new events in one cycle leave only the new events.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      corrected_count <= 32'h0;
+      fatal_count <= 32'h0;
+      scrub_passes <= 32'h0;
+      fatal_status_valid <= 1'b0;
+      fatal_status <= 16'h0;
+      corrected_status_valid <= 1'b0;
+      corrected_status <= 16'h0;
+    end else begin
+      corrected_count <= saturating_add(clear_corrected_count ? 32'h0 : corrected_count, corrected_add);
+      fatal_count <= saturating_add(clear_fatal_count ? 32'h0 : fatal_count, fatal_add);
+      scrub_passes <= saturating_add(clear_scrub_passes ? 32'h0 : scrub_passes, {4'h0, scrub_pass_done});
+      if ((clear_fatal_status || !fatal_status_valid) && fatal_found_valid) begin
+        fatal_status_valid <= 1'b1;
+        fatal_status <= fatal_found;
+      end else if (clear_fatal_status) begin
+        fatal_status_valid <= 1'b0;
+        fatal_status <= 16'h0;
+      end
+      if ((clear_corrected_status || !corrected_status_valid) && corrected_found_valid) begin
+        corrected_status_valid <= 1'b1;
+        corrected_status <= corrected_found;
+      end else if (clear_corrected_status) begin
+        corrected_status_valid <= 1'b0;
+        corrected_status <= 16'h0;
+      end
+    end
+  end
+
+  // register read, two stages
+  logic        read_pending;
+  logic        read_from_dependent;
+  logic        read_is_write;
+  logic [31:0] read_low;
+  logic [31:0] read_low_held;
+  logic [31:0] read_dependent_held;
+
+  function automatic logic [31:0] status_word(input logic valid, input logic [15:0] status);
+    return {valid, 4'h0, status[15:13], 1'b0, status[12:10], 3'h0, status[9], 7'h0, status[8:0]};
+  endfunction
+
+  always_comb begin
+    read_low = 32'h0;
+    if (offset[7:3] == 5'b00010) begin
+      read_low = (offset[2:0] == 3'd7) ? {28'h0, stage_last} : stage_word[offset[2:0]];
+    end else if (offset[7:3] == 5'b00100) begin
+      read_low = readback[offset[2:0]];
+    end else if (offset[7:3] == 5'b01000) begin
+      read_low = (offset[2:0] < 3'd6) ? {27'h0, config_shadow[offset[2:0]][3], 1'b0, config_shadow[offset[2:0]][2:0]} : 32'h0;
+    end else begin
+      case (offset)
+        ADDRESS_ID: read_low = IDENTIFICATION;
+        ADDRESS_CAPS: read_low = 32'(LANES);
+        ADDRESS_DEFAULT_ACTION: read_low = {28'h0, default_action};
+        ADDRESS_ERROR_ACTION: read_low = {28'h0, error_action};
+        ADDRESS_SCRUB_CONTROL: read_low = {scrub_interval, 15'h0, scrub_enable};
+        ADDRESS_STATUS: read_low = {23'h0, read_in_flight, 2'b00, busy};
+        ADDRESS_COMMAND_ERROR: read_low = {30'h0, command_error};
+        ADDRESS_CORRECTED_COUNT: read_low = corrected_count;
+        ADDRESS_FATAL_COUNT: read_low = fatal_count;
+        ADDRESS_FATAL_STATUS: read_low = status_word(fatal_status_valid, fatal_status);
+        ADDRESS_CORRECTED_STATUS: read_low = status_word(corrected_status_valid, corrected_status);
+        ADDRESS_SCRUB_PASSES: read_low = scrub_passes;
+        ADDRESS_INJECT: read_low = {7'h0, inject_enable_b, inject_position_b, 7'h0, inject_enable_a, inject_position_a};
+        ADDRESS_READBACK_STATUS: read_low = {31'h0, readback_done};
+        default: read_low = 32'h0;
+      endcase
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    read_low_held <= low_page ? read_low : 32'h0;
+    read_dependent_held <= dependent_rdata;
+    read_from_dependent <= access_addr[15:8] == 8'h01;
+    read_is_write <= access_write;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+      access_done <= 1'b0;
+    end else begin
+      read_pending <= access_valid;
+      access_done <= read_pending;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (read_is_write) begin
+      access_rdata <= 32'h0;
+    end else if (read_from_dependent) begin
+      access_rdata <= read_dependent_held;
+    end else begin
+      access_rdata <= read_low_held;
+    end
+  end
+
+endmodule
