@@ -1,0 +1,35 @@
+include = "signoff/set_engine.limits.toml"
+design = "designs/set_engine.json"
+
+[files]
+synth = "build/synth/set_engine/synth.v"
+
+# spine budgets, derived in doc/plan_budgets.rst
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.240]
+output_ns = [0.0, 0.300]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[mode]]
+name = "func"
+sdc = ["constraints/set_engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/set_engine.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps the flops for scan flops and stitches the chains after placement; the RTL ties scan_out low"
