@@ -1,0 +1,22 @@
+# long-life views from the installed kit
+VIEWS_SETTINGS := build/views/longlife_SS.tcl
+
+views: $(VIEWS_SETTINGS)
+
+$(VIEWS_SETTINGS): flow/setup_views.tcl
+	tclsh flow/setup_views.tcl build/views
+
+# synthesis of each level at the slow corner
+# An SDC line that synthesis can't apply is only a warning there (SDC-002),
+# so the rule fails on it after the run.
+synth: $(addprefix synth-,$(LEVELS))
+
+synth-%: build/synth/%/synth.v ;
+
+build/synth/%/synth.v: tools/synth.tcl constraints/%.func.sdc constraints/longlife.sdc $(RTL) $(VIEWS_SETTINGS)
+	@mkdir -p $(@D)
+	rm -f $(@D)/run.json
+	gatesyn --run-record $(@D)/run.json tools/synth.tcl $* $(@D) $(RTL) > $(@D)/synth.log 2>&1 || { tail -n 40 $(@D)/synth.log; exit 1; }
+	@if grep -h "SDC-002" $(@D)/synth.log; then rm -f $@; exit 1; fi
+	@grep -h "FLOW-040" $(@D)/synth.log
+	@cat $(@D)/counts.txt
