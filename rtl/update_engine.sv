@@ -163,7 +163,7 @@ module update_engine #(
       if (command_send) begin
         cmd_valid[command_set] <= 1'b1;
       end
-      busy <= (busy & ~cmd_done) | ((command_send ? 6'h1 : 6'h0) << command_set);
+      busy <= (busy & ~cmd_done) | (command_send ? 6'h1 << command_set : 6'h0);
       if (write_command_error) begin
         command_error <= command_error & ~access_wdata[1:0];
       end
