@@ -20,3 +20,11 @@ build/synth/%/synth.v: tools/synth.tcl constraints/%.func.sdc constraints/longli
 	@if grep -h "SDC-002" $(@D)/synth.log; then rm -f $@; exit 1; fi
 	@grep -h "FLOW-040" $(@D)/synth.log
 	@cat $(@D)/counts.txt
+
+# equivalence of each netlist with its RTL
+# The checker refuses paths through the build link, so it runs in the real folder.
+equiv-synth: $(addprefix equiv-synth-,$(LEVELS))
+
+equiv-synth-%: build/synth/%/synth.v
+	cd $$(realpath build/synth) && eqcheck --config $*/equiv.yaml > $*/equiv.log 2>&1 || { tail -n 20 $*/equiv.log; exit 1; }
+	@grep -h "Verdict" build/synth/$*/equiv.log

@@ -2,7 +2,7 @@
 lassign $argv level out
 set sources [lrange $argv 2 end]
 file mkdir $out
-file delete -force $out/synth.v $out/counts.txt
+file delete -force $out/synth.v $out/counts.txt $out/ref.v $out/equiv.yaml
 
 # long-life slow corner
 source build/views/longlife_SS.tcl
@@ -44,6 +44,35 @@ report_estimate -path_count 4 > $out/estimate.txt
 report_checks -path_count 50 -format end > $out/endpoints.txt
 report_checks -path_count 10 > $out/paths.txt
 write_netlist $out/synth.v
+
+# reference and job for the equivalence check
+# The checker runs in the real folder above OUT_DIR and refuses inputs in its
+# own folder, so the job names them one folder down.
+write_reference -findings $out/ref_findings.txt $out/ref.v
+set clocks {core_clk}
+if {$level eq "pasiphae_acl"} {
+    set clocks {core_clk cfg_clk}
+}
+set libs [lmap lib [concat $::longlife(cell_libs) $::longlife(sram_libs)] {file normalize $lib}]
+set fh [open $out/equiv.yaml w]
+puts $fh "input_paths:"
+puts $fh "  - \['$level/ref.v', '$level/ref.v.boxes'\]"
+puts $fh "  - \['$level/synth.v', '$level/ref.v.boxes'\]"
+puts $fh "verilog_design1_top: '$level'"
+puts $fh "verilog_design2_top: '$level'"
+puts $fh "liberty_files: \[[join [lmap lib $libs {string cat ' $lib '}] {, }]\]"
+puts $fh "mode: replace"
+puts $fh "golden_x: dont_care"
+puts $fh "coarse_cells: true"
+puts $fh "clock: \[[join [lmap clock $clocks {string cat ' $clock '}] {, }]\]"
+if {[llength $clocks] > 1} {
+    puts $fh "control_rule: off"
+}
+puts $fh "hints: \['$level/stages'\]"
+puts $fh "threads: 4"
+puts $fh "budget_wall_s: 1800"
+puts $fh "report_json: '$level/equiv.json'"
+close $fh
 
 # cell counts by kind and flavour
 set counts [dict create cells 0 registers 0 buffers 0 ties 0 macros 0 RVT 0 LVT 0 SLVT 0]
