@@ -4,7 +4,7 @@
 LEVELS := set_engine pasiphae_acl
 RTL := $(sort $(wildcard rtl/*.sv))
 
-.PHONY: all views synth early check signoff
+.PHONY: all views synth equiv-synth early check signoff
 .SECONDARY:
 
 all: synth
