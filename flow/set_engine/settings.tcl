@@ -1,0 +1,76 @@
+set design_name set_engine
+set lanes 2
+set thread_count 4
+
+# inputs and results
+set netlist [expr {[info exists ::env(SET_ENGINE_NETLIST)] ? $::env(SET_ENGINE_NETLIST) : "build/synth/set_engine/synth.v"}]
+set func_sdc [expr {[info exists ::env(SET_ENGINE_SDC)] ? $::env(SET_ENGINE_SDC) : "constraints/set_engine.func.sdc"}]
+set result_dir [expr {[info exists ::env(SET_ENGINE_RESULTS)] ? $::env(SET_ENGINE_RESULTS) : "build/pnr/set_engine"}]
+set views_dir build/views
+set timing_corner SS
+
+# floorplan
+set die_width 214.272
+set die_height 144.72
+set core_margin_x 0.108
+set core_margin_y 0.270
+set target_utilization 66.0
+set rule_macro fakeram_256x128
+set tree_macro fakeram7_64x256
+# lane, bank and half of a macro, from its instance name
+set macro_lane_pattern {lane_slice\W*([0-9]+)}
+set macro_bank_pattern {rule_bank\W*([0-9]+)}
+set macro_high_pattern {\Wu_high\W}
+set macro_halo 1.0
+set min_row_width 14.0
+# macro origins sit on the rows and on the M4 tracks that their pins use
+set macro_step_x 0.054
+set macro_step_y 2.16
+
+# taps
+set tap_distance 25.0
+
+# pins
+set pin_hor_layer M4
+set pin_ver_layer M5
+set pin_corner_margin 2.0
+set lane_buses {key_valid key_tuple res_hit res_error res_leaf res_priority res_action}
+set lane_event_buses {event_corrected event_fatal}
+
+# power grid
+set rail_width 0.018
+set strap_m5_width 0.12
+set strap_m6_width 0.288
+set strap_pitch 8.64
+set supply_pin_layer M6
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M6
+set min_clock_layer M4
+
+# scan
+set scan_chain_count 4
+set scan_clock core_clk
+set scan_enable scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_twins {
+  DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+  DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+  DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+  DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+  DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+  DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
+}
+# a synchronizer's first stage may go metastable, so it stays off the chains
+set scan_skip_patterns {*stage_first*}
+set scan_band_height 10.0
+
+# placement
+set place_density 0.60
+# repairs keep to the cells that synthesis may use
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DHL* DLL* ICG*}
