@@ -10,6 +10,7 @@ module dependent_match #(
   input  logic [3:0]            write_entry,
   input  logic [3:0]            write_word,
   input  logic [31:0]           write_data,
+  input  logic                  write_data_parity,
   input  logic                  write_flip,
 
   input  logic [3:0]            read_entry,
@@ -25,9 +26,9 @@ module dependent_match #(
 
   localparam int ENTRIES = 16;
 
-  // the match vector waits here until the priority select, which then ends
-  // on the edge before the column-0 merge
-  localparam int MATCH_DELAY = 8;
+  // the match waits until edge 7, so the select ends at edge 11 in time for
+  // the column-0 merge
+  localparam int MATCH_DELAY = 7;
 
   logic [103:0] entry_value [ENTRIES];
   logic [103:0] entry_mask [ENTRIES];
@@ -45,20 +46,19 @@ module dependent_match #(
   logic         parity_error;
 
   // entry writes
-  logic         write_word_parity;
+  // write_data_parity covers the bits that the word stores (bits 7:0 for
+  // words 3 and 7).
   logic [3:0]   written_value_parity;
   logic [3:0]   written_mask_parity;
-
-  assign write_word_parity = (write_word[1:0] == 2'd3) ? ^write_data[7:0] : ^write_data;
 
   // Field parity is rebuilt from the stored parities of the other words of the
   // field. These lag the entries by one cycle, which is far shorter than the
   // spacing of two register accesses.
   always_comb begin
     written_value_parity = value_word_parity[write_entry];
-    written_value_parity[write_word[1:0]] = write_word_parity;
+    written_value_parity[write_word[1:0]] = write_data_parity;
     written_mask_parity = mask_word_parity[write_entry];
-    written_mask_parity[write_word[1:0]] = write_word_parity;
+    written_mask_parity[write_word[1:0]] = write_data_parity;
   end
 
   always_ff @(posedge core_clk) begin
@@ -107,17 +107,29 @@ module dependent_match #(
     end
   end
 
-  // entry read
-  always_comb begin
-    case (read_word)
-      4'd0, 4'd1, 4'd2: read_data = entry_value[read_entry][32*read_word[1:0] +: 32];
-      4'd3: read_data = {24'h0, entry_value[read_entry][103:96]};
-      4'd4, 4'd5, 4'd6: read_data = entry_mask[read_entry][32*read_word[1:0] +: 32];
-      4'd7: read_data = {24'h0, entry_mask[read_entry][103:96]};
-      4'd8: read_data = {7'h0, entry_valid[read_entry], 4'h0, entry_action[read_entry], 4'h0, entry_priority[read_entry]};
-      default: read_data = 32'h0;
+  // entry read, over two cycles
+  logic [31:0] read_group [4];
+  logic [1:0]  read_group_select;
+
+  function automatic logic [31:0] entry_word(input logic [3:0] entry, input logic [3:0] word);
+    case (word)
+      4'd0, 4'd1, 4'd2: return entry_value[entry][32*word[1:0] +: 32];
+      4'd3: return {24'h0, entry_value[entry][103:96]};
+      4'd4, 4'd5, 4'd6: return entry_mask[entry][32*word[1:0] +: 32];
+      4'd7: return {24'h0, entry_mask[entry][103:96]};
+      4'd8: return {7'h0, entry_valid[entry], 4'h0, entry_action[entry], 4'h0, entry_priority[entry]};
+      default: return 32'h0;
     endcase
+  endfunction
+
+  always_ff @(posedge core_clk) begin
+    for (int group = 0; group < 4; group++) begin
+      read_group[group] <= entry_word({2'(group), read_entry[1:0]}, read_word);
+    end
+    read_group_select <= read_entry[3:2];
   end
+
+  assign read_data = read_group[read_group_select];
 
   // parity check
   logic [ENTRIES-1:0] entry_parity_error;
@@ -148,24 +160,35 @@ module dependent_match #(
   end
 
   // per lane match and priority select
+  // One level of the 16-entry select per edge, edges 8 to 11. On a tie the
+  // lower entry, always the left one of a pair, wins.
+  function automatic logic left_wins(
+    input logic        left_match,
+    input logic [11:0] left_priority,
+    input logic        right_match,
+    input logic [11:0] right_priority
+  );
+    return left_match && (!right_match || left_priority >= right_priority);
+  endfunction
+
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
     logic [103:0]       key;
     logic [ENTRIES-1:0] match_line [1:MATCH_DELAY];
 
-    logic [7:0]         pairs_match;
-    logic [11:0]        pairs_priority [8];
-    logic [3:0]         pairs_entry [8];
-    logic [3:0]         pairs_action [8];
+    logic [7:0]         eight_match;
+    logic [11:0]        eight_priority [8];
+    logic [3:0]         eight_entry [8];
+    logic [3:0]         eight_action [8];
 
-    logic [1:0]         halves_match;
-    logic [11:0]        halves_priority [2];
-    logic [3:0]         halves_entry [2];
-    logic [3:0]         halves_action [2];
+    logic [3:0]         four_match;
+    logic [11:0]        four_priority [4];
+    logic [3:0]         four_entry [4];
+    logic [3:0]         four_action [4];
 
-    logic [3:0]         middle_match;
-    logic [11:0]        middle_priority [4];
-    logic [3:0]         middle_entry [4];
-    logic [3:0]         middle_action [4];
+    logic [1:0]         two_match;
+    logic [11:0]        two_priority [2];
+    logic [3:0]         two_entry [2];
+    logic [3:0]         two_action [2];
 
     logic               final_match;
     logic [11:0]        final_priority;
@@ -174,7 +197,7 @@ module dependent_match #(
 
     assign key = key_tuple[104*lane +: 104];
 
-    // edge 1 compare, edges 2 to 8 wait
+    // edge 1 compare, then wait
     always_ff @(posedge core_clk) begin
       for (int e = 0; e < ENTRIES; e++) begin
         match_line[1][e] <= entry_valid[e] & ~|((key ^ entry_value[e]) & entry_mask[e]);
@@ -184,68 +207,66 @@ module dependent_match #(
       end
     end
 
-    // edge 9: 16 to 8, the lower entry is on the left and wins a tie
     always_ff @(posedge core_clk) begin
       for (int pair = 0; pair < 8; pair++) begin
-        if (match_line[MATCH_DELAY][2*pair] && (!match_line[MATCH_DELAY][2*pair+1] || entry_priority[2*pair] >= entry_priority[2*pair+1])) begin
-          pairs_match[pair] <= 1'b1;
-          pairs_priority[pair] <= entry_priority[2*pair];
-          pairs_entry[pair] <= 4'(2*pair);
-          pairs_action[pair] <= entry_action[2*pair];
+        if (left_wins(match_line[MATCH_DELAY][2*pair], entry_priority[2*pair], match_line[MATCH_DELAY][2*pair+1], entry_priority[2*pair+1])) begin
+          eight_match[pair] <= 1'b1;
+          eight_priority[pair] <= entry_priority[2*pair];
+          eight_entry[pair] <= 4'(2*pair);
+          eight_action[pair] <= entry_action[2*pair];
         end else begin
-          pairs_match[pair] <= match_line[MATCH_DELAY][2*pair+1];
-          pairs_priority[pair] <= entry_priority[2*pair+1];
-          pairs_entry[pair] <= 4'(2*pair+1);
-          pairs_action[pair] <= entry_action[2*pair+1];
+          eight_match[pair] <= match_line[MATCH_DELAY][2*pair+1];
+          eight_priority[pair] <= entry_priority[2*pair+1];
+          eight_entry[pair] <= 4'(2*pair+1);
+          eight_action[pair] <= entry_action[2*pair+1];
         end
       end
     end
 
-    // edge 10: 8 to 4 to 2
-    always_comb begin
+    always_ff @(posedge core_clk) begin
       for (int pair = 0; pair < 4; pair++) begin
-        if (pairs_match[2*pair] && (!pairs_match[2*pair+1] || pairs_priority[2*pair] >= pairs_priority[2*pair+1])) begin
-          middle_match[pair] = 1'b1;
-          middle_priority[pair] = pairs_priority[2*pair];
-          middle_entry[pair] = pairs_entry[2*pair];
-          middle_action[pair] = pairs_action[2*pair];
+        if (left_wins(eight_match[2*pair], eight_priority[2*pair], eight_match[2*pair+1], eight_priority[2*pair+1])) begin
+          four_match[pair] <= 1'b1;
+          four_priority[pair] <= eight_priority[2*pair];
+          four_entry[pair] <= eight_entry[2*pair];
+          four_action[pair] <= eight_action[2*pair];
         end else begin
-          middle_match[pair] = pairs_match[2*pair+1];
-          middle_priority[pair] = pairs_priority[2*pair+1];
-          middle_entry[pair] = pairs_entry[2*pair+1];
-          middle_action[pair] = pairs_action[2*pair+1];
+          four_match[pair] <= eight_match[2*pair+1];
+          four_priority[pair] <= eight_priority[2*pair+1];
+          four_entry[pair] <= eight_entry[2*pair+1];
+          four_action[pair] <= eight_action[2*pair+1];
         end
       end
     end
 
     always_ff @(posedge core_clk) begin
       for (int pair = 0; pair < 2; pair++) begin
-        if (middle_match[2*pair] && (!middle_match[2*pair+1] || middle_priority[2*pair] >= middle_priority[2*pair+1])) begin
-          halves_match[pair] <= 1'b1;
-          halves_priority[pair] <= middle_priority[2*pair];
-          halves_entry[pair] <= middle_entry[2*pair];
-          halves_action[pair] <= middle_action[2*pair];
+        if (left_wins(four_match[2*pair], four_priority[2*pair], four_match[2*pair+1], four_priority[2*pair+1])) begin
+          two_match[pair] <= 1'b1;
+          two_priority[pair] <= four_priority[2*pair];
+          two_entry[pair] <= four_entry[2*pair];
+          two_action[pair] <= four_action[2*pair];
         end else begin
-          halves_match[pair] <= middle_match[2*pair+1];
-          halves_priority[pair] <= middle_priority[2*pair+1];
-          halves_entry[pair] <= middle_entry[2*pair+1];
-          halves_action[pair] <= middle_action[2*pair+1];
+          two_match[pair] <= four_match[2*pair+1];
+          two_priority[pair] <= four_priority[2*pair+1];
+          two_entry[pair] <= four_entry[2*pair+1];
+          two_action[pair] <= four_action[2*pair+1];
         end
       end
     end
 
-    // edge 11: 2 to 1, then the parity error overrides
+    // the parity error overrides the match
     always_comb begin
-      if (halves_match[0] && (!halves_match[1] || halves_priority[0] >= halves_priority[1])) begin
+      if (left_wins(two_match[0], two_priority[0], two_match[1], two_priority[1])) begin
         final_match = 1'b1;
-        final_priority = halves_priority[0];
-        final_entry = halves_entry[0];
-        final_action = halves_action[0];
+        final_priority = two_priority[0];
+        final_entry = two_entry[0];
+        final_action = two_action[0];
       end else begin
-        final_match = halves_match[1];
-        final_priority = halves_priority[1];
-        final_entry = halves_entry[1];
-        final_action = halves_action[1];
+        final_match = two_match[1];
+        final_priority = two_priority[1];
+        final_entry = two_entry[1];
+        final_action = two_action[1];
       end
     end
 

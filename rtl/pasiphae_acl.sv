@@ -155,6 +155,10 @@ module pasiphae_acl #(
   );
 
   logic                       dependent_write;
+  logic [3:0]                 dependent_write_entry;
+  logic [3:0]                 dependent_write_word;
+  logic [31:0]                dependent_write_data;
+  logic                       dependent_write_parity;
   logic                       dependent_flip;
   logic [31:0]                dependent_rdata;
   logic [3:0]                 default_action;
@@ -190,43 +194,47 @@ module pasiphae_acl #(
   update_engine #(
     .LANES (LANES)
   ) u_update_engine (
-    .core_clk        (core_clk),
-    .rst_n           (core_reset_n),
-    .access_valid    (access_valid),
-    .access_write    (access_write),
-    .access_addr     (access_addr),
-    .access_wdata    (access_wdata),
-    .access_done     (access_done),
-    .access_rdata    (access_rdata),
-    .dependent_write (dependent_write),
-    .dependent_flip  (dependent_flip),
-    .dependent_rdata (dependent_rdata),
-    .default_action  (default_action),
-    .error_action    (error_action),
-    .cmd_valid       (engine_cmd_valid),
-    .cmd_op          (engine_cmd_op),
-    .cmd_row         (engine_cmd_row),
-    .cmd_lane        (engine_cmd_lane),
-    .cmd_flip_a      (engine_cmd_flip_a),
-    .cmd_flip_b      (engine_cmd_flip_b),
-    .cmd_data        (engine_cmd_data),
-    .config_write    (engine_config_write),
-    .config_select   (engine_config_select),
-    .config_enable   (engine_config_enable),
-    .config_flip     (engine_config_flip),
-    .scrub_valid     (engine_scrub_valid),
-    .scrub_tree      (engine_scrub_tree),
-    .scrub_row       (engine_scrub_row),
-    .cmd_done        (returned_cmd_done),
-    .scrub_done      (returned_scrub_done),
-    .read_valid      (returned_read_valid),
-    .read_word       (returned_read_word),
-    .event_corrected (column_event_corrected),
-    .event_fatal     (column_event_fatal),
-    .event_table     (column_event_table),
-    .event_lane      (column_event_lane),
-    .event_row       (column_event_row),
-    .dependent_fatal (dependent_fatal)
+    .core_clk               (core_clk),
+    .rst_n                  (core_reset_n),
+    .access_valid           (access_valid),
+    .access_write           (access_write),
+    .access_addr            (access_addr),
+    .access_wdata           (access_wdata),
+    .access_done            (access_done),
+    .access_rdata           (access_rdata),
+    .dependent_write        (dependent_write),
+    .dependent_entry        (dependent_write_entry),
+    .dependent_word         (dependent_write_word),
+    .dependent_wdata        (dependent_write_data),
+    .dependent_wdata_parity (dependent_write_parity),
+    .dependent_flip         (dependent_flip),
+    .dependent_rdata        (dependent_rdata),
+    .default_action         (default_action),
+    .error_action           (error_action),
+    .cmd_valid              (engine_cmd_valid),
+    .cmd_op                 (engine_cmd_op),
+    .cmd_row                (engine_cmd_row),
+    .cmd_lane               (engine_cmd_lane),
+    .cmd_flip_a             (engine_cmd_flip_a),
+    .cmd_flip_b             (engine_cmd_flip_b),
+    .cmd_data               (engine_cmd_data),
+    .config_write           (engine_config_write),
+    .config_select          (engine_config_select),
+    .config_enable          (engine_config_enable),
+    .config_flip            (engine_config_flip),
+    .scrub_valid            (engine_scrub_valid),
+    .scrub_tree             (engine_scrub_tree),
+    .scrub_row              (engine_scrub_row),
+    .cmd_done               (returned_cmd_done),
+    .scrub_done             (returned_scrub_done),
+    .read_valid             (returned_read_valid),
+    .read_word              (returned_read_word),
+    .event_corrected        (column_event_corrected),
+    .event_fatal            (column_event_fatal),
+    .event_table            (column_event_table),
+    .event_lane             (column_event_lane),
+    .event_row              (column_event_row),
+    .dependent_fatal        (dependent_fatal)
   );
 
   // dependent match, result at edge 11
@@ -239,22 +247,23 @@ module pasiphae_acl #(
   dependent_match #(
     .LANES (LANES)
   ) u_dependent_match (
-    .core_clk        (core_clk),
-    .rst_n           (core_reset_n),
-    .key_tuple       (ingress_tuple),
-    .write_enable    (dependent_write),
-    .write_entry     (access_addr[7:4]),
-    .write_word      (access_addr[3:0]),
-    .write_data      (access_wdata),
-    .write_flip      (dependent_flip),
-    .read_entry      (access_addr[7:4]),
-    .read_word       (access_addr[3:0]),
-    .read_data       (dependent_rdata),
-    .result_error    (dependent_error),
-    .result_hit      (dependent_hit),
-    .result_priority (dependent_priority),
-    .result_entry    (dependent_entry),
-    .result_action   (dependent_action)
+    .core_clk          (core_clk),
+    .rst_n             (core_reset_n),
+    .key_tuple         (ingress_tuple),
+    .write_enable      (dependent_write),
+    .write_entry       (dependent_write_entry),
+    .write_word        (dependent_write_word),
+    .write_data        (dependent_write_data),
+    .write_data_parity (dependent_write_parity),
+    .write_flip        (dependent_flip),
+    .read_entry        (access_addr[7:4]),
+    .read_word         (access_addr[3:0]),
+    .read_data         (dependent_rdata),
+    .result_error      (dependent_error),
+    .result_hit        (dependent_hit),
+    .result_priority   (dependent_priority),
+    .result_entry      (dependent_entry),
+    .result_action     (dependent_action)
   );
 
   always_ff @(posedge core_clk) begin

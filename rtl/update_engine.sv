@@ -12,6 +12,10 @@ module update_engine #(
   output logic [31:0]                access_rdata,
 
   output logic                       dependent_write,
+  output logic [3:0]                 dependent_entry,
+  output logic [3:0]                 dependent_word,
+  output logic [31:0]                dependent_wdata,
+  output logic                       dependent_wdata_parity,
   output logic                       dependent_flip,
   input  logic [31:0]                dependent_rdata,
 
@@ -48,7 +52,15 @@ module update_engine #(
 
   localparam logic [31:0] IDENTIFICATION = 32'h5041_4331;
   localparam int          SCRUB_ROWS = 576;
-  localparam int          EVENT_BITS = 6 * (LANES + 1);
+
+  function automatic logic [1:0] bit_count(input logic [LANES:0] bits);
+    logic [1:0] count;
+    count = 2'd0;
+    for (int index = 0; index <= LANES; index++) begin
+      count = count + 2'(bits[index]);
+    end
+    return count;
+  endfunction
 
   // register numbers
   localparam logic [7:0] ADDRESS_ID               = 8'h00;
@@ -91,42 +103,68 @@ module update_engine #(
   logic [2:0]   readback_beat;
 
   // access decode
-  logic       write_strobe;
-  logic       low_page;
-  logic [7:0] offset;
+  // The decode is registered, and the access is executed in the next cycle.
+  logic        request_valid;
+  logic        request_write;
+  logic        low_page;
+  logic        dependent_page;
+  logic [7:0]  offset;
+  logic [31:0] request_wdata;
 
-  assign write_strobe = access_valid & access_write;
-  assign low_page = access_addr[15:8] == 8'h00;
-  assign offset = access_addr[7:0];
+  logic        write_default_action;
+  logic        write_error_action;
+  logic        write_scrub_control;
+  logic        write_command_error;
+  logic        clear_corrected_count;
+  logic        clear_fatal_count;
+  logic        clear_fatal_status;
+  logic        clear_corrected_status;
+  logic        clear_scrub_passes;
+  logic        write_stage;
+  logic        write_command;
+  logic        write_inject;
+  logic        write_set_config;
 
-  logic write_default_action;
-  logic write_error_action;
-  logic write_scrub_control;
-  logic write_command_error;
-  logic clear_corrected_count;
-  logic clear_fatal_count;
-  logic clear_fatal_status;
-  logic clear_corrected_status;
-  logic clear_scrub_passes;
-  logic write_stage;
-  logic write_command;
-  logic write_inject;
-  logic write_set_config;
+  logic        access_low;
+  logic        access_store;
 
-  assign write_default_action = write_strobe && low_page && offset == ADDRESS_DEFAULT_ACTION;
-  assign write_error_action = write_strobe && low_page && offset == ADDRESS_ERROR_ACTION;
-  assign write_scrub_control = write_strobe && low_page && offset == ADDRESS_SCRUB_CONTROL;
-  assign write_command_error = write_strobe && low_page && offset == ADDRESS_COMMAND_ERROR;
-  assign clear_corrected_count = write_strobe && low_page && offset == ADDRESS_CORRECTED_COUNT;
-  assign clear_fatal_count = write_strobe && low_page && offset == ADDRESS_FATAL_COUNT;
-  assign clear_fatal_status = write_strobe && low_page && offset == ADDRESS_FATAL_STATUS;
-  assign clear_corrected_status = write_strobe && low_page && offset == ADDRESS_CORRECTED_STATUS;
-  assign clear_scrub_passes = write_strobe && low_page && offset == ADDRESS_SCRUB_PASSES;
-  assign write_stage = write_strobe && low_page && offset[7:3] == 5'b00010;
-  assign write_command = write_strobe && low_page && offset == ADDRESS_COMMAND;
-  assign write_inject = write_strobe && low_page && offset == ADDRESS_INJECT;
-  assign write_set_config = write_strobe && low_page && offset[7:3] == 5'b01000 && offset[2:0] < 3'd6;
-  assign dependent_write = write_strobe && access_addr[15:8] == 8'h01 && access_addr[3:0] <= 4'd8;
+  assign access_low = access_addr[15:8] == 8'h00;
+  assign access_store = access_valid && access_write;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      request_valid <= 1'b0;
+    end else begin
+      request_valid <= access_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    request_write <= access_write;
+    low_page <= access_low;
+    dependent_page <= access_addr[15:8] == 8'h01;
+    offset <= access_addr[7:0];
+    request_wdata <= access_wdata;
+    dependent_entry <= access_addr[7:4];
+    dependent_word <= access_addr[3:0];
+    dependent_wdata_parity <= (access_addr[1:0] == 2'd3) ? ^access_wdata[7:0] : ^access_wdata;
+    write_default_action <= access_store && access_low && access_addr[7:0] == ADDRESS_DEFAULT_ACTION;
+    write_error_action <= access_store && access_low && access_addr[7:0] == ADDRESS_ERROR_ACTION;
+    write_scrub_control <= access_store && access_low && access_addr[7:0] == ADDRESS_SCRUB_CONTROL;
+    write_command_error <= access_store && access_low && access_addr[7:0] == ADDRESS_COMMAND_ERROR;
+    clear_corrected_count <= access_store && access_low && access_addr[7:0] == ADDRESS_CORRECTED_COUNT;
+    clear_fatal_count <= access_store && access_low && access_addr[7:0] == ADDRESS_FATAL_COUNT;
+    clear_fatal_status <= access_store && access_low && access_addr[7:0] == ADDRESS_FATAL_STATUS;
+    clear_corrected_status <= access_store && access_low && access_addr[7:0] == ADDRESS_CORRECTED_STATUS;
+    clear_scrub_passes <= access_store && access_low && access_addr[7:0] == ADDRESS_SCRUB_PASSES;
+    write_stage <= access_store && access_low && access_addr[7:3] == 5'b00010;
+    write_command <= access_store && access_low && access_addr[7:0] == ADDRESS_COMMAND;
+    write_inject <= access_store && access_low && access_addr[7:0] == ADDRESS_INJECT;
+    write_set_config <= access_store && access_low && access_addr[7:3] == 5'b01000 && access_addr[2:0] < 3'd6;
+    dependent_write <= access_store && access_addr[15:8] == 8'h01 && access_addr[3:0] <= 4'd8;
+  end
+
+  assign dependent_wdata = request_wdata;
 
   // command commit
   logic [2:0] command_op;
@@ -140,8 +178,8 @@ module update_engine #(
   logic       command_send;
   logic       store_write;
 
-  assign command_op = access_wdata[2:0];
-  assign command_set = access_wdata[6:4];
+  assign command_op = request_wdata[2:0];
+  assign command_set = request_wdata[6:4];
   assign command_in_range = command_set < 3'd6;
   assign command_set_busy = command_in_range && busy[command_set];
   assign command_is_read = command_op == 3'd2 || command_op == 3'd3;
@@ -165,7 +203,7 @@ module update_engine #(
       end
       busy <= (busy & ~cmd_done) | (command_send ? 6'h1 << command_set : 6'h0);
       if (write_command_error) begin
-        command_error <= command_error & ~access_wdata[1:0];
+        command_error <= command_error & ~request_wdata[1:0];
       end
       if (command_refused_busy) begin
         command_error[0] <= 1'b1;
@@ -179,8 +217,8 @@ module update_engine #(
   always_ff @(posedge core_clk) begin
     if (command_send) begin
       cmd_op <= command_op;
-      cmd_row <= access_wdata[24:16];
-      cmd_lane <= access_wdata[8];
+      cmd_row <= request_wdata[24:16];
+      cmd_lane <= request_wdata[8];
       cmd_flip_a <= command_is_store ? {inject_enable_a, inject_position_a} : 9'h0;
       cmd_flip_b <= command_is_store ? {inject_enable_b, inject_position_b} : 9'h0;
       cmd_data <= {stage_last, stage_word[6], stage_word[5], stage_word[4], stage_word[3], stage_word[2], stage_word[1], stage_word[0]};
@@ -198,15 +236,15 @@ module update_engine #(
       config_write <= 6'h0;
       if (write_set_config) begin
         config_write[offset[2:0]] <= 1'b1;
-        config_shadow[offset[2:0]] <= {access_wdata[4], access_wdata[2:0]};
+        config_shadow[offset[2:0]] <= {request_wdata[4], request_wdata[2:0]};
       end
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (write_set_config) begin
-      config_select <= access_wdata[2:0];
-      config_enable <= access_wdata[4];
+      config_select <= request_wdata[2:0];
+      config_enable <= request_wdata[4];
       config_flip <= inject_enable_a;
     end
   end
@@ -228,28 +266,28 @@ module update_engine #(
       end
     end else begin
       if (write_default_action) begin
-        default_action <= access_wdata[3:0];
+        default_action <= request_wdata[3:0];
       end
       if (write_error_action) begin
-        error_action <= access_wdata[3:0];
+        error_action <= request_wdata[3:0];
       end
       if (write_scrub_control) begin
-        scrub_enable <= access_wdata[0];
-        scrub_interval <= access_wdata[31:16];
+        scrub_enable <= request_wdata[0];
+        scrub_interval <= request_wdata[31:16];
       end
       if (write_inject) begin
-        inject_enable_a <= access_wdata[8];
-        inject_position_a <= access_wdata[7:0];
-        inject_enable_b <= access_wdata[24];
-        inject_position_b <= access_wdata[23:16];
+        inject_enable_a <= request_wdata[8];
+        inject_position_a <= request_wdata[7:0];
+        inject_enable_b <= request_wdata[24];
+        inject_position_b <= request_wdata[23:16];
       end else if (store_write) begin
         inject_enable_a <= 1'b0;
         inject_enable_b <= 1'b0;
       end
       if (write_stage && offset[2:0] == 3'd7) begin
-        stage_last <= access_wdata[3:0];
+        stage_last <= request_wdata[3:0];
       end else if (write_stage) begin
-        stage_word[offset[2:0]] <= access_wdata;
+        stage_word[offset[2:0]] <= request_wdata;
       end
     end
   end
@@ -283,9 +321,11 @@ module update_engine #(
   logic        scrub_last;
   logic [15:0] scrub_elapsed;
   logic        scrub_start;
+  logic        scrub_interval_passed;
   logic        scrub_pass_done;
+  logic        scrub_pass_counted;
 
-  assign scrub_start = scrub_enable && scrub_pending == 6'h0 && scrub_elapsed >= scrub_interval;
+  assign scrub_start = scrub_enable && scrub_pending == 6'h0 && scrub_interval_passed;
   assign scrub_pass_done = scrub_last && scrub_pending != 6'h0 && (scrub_pending & ~scrub_done) == 6'h0;
 
   always_ff @(posedge core_clk) begin
@@ -295,8 +335,12 @@ module update_engine #(
       scrub_pending <= 6'h0;
       scrub_last <= 1'b0;
       scrub_elapsed <= 16'hFFFF;
+      scrub_pass_counted <= 1'b0;
+      scrub_interval_passed <= 1'b1;
     end else begin
       scrub_valid <= scrub_start;
+      scrub_interval_passed <= !scrub_start && scrub_elapsed >= scrub_interval;
+      scrub_pass_counted <= scrub_pass_done;
       if (scrub_start) begin
         scrub_position <= (scrub_position == 10'(SCRUB_ROWS - 1)) ? 10'd0 : scrub_position + 10'd1;
         scrub_pending <= 6'h3F;
@@ -323,22 +367,31 @@ module update_engine #(
   end
 
   // error events
-  logic [EVENT_BITS-1:0] corrected_seen;
-  logic [EVENT_BITS-1:0] fatal_seen;
-  logic [17:0]           table_seen;
-  logic [5:0]            lane_seen;
-  logic [53:0]           row_seen;
-  logic [LANES-1:0]      dependent_seen;
+  // Each set's event bits are counted as they enter, so the sum below adds
+  // six small numbers.
+  logic [1:0]       corrected_seen [6];
+  logic [1:0]       fatal_seen [6];
+  logic [17:0]      table_seen;
+  logic [5:0]       lane_seen;
+  logic [53:0]      row_seen;
+  logic [LANES-1:0] dependent_seen;
 
   always_ff @(posedge core_clk) begin
-    corrected_seen <= event_corrected;
-    fatal_seen <= event_fatal;
+    for (int set = 0; set < 6; set++) begin
+      corrected_seen[set] <= bit_count(event_corrected[set*(LANES+1) +: LANES+1]);
+      fatal_seen[set] <= bit_count(event_fatal[set*(LANES+1) +: LANES+1]);
+    end
     table_seen <= event_table;
     lane_seen <= event_lane;
     row_seen <= event_row;
     dependent_seen <= dependent_fatal;
   end
 
+  logic [3:0]  corrected_north;
+  logic [3:0]  corrected_south;
+  logic [3:0]  fatal_north;
+  logic [3:0]  fatal_south;
+  logic [1:0]  fatal_dependent;
   logic [4:0]  corrected_sum;
   logic [4:0]  fatal_sum;
   logic        fatal_pick_valid;
@@ -352,18 +405,20 @@ module update_engine #(
   logic        corrected_found_valid;
   logic [15:0] corrected_found;
 
+  // partial sums, so the counts trail the status by one cycle
+  always_ff @(posedge core_clk) begin
+    corrected_north <= 4'(corrected_seen[0]) + 4'(corrected_seen[1]) + 4'(corrected_seen[2]);
+    corrected_south <= 4'(corrected_seen[3]) + 4'(corrected_seen[4]) + 4'(corrected_seen[5]);
+    fatal_north <= 4'(fatal_seen[0]) + 4'(fatal_seen[1]) + 4'(fatal_seen[2]);
+    fatal_south <= 4'(fatal_seen[3]) + 4'(fatal_seen[4]) + 4'(fatal_seen[5]);
+    fatal_dependent <= bit_count({1'b0, dependent_seen});
+  end
+
   // The status names the lowest set, then the dependent array. A set that
   // also had a fatal event reports that one, so it gives no corrected status.
   always_comb begin
-    corrected_sum = 5'd0;
-    fatal_sum = 5'd0;
-    for (int bit_index = 0; bit_index < EVENT_BITS; bit_index++) begin
-      corrected_sum = corrected_sum + 5'(corrected_seen[bit_index]);
-      fatal_sum = fatal_sum + 5'(fatal_seen[bit_index]);
-    end
-    for (int lane = 0; lane < LANES; lane++) begin
-      fatal_sum = fatal_sum + 5'(dependent_seen[lane]);
-    end
+    corrected_sum = 5'(corrected_north) + 5'(corrected_south);
+    fatal_sum = 5'(fatal_north) + 5'(fatal_south) + 5'(fatal_dependent);
 
     fatal_pick_valid = 1'b0;
     fatal_pick = 16'h0;
@@ -376,11 +431,11 @@ module update_engine #(
       end
     end
     for (int set = 5; set >= 0; set--) begin
-      if (|fatal_seen[set*(LANES+1) +: LANES+1]) begin
+      if (fatal_seen[set] != 2'd0) begin
         fatal_pick_valid = 1'b1;
         fatal_pick = {3'(set), table_seen[3*set +: 3], lane_seen[set], row_seen[9*set +: 9]};
       end
-      if (|corrected_seen[set*(LANES+1) +: LANES+1] && !(|fatal_seen[set*(LANES+1) +: LANES+1])) begin
+      if (corrected_seen[set] != 2'd0 && fatal_seen[set] == 2'd0) begin
         corrected_pick_valid = 1'b1;
         corrected_pick = {3'(set), table_seen[3*set +: 3], lane_seen[set], row_seen[9*set +: 9]};
       end
@@ -396,13 +451,16 @@ module update_engine #(
     corrected_found <= corrected_pick;
   end
 
-  function automatic logic [31:0] saturating_add(input logic [31:0] base, input logic [4:0] addend);
+  // A clearing write keeps only the events of its own cycle.
+  function automatic logic [31:0] count_next(input logic [31:0] count, input logic [4:0] addend, input logic clear);
     logic [32:0] sum;
-    sum = {1'b0, base} + {28'h0, addend};
+    sum = {1'b0, count} + {28'h0, addend};
+    if (clear) begin
+      return {27'h0, addend};
+    end
     return sum[32] ? 32'hFFFF_FFFF : sum[31:0];
   endfunction
 
-  // A clearing write and new events in one cycle leave only the new events.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       corrected_count <= 32'h0;
@@ -413,9 +471,9 @@ module update_engine #(
       corrected_status_valid <= 1'b0;
       corrected_status <= 16'h0;
     end else begin
-      corrected_count <= saturating_add(clear_corrected_count ? 32'h0 : corrected_count, corrected_add);
-      fatal_count <= saturating_add(clear_fatal_count ? 32'h0 : fatal_count, fatal_add);
-      scrub_passes <= saturating_add(clear_scrub_passes ? 32'h0 : scrub_passes, {4'h0, scrub_pass_done});
+      corrected_count <= count_next(corrected_count, corrected_add, clear_corrected_count);
+      fatal_count <= count_next(fatal_count, fatal_add, clear_fatal_count);
+      scrub_passes <= count_next(scrub_passes, {4'h0, scrub_pass_counted}, clear_scrub_passes);
       if ((clear_fatal_status || !fatal_status_valid) && fatal_found_valid) begin
         fatal_status_valid <= 1'b1;
         fatal_status <= fatal_found;
@@ -477,8 +535,8 @@ module update_engine #(
   always_ff @(posedge core_clk) begin
     read_low_held <= low_page ? read_low : 32'h0;
     read_dependent_held <= dependent_rdata;
-    read_from_dependent <= access_addr[15:8] == 8'h01;
-    read_is_write <= access_write;
+    read_from_dependent <= dependent_page;
+    read_is_write <= request_write;
   end
 
   always_ff @(posedge core_clk) begin
@@ -486,7 +544,7 @@ module update_engine #(
       read_pending <= 1'b0;
       access_done <= 1'b0;
     end else begin
-      read_pending <= access_valid;
+      read_pending <= request_valid;
       access_done <= read_pending;
     end
   end
