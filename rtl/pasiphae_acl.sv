@@ -234,7 +234,9 @@ module pasiphae_acl #(
     .event_table            (column_event_table),
     .event_lane             (column_event_lane),
     .event_row              (column_event_row),
-    .dependent_fatal        (dependent_fatal)
+    .dependent_fatal        (dependent_fatal),
+    .lookup_corrected       (lookup_corrected),
+    .lookup_fatal           (lookup_fatal)
   );
 
   // dependent match, result at edge 11
@@ -617,6 +619,7 @@ module pasiphae_acl #(
   );
 
   // result merge, edges 12 to 14
+  logic [LANES-1:0]    best_corrected [4];
   logic [LANES-1:0]    best_error [4];
   logic [LANES-1:0]    best_hit [4];
   logic [12*LANES-1:0] best_priority [4];
@@ -625,6 +628,7 @@ module pasiphae_acl #(
   logic [4*LANES-1:0]  best_action [4];
 
   // the dependent array enters as set 6, so its index comes out as 3072 + entry
+  assign best_corrected[0] = '0;
   assign best_error[0] = dependent_error;
   assign best_hit[0] = dependent_hit;
   assign best_priority[0] = dependent_priority;
@@ -635,35 +639,45 @@ module pasiphae_acl #(
     assign best_leaf[0][9*lane +: 9] = {5'h0, dependent_entry[4*lane +: 4]};
   end
 
+  logic [LANES-1:0] set_lookup_corrected [6];
+
+  for (genvar set = 0; set < 6; set++) begin : gen_set_corrected
+    assign set_lookup_corrected[set] = set_event_corrected[set][LANES-1:0];
+  end
+
   for (genvar column = 0; column < 3; column++) begin : gen_merge
     result_merge #(
       .LANES     (LANES),
       .NORTH_SET (3'(column)),
       .SOUTH_SET (3'(column + 3))
     ) u_result_merge (
-      .core_clk       (core_clk),
-      .west_error     (best_error[column]),
-      .west_hit       (best_hit[column]),
-      .west_priority  (best_priority[column]),
-      .west_set       (best_set[column]),
-      .west_leaf      (best_leaf[column]),
-      .west_action    (best_action[column]),
-      .north_error    (set_res_error[column]),
-      .north_hit      (set_res_hit[column]),
-      .north_priority (set_res_priority[column]),
-      .north_leaf     (set_res_leaf[column]),
-      .north_action   (set_res_action[column]),
-      .south_error    (set_res_error[column + 3]),
-      .south_hit      (set_res_hit[column + 3]),
-      .south_priority (set_res_priority[column + 3]),
-      .south_leaf     (set_res_leaf[column + 3]),
-      .south_action   (set_res_action[column + 3]),
-      .best_error     (best_error[column + 1]),
-      .best_hit       (best_hit[column + 1]),
-      .best_priority  (best_priority[column + 1]),
-      .best_set       (best_set[column + 1]),
-      .best_leaf      (best_leaf[column + 1]),
-      .best_action    (best_action[column + 1])
+      .core_clk        (core_clk),
+      .west_corrected  (best_corrected[column]),
+      .west_error      (best_error[column]),
+      .west_hit        (best_hit[column]),
+      .west_priority   (best_priority[column]),
+      .west_set        (best_set[column]),
+      .west_leaf       (best_leaf[column]),
+      .west_action     (best_action[column]),
+      .north_corrected (set_lookup_corrected[column]),
+      .north_error     (set_res_error[column]),
+      .north_hit       (set_res_hit[column]),
+      .north_priority  (set_res_priority[column]),
+      .north_leaf      (set_res_leaf[column]),
+      .north_action    (set_res_action[column]),
+      .south_corrected (set_lookup_corrected[column + 3]),
+      .south_error     (set_res_error[column + 3]),
+      .south_hit       (set_res_hit[column + 3]),
+      .south_priority  (set_res_priority[column + 3]),
+      .south_leaf      (set_res_leaf[column + 3]),
+      .south_action    (set_res_action[column + 3]),
+      .best_corrected  (best_corrected[column + 1]),
+      .best_error      (best_error[column + 1]),
+      .best_hit        (best_hit[column + 1]),
+      .best_priority   (best_priority[column + 1]),
+      .best_set        (best_set[column + 1]),
+      .best_leaf       (best_leaf[column + 1]),
+      .best_action     (best_action[column + 1])
     );
   end
 
@@ -707,6 +721,15 @@ module pasiphae_acl #(
         result_tag[16*lane +: 16] <= lookup_tag[14][16*lane +: 16];
       end
     end
+  end
+
+  // lookup events for the counters, one per lookup
+  logic [LANES-1:0] lookup_corrected;
+  logic [LANES-1:0] lookup_fatal;
+
+  always_ff @(posedge core_clk) begin
+    lookup_corrected <= lookup_valid[14] & best_corrected[3];
+    lookup_fatal <= lookup_valid[14] & best_error[3];
   end
 
   assign res0_valid = result_valid[0];

@@ -5,6 +5,7 @@ module result_merge #(
 ) (
   input  logic                 core_clk,
 
+  input  logic [LANES-1:0]     west_corrected,
   input  logic [LANES-1:0]     west_error,
   input  logic [LANES-1:0]     west_hit,
   input  logic [12*LANES-1:0]  west_priority,
@@ -12,18 +13,21 @@ module result_merge #(
   input  logic [9*LANES-1:0]   west_leaf,
   input  logic [4*LANES-1:0]   west_action,
 
+  input  logic [LANES-1:0]     north_corrected,
   input  logic [LANES-1:0]     north_error,
   input  logic [LANES-1:0]     north_hit,
   input  logic [12*LANES-1:0]  north_priority,
   input  logic [9*LANES-1:0]   north_leaf,
   input  logic [4*LANES-1:0]   north_action,
 
+  input  logic [LANES-1:0]     south_corrected,
   input  logic [LANES-1:0]     south_error,
   input  logic [LANES-1:0]     south_hit,
   input  logic [12*LANES-1:0]  south_priority,
   input  logic [9*LANES-1:0]   south_leaf,
   input  logic [4*LANES-1:0]   south_action,
 
+  output logic [LANES-1:0]     best_corrected,
   output logic [LANES-1:0]     best_error,
   output logic [LANES-1:0]     best_hit,
   output logic [12*LANES-1:0]  best_priority,
@@ -65,6 +69,11 @@ module result_merge #(
                                    west_error[lane], west_hit[lane], west_priority[12*lane +: 12], west_set[3*lane +: 3]);
     assign take_north = north_over_west & north_over_south;
     assign take_south = ~take_north & south_over_west & ~north_over_south;
+
+    // a corrected row in any set marks the lookup, which is counted once
+    always_ff @(posedge core_clk) begin
+      best_corrected[lane] <= west_corrected[lane] | north_corrected[lane] | south_corrected[lane];
+    end
 
     always_ff @(posedge core_clk) begin
       if (take_north) begin

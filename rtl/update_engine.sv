@@ -47,7 +47,9 @@ module update_engine #(
   input  logic [17:0]                event_table,
   input  logic [5:0]                 event_lane,
   input  logic [53:0]                event_row,
-  input  logic [LANES-1:0]           dependent_fatal
+  input  logic [LANES-1:0]           dependent_fatal,
+  input  logic [LANES-1:0]           lookup_corrected,
+  input  logic [LANES-1:0]           lookup_fatal
 );
 
   localparam logic [31:0] IDENTIFICATION = 32'h5041_4331;
@@ -367,39 +369,48 @@ module update_engine #(
   end
 
   // error events
-  // Each set's event bits are counted as they enter, so the sum below adds
-  // six small numbers.
-  logic [1:0]       corrected_seen [6];
-  logic [1:0]       fatal_seen [6];
+  // A lookup is counted once at the output, whatever the number of sets that
+  // reported it. The per-set events name the status and count the scrub reads.
+  logic [5:0]       corrected_seen;
+  logic [5:0]       fatal_seen;
+  logic [5:0]       scrub_corrected_seen;
+  logic [5:0]       scrub_fatal_seen;
   logic [17:0]      table_seen;
   logic [5:0]       lane_seen;
   logic [53:0]      row_seen;
   logic [LANES-1:0] dependent_seen;
+  logic [LANES-1:0] lookup_corrected_seen;
+  logic [LANES-1:0] lookup_fatal_seen;
 
   always_ff @(posedge core_clk) begin
     for (int set = 0; set < 6; set++) begin
-      corrected_seen[set] <= bit_count(event_corrected[set*(LANES+1) +: LANES+1]);
-      fatal_seen[set] <= bit_count(event_fatal[set*(LANES+1) +: LANES+1]);
+      corrected_seen[set] <= |event_corrected[set*(LANES+1) +: LANES+1];
+      fatal_seen[set] <= |event_fatal[set*(LANES+1) +: LANES+1];
+      scrub_corrected_seen[set] <= event_corrected[set*(LANES+1) + LANES];
+      scrub_fatal_seen[set] <= event_fatal[set*(LANES+1) + LANES];
     end
     table_seen <= event_table;
     lane_seen <= event_lane;
     row_seen <= event_row;
     dependent_seen <= dependent_fatal;
+    lookup_corrected_seen <= lookup_corrected;
+    lookup_fatal_seen <= lookup_fatal;
   end
 
-  logic [3:0]  corrected_north;
-  logic [3:0]  corrected_south;
-  logic [3:0]  fatal_north;
-  logic [3:0]  fatal_south;
-  logic [1:0]  fatal_dependent;
-  logic [4:0]  corrected_sum;
-  logic [4:0]  fatal_sum;
+  logic [2:0]  corrected_north;
+  logic [2:0]  corrected_south;
+  logic [1:0]  corrected_lookups;
+  logic [2:0]  fatal_north;
+  logic [2:0]  fatal_south;
+  logic [1:0]  fatal_lookups;
+  logic [3:0]  corrected_sum;
+  logic [3:0]  fatal_sum;
   logic        fatal_pick_valid;
   logic [15:0] fatal_pick;
   logic        corrected_pick_valid;
   logic [15:0] corrected_pick;
-  logic [4:0]  corrected_add;
-  logic [4:0]  fatal_add;
+  logic [3:0]  corrected_add;
+  logic [3:0]  fatal_add;
   logic        fatal_found_valid;
   logic [15:0] fatal_found;
   logic        corrected_found_valid;
@@ -407,18 +418,19 @@ module update_engine #(
 
   // partial sums, so the counts trail the status by one cycle
   always_ff @(posedge core_clk) begin
-    corrected_north <= 4'(corrected_seen[0]) + 4'(corrected_seen[1]) + 4'(corrected_seen[2]);
-    corrected_south <= 4'(corrected_seen[3]) + 4'(corrected_seen[4]) + 4'(corrected_seen[5]);
-    fatal_north <= 4'(fatal_seen[0]) + 4'(fatal_seen[1]) + 4'(fatal_seen[2]);
-    fatal_south <= 4'(fatal_seen[3]) + 4'(fatal_seen[4]) + 4'(fatal_seen[5]);
-    fatal_dependent <= bit_count({1'b0, dependent_seen});
+    corrected_north <= 3'(scrub_corrected_seen[0]) + 3'(scrub_corrected_seen[1]) + 3'(scrub_corrected_seen[2]);
+    corrected_south <= 3'(scrub_corrected_seen[3]) + 3'(scrub_corrected_seen[4]) + 3'(scrub_corrected_seen[5]);
+    corrected_lookups <= bit_count({1'b0, lookup_corrected_seen});
+    fatal_north <= 3'(scrub_fatal_seen[0]) + 3'(scrub_fatal_seen[1]) + 3'(scrub_fatal_seen[2]);
+    fatal_south <= 3'(scrub_fatal_seen[3]) + 3'(scrub_fatal_seen[4]) + 3'(scrub_fatal_seen[5]);
+    fatal_lookups <= bit_count({1'b0, lookup_fatal_seen});
   end
 
   // The status names the lowest set, then the dependent array. A set that
   // also had a fatal event reports that one, so it gives no corrected status.
   always_comb begin
-    corrected_sum = 5'(corrected_north) + 5'(corrected_south);
-    fatal_sum = 5'(fatal_north) + 5'(fatal_south) + 5'(fatal_dependent);
+    corrected_sum = 4'(corrected_north) + 4'(corrected_south) + 4'(corrected_lookups);
+    fatal_sum = 4'(fatal_north) + 4'(fatal_south) + 4'(fatal_lookups);
 
     fatal_pick_valid = 1'b0;
     fatal_pick = 16'h0;
@@ -431,11 +443,11 @@ module update_engine #(
       end
     end
     for (int set = 5; set >= 0; set--) begin
-      if (fatal_seen[set] != 2'd0) begin
+      if (fatal_seen[set]) begin
         fatal_pick_valid = 1'b1;
         fatal_pick = {3'(set), table_seen[3*set +: 3], lane_seen[set], row_seen[9*set +: 9]};
       end
-      if (corrected_seen[set] != 2'd0 && fatal_seen[set] == 2'd0) begin
+      if (corrected_seen[set] && !fatal_seen[set]) begin
         corrected_pick_valid = 1'b1;
         corrected_pick = {3'(set), table_seen[3*set +: 3], lane_seen[set], row_seen[9*set +: 9]};
       end
@@ -452,11 +464,11 @@ module update_engine #(
   end
 
   // A clearing write keeps only the events of its own cycle.
-  function automatic logic [31:0] count_next(input logic [31:0] count, input logic [4:0] addend, input logic clear);
+  function automatic logic [31:0] count_next(input logic [31:0] count, input logic [3:0] addend, input logic clear);
     logic [32:0] sum;
-    sum = {1'b0, count} + {28'h0, addend};
+    sum = {1'b0, count} + {29'h0, addend};
     if (clear) begin
-      return {27'h0, addend};
+      return {28'h0, addend};
     end
     return sum[32] ? 32'hFFFF_FFFF : sum[31:0];
   endfunction
@@ -473,7 +485,7 @@ module update_engine #(
     end else begin
       corrected_count <= count_next(corrected_count, corrected_add, clear_corrected_count);
       fatal_count <= count_next(fatal_count, fatal_add, clear_fatal_count);
-      scrub_passes <= count_next(scrub_passes, {4'h0, scrub_pass_counted}, clear_scrub_passes);
+      scrub_passes <= count_next(scrub_passes, {3'h0, scrub_pass_counted}, clear_scrub_passes);
       if ((clear_fatal_status || !fatal_status_valid) && fatal_found_valid) begin
         fatal_status_valid <= 1'b1;
         fatal_status <= fatal_found;
