@@ -190,6 +190,8 @@ module pasiphae_acl #(
   logic [5:0]                 column_event_lane;
   logic [53:0]                column_event_row;
   logic [LANES-1:0]           dependent_fatal;
+  logic [LANES-1:0]           lookup_corrected;
+  logic [LANES-1:0]           lookup_fatal;
 
   update_engine #(
     .LANES (LANES)
@@ -693,7 +695,7 @@ module pasiphae_acl #(
 
   logic [LANES-1:0]     result_valid;
   logic [LANES-1:0]     result_hit;
-  logic [13*LANES-1:0]  result_index;
+  logic [12*LANES-1:0]  result_index;
   logic [4*LANES-1:0]   result_action;
   logic [16*LANES-1:0]  result_tag;
 
@@ -710,13 +712,13 @@ module pasiphae_acl #(
       if (!core_sync_rst_n || !valid) begin
         result_valid[lane] <= 1'b0;
         result_hit[lane] <= 1'b0;
-        result_index[13*lane +: 13] <= 13'h0;
+        result_index[12*lane +: 12] <= 12'h0;
         result_action[4*lane +: 4] <= 4'h0;
         result_tag[16*lane +: 16] <= 16'h0;
       end else begin
         result_valid[lane] <= 1'b1;
         result_hit[lane] <= error | hit;
-        result_index[13*lane +: 13] <= (error | hit) ? {1'b0, best_set[3][3*lane +: 3], best_leaf[3][9*lane +: 9]} : 13'h0;
+        result_index[12*lane +: 12] <= (error | hit) ? {best_set[3][3*lane +: 3], best_leaf[3][9*lane +: 9]} : 12'h0;
         result_action[4*lane +: 4] <= error ? output_error_action : (hit ? best_action[3][4*lane +: 4] : output_default_action);
         result_tag[16*lane +: 16] <= lookup_tag[14][16*lane +: 16];
       end
@@ -724,9 +726,6 @@ module pasiphae_acl #(
   end
 
   // lookup events for the counters, one per lookup
-  logic [LANES-1:0] lookup_corrected;
-  logic [LANES-1:0] lookup_fatal;
-
   always_ff @(posedge core_clk) begin
     lookup_corrected <= lookup_valid[14] & best_corrected[3];
     lookup_fatal <= lookup_valid[14] & best_error[3];
@@ -734,14 +733,15 @@ module pasiphae_acl #(
 
   assign res0_valid = result_valid[0];
   assign res0_hit = result_hit[0];
-  assign res0_index = result_index[12:0];
+  // the highest index is 3087, so bit 12 is always 0
+  assign res0_index = {1'b0, result_index[11:0]};
   assign res0_action = result_action[3:0];
   assign res0_tag = result_tag[15:0];
 
   if (LANES > 1) begin : gen_result_lane1
     assign res1_valid = result_valid[1];
     assign res1_hit = result_hit[1];
-    assign res1_index = result_index[25:13];
+    assign res1_index = {1'b0, result_index[23:12]};
     assign res1_action = result_action[7:4];
     assign res1_tag = result_tag[31:16];
   end else begin : gen_result_idle
