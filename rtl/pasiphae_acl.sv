@@ -101,10 +101,10 @@ module pasiphae_acl #(
   end
 
   // lookup valid and tag, edges 1 to 14
-  // Stage 1 has no reset, so a key sampled on the first edge that sees the
-  // synchronized reset released still reaches the output. Stage 2 is held
-  // clear for the whole reset, which is longer than the line, so no later
-  // stage needs a reset of its own.
+  // Stage 1 has no reset, so a key sampled on the edge at which the reset
+  // synchronizer first sees the release still gives a result. Stage 2 is held
+  // clear for the whole reset, which is longer than the line, so the later
+  // stages need no reset of their own.
   logic [LANES-1:0]   lookup_valid [1:14];
   logic [16*LANES-1:0] lookup_tag [1:14];
 
