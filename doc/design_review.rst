@@ -1,0 +1,131 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it: area and pin counts against the floorplan, timing
+budgets across boundaries and corners, the clock and power plans, and the
+design's own hazards. A second review of the plan added cases B1 to B5. Each
+row gives the failing case found in the plan, its severity, the fix now in the
+specification, and the test or run that covers it. Bench runs are named by
+their plusargs in ``design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case in the plan
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Both lanes carry a key every cycle, so no SRAM slot is ever free. A
+       committed rule row is never written, ``reg_ack`` stays low and every
+       later access waits behind it. Scrub stops.
+     - High
+     - Table commands and row reads are posted. The port acknowledges once
+       the command is held for its set, and a busy bit shows completion. A
+       slot is counted at each macro's own stage, and a lookup that reads
+       the other rule bank leaves a slot. The integration notes give the
+       idle rate that updates and scrub need.
+     - Bench run ``test=update``: rows committed under full traffic, and a
+       set disabled, rewritten and enabled again under full traffic
+   * - R2
+     - A register transfer held on the core side for an unbounded time
+       completes after a ``cfg_rst_n`` pulse and acknowledges a later
+       request that it never executed.
+     - High
+     - Every access completes in a bounded number of core cycles. Either
+       reset clears the handshake, and the minimum reset length of 40 ns is
+       derived from that bound and the synchronizers.
+     - Bench run ``test=resets``: each reset alone in each cycle of a
+       transfer, both together, from a random start, and an access in the
+       first cycle after each reset
+   * - R3
+     - An upset in a level-2 separator sends keys one node too low and they
+       miss with the default action. Nothing is counted and scrub never
+       reads flops, so the fault stays. A flipped mask bit in a dependent
+       entry widens it.
+     - Medium
+     - One parity bit per separator and per field of each dependent entry,
+       checked on every lookup. A parity error gives the counted error
+       result, which wins the merge.
+     - Bench run ``test=errors``: parity injected into a separator and a
+       dependent entry through ``INJECT``
+   * - R4
+     - Padding a partly filled set with all-ones separators sends a key whose
+       field is all ones to an invalid padding leaf, so the last real rule
+       misses.
+     - Medium
+     - Real rules stand at leaves 512 − *n* to 511, and padding below them
+       has lower bound 0 and an invalid row.
+     - Bench run ``test=corners`` and the model's cases
+       (``tests/cases``): all-ones and all-zeros fields against a partly
+       filled set and an empty set
+   * - R5
+     - Per-partition key copies driven from the west end need about 1,215
+       east-west nets beside column 0, over the spine's capacity, and the
+       copy for ``u_set_2`` spends most of a period in wire.
+     - High
+     - One key bus per lane with a register at each column, and a running
+       best result moving east with a register per column. The spine is
+       sized from the nets that cross it.
+     - Top placement and global route, congestion and spine-stage slack
+       (``runs/``)
+   * - R6
+     - The planned partition cell area gives 69.6% utilization on a
+       29,400 um² partition, over the 66% at RTL freeze.
+     - Medium
+     - The partition is sized from the first synthesis for 66%.
+     - First synthesis and the partition placement (``runs/``)
+   * - B1
+     - A core reset alone, after a commit was acknowledged and while the
+       master holds ``reg_req`` at 1, clears the bridge, which then takes the
+       held request as a new one and commits again from cleared staging
+       registers.
+     - High
+     - The register port keeps its phase across a core reset. An unfinished
+       access is acknowledged with read data 0 and never executed after the
+       reset, and the core side waits for the request to fall before taking
+       another.
+     - Bench run ``test=resets``: core reset with ``reg_req`` held after an
+       acknowledged commit
+   * - B2
+     - Inserting a rule into a live set moves its neighbour to another leaf.
+       Either write order lets keys reach a leaf that no longer holds their
+       rule, and a lookup that read the old tree row can read a rewritten
+       rule row.
+     - High
+     - The specification gives the write order for insertion and removal. A
+       tree row or separator write reports done only after every lookup that
+       read the old contents has passed its rule read.
+     - Bench run ``test=update``: insertion in that order under full
+       traffic, with every result checked
+   * - B3
+     - Clock cells at SS get only the 5% OCV derate, not the 7% aging, so a
+       launch clock path reads about 11 ps optimistic over 150 ps.
+     - Medium
+     - At SS the late derate of 1.1235 applies to clock cells as well as data
+       cells.
+     - The set-up script and the SDC derates, read by the sign-off ``sdc``
+       check
+   * - B4
+     - An upset in a set's field code or enable bit makes the set walk the
+       wrong field or stop matching, silently. A dependent parity error has
+       no defined result, and checking only matching entries hides an error
+       that stops a match.
+     - Medium
+     - The set configuration carries parity, and a parity error there, or
+       in any dependent entry whether valid or matching or not, gives the
+       counted error result for every lookup.
+     - Bench run ``test=errors``: configuration parity and a dependent parity
+       error on an entry that does not match
+   * - B5
+     - A second command to a busy set, after the first was acknowledged as
+       queued, has no defined outcome, and shared staging registers could
+       mix two rows into one with valid ECC.
+     - Medium
+     - Each set holds its command and a copy of the payload. A command to a
+       busy set is acknowledged, refused with a sticky error bit, and leaves
+       the pending command unchanged.
+     - Bench run ``test=update``: a second command to a busy set
