@@ -161,7 +161,8 @@ module dependent_match #(
 
   // per lane match and priority select
   // One level of the 16-entry select per edge, edges 8 to 11. On a tie the
-  // lower entry, always the left one of a pair, wins.
+  // lower entry, always the left one of a pair, wins. Each level keeps only
+  // the entry bits below its own position.
   function automatic logic left_wins(
     input logic        left_match,
     input logic [11:0] left_priority,
@@ -177,17 +178,17 @@ module dependent_match #(
 
     logic [7:0]         eight_match;
     logic [11:0]        eight_priority [8];
-    logic [3:0]         eight_entry [8];
+    logic               eight_entry [8];
     logic [3:0]         eight_action [8];
 
     logic [3:0]         four_match;
     logic [11:0]        four_priority [4];
-    logic [3:0]         four_entry [4];
+    logic [1:0]         four_entry [4];
     logic [3:0]         four_action [4];
 
     logic [1:0]         two_match;
     logic [11:0]        two_priority [2];
-    logic [3:0]         two_entry [2];
+    logic [2:0]         two_entry [2];
     logic [3:0]         two_action [2];
 
     logic               final_match;
@@ -212,12 +213,12 @@ module dependent_match #(
         if (left_wins(match_line[MATCH_DELAY][2*pair], entry_priority[2*pair], match_line[MATCH_DELAY][2*pair+1], entry_priority[2*pair+1])) begin
           eight_match[pair] <= 1'b1;
           eight_priority[pair] <= entry_priority[2*pair];
-          eight_entry[pair] <= 4'(2*pair);
+          eight_entry[pair] <= 1'b0;
           eight_action[pair] <= entry_action[2*pair];
         end else begin
           eight_match[pair] <= match_line[MATCH_DELAY][2*pair+1];
           eight_priority[pair] <= entry_priority[2*pair+1];
-          eight_entry[pair] <= 4'(2*pair+1);
+          eight_entry[pair] <= 1'b1;
           eight_action[pair] <= entry_action[2*pair+1];
         end
       end
@@ -228,12 +229,12 @@ module dependent_match #(
         if (left_wins(eight_match[2*pair], eight_priority[2*pair], eight_match[2*pair+1], eight_priority[2*pair+1])) begin
           four_match[pair] <= 1'b1;
           four_priority[pair] <= eight_priority[2*pair];
-          four_entry[pair] <= eight_entry[2*pair];
+          four_entry[pair] <= {1'b0, eight_entry[2*pair]};
           four_action[pair] <= eight_action[2*pair];
         end else begin
           four_match[pair] <= eight_match[2*pair+1];
           four_priority[pair] <= eight_priority[2*pair+1];
-          four_entry[pair] <= eight_entry[2*pair+1];
+          four_entry[pair] <= {1'b1, eight_entry[2*pair+1]};
           four_action[pair] <= eight_action[2*pair+1];
         end
       end
@@ -244,12 +245,12 @@ module dependent_match #(
         if (left_wins(four_match[2*pair], four_priority[2*pair], four_match[2*pair+1], four_priority[2*pair+1])) begin
           two_match[pair] <= 1'b1;
           two_priority[pair] <= four_priority[2*pair];
-          two_entry[pair] <= four_entry[2*pair];
+          two_entry[pair] <= {1'b0, four_entry[2*pair]};
           two_action[pair] <= four_action[2*pair];
         end else begin
           two_match[pair] <= four_match[2*pair+1];
           two_priority[pair] <= four_priority[2*pair+1];
-          two_entry[pair] <= four_entry[2*pair+1];
+          two_entry[pair] <= {1'b1, four_entry[2*pair+1]};
           two_action[pair] <= four_action[2*pair+1];
         end
       end
@@ -260,12 +261,12 @@ module dependent_match #(
       if (left_wins(two_match[0], two_priority[0], two_match[1], two_priority[1])) begin
         final_match = 1'b1;
         final_priority = two_priority[0];
-        final_entry = two_entry[0];
+        final_entry = {1'b0, two_entry[0]};
         final_action = two_action[0];
       end else begin
         final_match = two_match[1];
         final_priority = two_priority[1];
-        final_entry = two_entry[1];
+        final_entry = {1'b1, two_entry[1]};
         final_action = two_action[1];
       end
     end
