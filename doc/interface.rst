@@ -521,7 +521,8 @@ Table commands
    * - 6, 7
      - Reserved
      -
-     - At once, with no effect
+     - At once, with no effect and no busy bit; refused like any command
+       while the set is busy
 
 Commands are posted. The write to ``COMMAND`` is acknowledged once the
 command and a copy of the staged payload are held for the set, so software
@@ -583,7 +584,9 @@ state, and then clear. On a rule or tree row write, stored row bit A and row
 bit B are inverted in every copy after encoding. On a separator write,
 ``SET_CONFIG`` write or ``DEP`` write, enable A inverts the stored parity bit
 of the written separator, configuration or field, and enable B has no
-effect.
+effect. ``DEP`` word 8 holds three fields, and there enable A inverts the
+priority field's parity bit. Every ``DEP`` write recomputes the parity of the
+field it writes, so it also clears an error injected there earlier.
 
 Error status
 ~~~~~~~~~~~~
@@ -605,15 +608,19 @@ Error status
    * - 8:0
      - Leaf for a rule row, tree row number, level-2 node number, or 0
 
-A lookup with a corrected row adds 1 to ``CORRECTED_COUNT``, whatever the
-number of rows corrected. A lookup with an error result adds 1 to
-``FATAL_COUNT``. Where one lookup meets several errors, the status names the
+A lookup for which any set corrected a row adds 1 to ``CORRECTED_COUNT``,
+whatever the number of rows and sets. A lookup with an error result adds 1 to
+``FATAL_COUNT``, whatever the number of error candidates. Where one lookup meets several errors, the status names the
 first in this order: set configuration, level 1, level 2, tree row, rule row.
 A scrub read of one copy adds 1 to ``CORRECTED_COUNT`` when the row was
 corrected, and 1 to ``FATAL_COUNT`` when it was uncorrectable. Where several
-errors arrive in one cycle, the counts add them all, and the status, if
+events arrive in one cycle, the counts add them all, and the status, if
 empty, takes the one from the lowest set, lane 0 before lane 1 before scrub,
-and the dependent array last.
+and the dependent array last. A set that reports an error in a cycle reports
+no corrected row in that cycle, so a corrected row that comes with an error
+from the same set is counted but does not reach ``CORRECTED_STATUS``. Status
+is therefore defined exactly only where one error or one corrected row is
+met at a time.
 
 Scrub
 ~~~~~
