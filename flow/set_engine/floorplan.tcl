@@ -76,6 +76,7 @@ set core_bottom [expr {[$core_box yMin] / 1000.0}]
 set core_top [expr {[$core_box yMax] / 1000.0}]
 set rule_y [snap_down [expr {$core_top - $rule_height}] $macro_step_y]
 set x $core_left
+set channels {}
 for {set lane 0} {$lane < $lanes} {incr lane} {
   for {set bank 0} {$bank < 2} {incr bank} {
     foreach half {low high} orientation {MY R0} {
@@ -92,6 +93,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
       place_macro -macro_name [$found getName] -location [list $x $rule_y] -orientation $orientation -exact
       set x [expr {$x + $rule_width}]
       if {$half eq "low"} {
+        lappend channels [list $x [expr {$x + $channel_width}]]
         set x [expr {$x + $channel_width}]
       }
     }
@@ -99,6 +101,16 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 }
 if {$x > $core_right + 1e-6} {
   error "rule banks reach $x um, the core ends at $core_right um"
+}
+
+# channel mouths
+# All wires of a bank's 532 macro pins turn out of the channel's lower end,
+# where the first placements were most crowded, so cells there are held to
+# part of the room.
+foreach channel $channels {
+  lassign $channel left right
+  create_blockage -region [list $left [expr {$rule_y - $mouth_depth}] $right [expr {$rule_y + $mouth_depth}]] \
+    -max_density $mouth_density
 }
 
 # tree macros on the west and east edges, pins facing inward

@@ -14,17 +14,21 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
-# The M5 and M6 straps run over the macros too, whose M1 to M4 are blocked,
-# and the M6 straps are the supply pins that the top joins from M7. A pitch
-# of 8.64 um lands the straps on the M5 and M6 tracks and gives every 16.72 um
-# rule macro at least one VDD and one VSS strap.
+# The partition keeps 0.6% of static drop, and the syndrome trees draw up to
+# 27 mW per 1,000 um2 where they cluster, so the rails are doubled on M2 and
+# the straps stand close: a VDD and a VSS strap every 2.16 um on M5 and every
+# 4.32 um on M6, on the tracks and in step with the rows. The M5 and M6 straps
+# run over the macros too, whose M1 to M4 are blocked, and the M6 straps are
+# the supply pins that the top joins from M7.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -pitch $strap_pitch \
-  -offset [expr {$strap_pitch / 8}] -spacing [expr {$strap_pitch / 2 - $strap_m5_width}] -snap_to_grid
-add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -pitch $strap_pitch \
-  -offset [expr {$strap_pitch / 8}] -spacing [expr {$strap_pitch / 2 - $strap_m6_width}] -snap_to_grid
-add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -pitch $strap_m5_pitch \
+  -offset [expr {$strap_m5_pitch / 8}] -spacing [expr {$strap_m5_pitch / 2 - $strap_m5_width}] -snap_to_grid
+add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -pitch $strap_m6_pitch \
+  -offset [expr {$strap_m6_pitch / 8}] -spacing [expr {$strap_m6_pitch / 2 - $strap_m6_width}] -snap_to_grid
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # macro supply bars on M4 meet the M5 straps above them
@@ -83,11 +87,11 @@ foreach bterm [$block getBTerms] {
   }
 }
 set readme [open $result_dir/README.txt w]
-puts $readme "$design_name abstract: [file normalize $result_dir/$design_name.lef]"
+puts $readme "$design_name abstract: $result_dir/$design_name.lef (checkout-relative)"
 puts $readme [format "size: %.3f x %.3f um (die), core inset %.3f um left and right, %.3f um top and bottom" \
   $die_width $die_height $core_margin_x $core_margin_y]
 puts $readme "origin at the lower left corner, pins on the south edge, R0 as written"
-puts $readme "supply pins: VDD and VSS straps on $supply_pin_layer across the whole width, pitch $strap_pitch um"
+puts $readme "supply pins: VDD and VSS straps on $supply_pin_layer across the whole width, a pair every $strap_m6_pitch um"
 puts $readme "signal layers M1 to $max_routing_layer, all blocked in the abstract"
 puts $readme ""
 puts $readme [format "%-24s %6s %10s %10s  %s" port shapes "x from" "x to" "layers, edges"]

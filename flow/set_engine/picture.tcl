@@ -7,7 +7,7 @@ set image [expr {[info exists ::env(PICTURE_PNG)] ? $::env(PICTURE_PNG) : "$resu
 read_def $def
 
 # cells and macros, without the supply straps over them
-save_image -width 1200 \
+save_image -width 1000 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false} \

@@ -27,6 +27,14 @@ estimate_parasitics -placement
 report_wns > $report_dir/place_global.rpt
 report_tns >> $report_dir/place_global.rpt
 
+# The channel mouths' partial blockages serve the global placer alone, and
+# the legality check would count the taps under them as faults.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # repair
 # Repair leaves nets under case analysis alone, so the shift enable is freed
 # for it to get its buffer tree, and then held at 0 again as mode func has it.
@@ -38,6 +46,13 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 improve_placement
+
+# Cells that setup repair rebuilt or sized, and the moves that follow, can
+# leave slews over the limit, so the limits are repaired once more, with a
+# margin for the last legalization.
+estimate_parasitics -placement
+repair_design -slew_margin 10
+detailed_placement
 check_placement -verbose
 
 # reports

@@ -10,8 +10,8 @@ set views_dir build/views
 set timing_corner SS
 
 # floorplan
-set die_width 214.272
-set die_height 144.72
+set die_width 203.04
+set die_height 146.88
 set core_margin_x 0.108
 set core_margin_y 0.270
 set target_utilization 66.0
@@ -22,6 +22,8 @@ set macro_lane_pattern {lane_slice\W*([0-9]+)}
 set macro_bank_pattern {rule_bank\W*([0-9]+)}
 set macro_high_pattern {\Wu_high\W}
 set macro_halo 1.0
+set mouth_depth 6.0
+set mouth_density 50
 set min_row_width 14.0
 # macro origins sit on the rows and on the M4 tracks that their pins use
 set macro_step_x 0.054
@@ -41,7 +43,8 @@ set lane_event_buses {event_corrected event_fatal}
 set rail_width 0.018
 set strap_m5_width 0.12
 set strap_m6_width 0.288
-set strap_pitch 8.64
+set strap_m5_pitch 2.16
+set strap_m6_pitch 4.32
 set supply_pin_layer M6
 
 # routing

@@ -3,7 +3,7 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN set_engine ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 214272 144720 ) ;
+DIEAREA ( 0 0 ) ( 203040 146880 ) ;
 ROW ROW_0 asap7sc7p5t 34398 270 FS DO 2690 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 16902 60000 N DO 100 BY 1 STEP 54 0 ;
 COMPONENTS 13 ;
