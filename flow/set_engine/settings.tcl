@@ -46,6 +46,8 @@ set strap_m6_width 0.288
 set strap_m5_pitch 2.16
 set strap_m6_pitch 4.32
 set supply_pin_layer M6
+set ir_input_activity 0.2
+set ir_macro_power {fakeram_256x128 3.0e-3 fakeram7_64x256 2.0e-3}
 
 # routing
 set min_routing_layer M2
