@@ -9,7 +9,7 @@ SET_ENGINE_CHECK := python3 scripts/check_floorplan.py --level set_engine \
 
 .PHONY: layout-set_engine floorplan-set_engine pdn-set_engine place-set_engine \
 	picture-set_engine check-floorplan-set_engine check-floorplan-set_engine-bad \
-	early-layout-set_engine
+	early-layout-set_engine ir-estimate-set_engine
 
 layout-set_engine: $(SET_ENGINE_PNR)/placed.def $(SET_ENGINE_PNR)/placed.png
 floorplan-set_engine: $(SET_ENGINE_PNR)/floorplan.odb
@@ -39,6 +39,11 @@ $(SET_ENGINE_PNR)/place.odb: $(SET_ENGINE_PNR)/pdn.odb $(SET_ENGINE_SETTINGS) fl
 $(SET_ENGINE_PNR)/floorplan.def: $(SET_ENGINE_PNR)/floorplan.odb ;
 $(SET_ENGINE_PNR)/placed.def: $(SET_ENGINE_PNR)/place.odb ;
 $(SET_ENGINE_PNR)/set_engine.lef: $(SET_ENGINE_PNR)/pdn.odb ;
+
+# static drop of the placed grid at an assumed activity
+ir-estimate-set_engine: $(SET_ENGINE_PNR)/place.odb flow/set_engine/ir_estimate.tcl
+	$(SET_ENGINE_LAYOUT) flow/set_engine/ir_estimate.tcl > $(SET_ENGINE_PNR)/ir_estimate.log 2>&1 || { tail -n 30 $(SET_ENGINE_PNR)/ir_estimate.log; exit 1; }
+	@cat $(SET_ENGINE_PNR)/reports/ir_estimate.rpt
 
 # picture, by openroad from the DEF
 $(SET_ENGINE_PNR)/placed.png: $(SET_ENGINE_PNR)/placed.def flow/set_engine/picture.tcl
