@@ -5,7 +5,7 @@ module lookup_lane (
   input  logic          key_valid,
   input  logic [103:0]  key_tuple,
 
-  input  logic [2:0]    field_select,
+  input  logic [4:0]    field_select,
   input  logic          set_enable,
   input  logic          config_parity_error,
   input  logic          config_reserved,
@@ -19,8 +19,8 @@ module lookup_lane (
   input  logic          request_write,
   input  logic [8:0]    request_row,
   input  logic [255:0]  write_row,
-  output logic          tree_grant,
-  output logic          rule_grant,
+  output logic          tree_taken,
+  output logic          rule_taken,
   output logic [255:0]  tree_read_row,
   output logic [511:0]  rule_read_rows,
 
@@ -59,15 +59,11 @@ module lookup_lane (
   // edge 1: field select and level 1
   logic [31:0] field_value;
 
-  always_comb
-    case (field_select)
-      3'd0:    field_value = s0_tuple[103:72];
-      3'd1:    field_value = s0_tuple[71:40];
-      3'd2:    field_value = {16'd0, s0_tuple[39:24]};
-      3'd3:    field_value = {16'd0, s0_tuple[23:8]};
-      3'd4:    field_value = {24'd0, s0_tuple[7:0]};
-      default: field_value = 32'd0;
-    endcase
+  assign field_value = {32{field_select[0]}} & s0_tuple[103:72]
+                       | {32{field_select[1]}} & s0_tuple[71:40]
+                       | {32{field_select[2]}} & {16'd0, s0_tuple[39:24]}
+                       | {32{field_select[3]}} & {16'd0, s0_tuple[23:8]}
+                       | {32{field_select[4]}} & {24'd0, s0_tuple[7:0]};
 
   logic [2:0] level1_child;
 
@@ -145,6 +141,7 @@ module lookup_lane (
   );
 
   logic       tree_lookup;
+  logic       tree_grant;
   logic [5:0] tree_address;
   logic       tree_enable;
   logic       tree_write;
@@ -156,6 +153,7 @@ module lookup_lane (
     tree_address <= tree_lookup ? {s2_c1, level2_child} : request_row[5:0];
     tree_enable <= tree_lookup || tree_grant;
     tree_write <= tree_grant && request_write;
+    tree_taken <= tree_grant;
   end
 
   logic         s3_valid;
@@ -202,6 +200,7 @@ module lookup_lane (
   logic [103:0] s4_tuple;
   logic [31:0]  s4_value;
   logic [5:0]   s4_tree_row;
+  logic [8:0]   s4_read;
 
   always_ff @(posedge clock) begin
     if (!reset_n)
@@ -217,6 +216,11 @@ module lookup_lane (
     s4_value <= s3_value;
     s4_tree_row <= s3_tree_row;
   end
+
+  // The read data is defined only after an enabled edge, so its capture is
+  // enabled from copies of the read flag, one for each 32-bit slice.
+  always_ff @(posedge clock)
+    s4_read <= {9{s3_valid && s3_enable}};
 
   // edge 5: tree row and its syndromes
   logic [23:0] tree_syndromes;
@@ -256,10 +260,14 @@ module lookup_lane (
     s5_tree_row <= s4_tree_row;
   end
 
-  // the read data is defined only after an enabled edge
+  for (genvar slice = 0; slice < 8; slice++) begin : tree_capture
+    always_ff @(posedge clock)
+      if (s4_read[slice])
+        s5_row[32 * slice +: 32] <= tree_read_row[32 * slice +: 32];
+  end
+
   always_ff @(posedge clock)
-    if (s4_valid && s4_enable) begin
-      s5_row <= tree_read_row;
+    if (s4_read[8]) begin
       s5_syndromes <= tree_syndromes;
       s5_parities <= tree_parities;
     end
@@ -290,6 +298,7 @@ module lookup_lane (
   logic       tree_read;
   logic [8:0] leaf;
   logic [1:0] rule_lookup;
+  logic       rule_grant;
   logic [7:0] rule_address [2];
   logic [1:0] rule_enable;
   logic [1:0] rule_write;
@@ -301,6 +310,9 @@ module lookup_lane (
   assign rule_lookup[0] = tree_read && !leaf[0];
   assign rule_lookup[1] = tree_read && leaf[0];
   assign rule_grant = rule_request && !rule_lookup[request_row[0]];
+
+  always_ff @(posedge clock)
+    rule_taken <= rule_grant;
 
   for (genvar bank = 0; bank < 2; bank++) begin : rule_slot
     logic operation;
@@ -372,6 +384,8 @@ module lookup_lane (
   logic         s7_tree_fatal;
   logic [103:0] s7_tuple;
   logic [8:0]   s7_leaf;
+  logic [8:0]   s7_read_low;
+  logic [8:0]   s7_read_high;
 
   always_ff @(posedge clock) begin
     if (!reset_n)
@@ -389,12 +403,21 @@ module lookup_lane (
     s7_leaf <= s6_leaf;
   end
 
+  // bank selects, copied for each 32-bit slice like the tree's read flag
+  always_ff @(posedge clock) begin
+    s7_read_low <= {9{s6_valid && s6_enable && !s6_leaf[0]}};
+    s7_read_high <= {9{s6_valid && s6_enable && s6_leaf[0]}};
+  end
+
   // edge 8: rule row and its syndromes
   logic [255:0] rule_row;
   logic [23:0]  rule_syndromes;
   logic [3:0]   rule_parities;
 
-  assign rule_row = s7_leaf[0] ? rule_read_rows[511:256] : rule_read_rows[255:0];
+  for (genvar slice = 0; slice < 8; slice++) begin : bank_select
+    assign rule_row[32 * slice +: 32] = s7_read_high[slice] ? rule_read_rows[256 + 32 * slice +: 32]
+                                                             : rule_read_rows[32 * slice +: 32];
+  end
 
   row_syndrome u_rule_syndrome (
     .row       (rule_row),
@@ -432,9 +455,14 @@ module lookup_lane (
     s8_leaf <= s7_leaf;
   end
 
+  for (genvar slice = 0; slice < 8; slice++) begin : rule_capture
+    always_ff @(posedge clock)
+      if (s7_read_low[slice] || s7_read_high[slice])
+        s8_row[32 * slice +: 32] <= rule_row[32 * slice +: 32];
+  end
+
   always_ff @(posedge clock)
-    if (s7_valid && s7_enable) begin
-      s8_row <= rule_row;
+    if (s7_read_low[8] || s7_read_high[8]) begin
       s8_syndromes <= rule_syndromes;
       s8_parities <= rule_parities;
     end
@@ -480,26 +508,20 @@ module lookup_lane (
   logic lookup_error;
   logic lookup_hit;
 
+  // the reset joins the result here, which clears every output field with it
   assign rule_read = s8_valid && s8_enable;
   assign rule_fatal = rule_read && rule_uncorrectable;
-  assign lookup_error = s8_valid && (s8_parity_error || s8_reserved
+  assign lookup_error = reset_n && s8_valid && (s8_parity_error || s8_reserved
                         || s8_enable && (s8_level1_error || s8_level2_error || s8_tree_fatal || rule_fatal));
-  assign lookup_hit = rule_read && !lookup_error && matched;
+  assign lookup_hit = reset_n && rule_read && !lookup_error && matched;
 
-  always_ff @(posedge clock)
-    if (!reset_n) begin
-      res_hit <= 1'b0;
-      res_error <= 1'b0;
-      res_leaf <= 9'd0;
-      res_priority <= 12'd0;
-      res_action <= 4'd0;
-    end else begin
-      res_hit <= lookup_hit;
-      res_error <= lookup_error;
-      res_leaf <= lookup_hit ? s8_leaf : 9'd0;
-      res_priority <= lookup_hit ? rule[219:208] : 12'd0;
-      res_action <= lookup_hit ? rule[223:220] : 4'd0;
-    end
+  always_ff @(posedge clock) begin
+    res_hit <= lookup_hit;
+    res_error <= lookup_error;
+    res_leaf <= lookup_hit ? s8_leaf : 9'd0;
+    res_priority <= lookup_hit ? rule[219:208] : 12'd0;
+    res_action <= lookup_hit ? rule[223:220] : 4'd0;
+  end
 
   // event of this lookup, registered with the result by the partition
   assign event_fatal = lookup_error;
@@ -523,7 +545,7 @@ module lookup_lane (
     end
 
   // a reserved field code selects no field, so its walk reports no correction
-  assign event_corrected = s8_valid && !s8_reserved && (s8_tree_corrected || rule_read && rule_corrected);
+  assign event_corrected = reset_n && s8_valid && !s8_reserved && (s8_tree_corrected || rule_read && rule_corrected);
   assign corrected_table = s8_tree_corrected ? TABLE_TREE : TABLE_RULE;
   assign corrected_row = s8_tree_corrected ? {3'd0, s8_leaf[8:3]} : s8_leaf;
 

@@ -47,22 +47,24 @@ module set_engine #(
   assign scan_out = 4'd0;
 
   // set configuration
-  logic [2:0] field_select;
   logic       set_enable;
-  logic       config_parity_error;
-  logic       config_reserved;
+  logic [4:0] lookup_field;
+  logic       lookup_enable;
+  logic       lookup_parity_error;
+  logic       lookup_reserved;
 
   set_config u_config (
-    .clock        (core_clk),
-    .reset_n      (rst_n),
-    .write        (config_write),
-    .select_in    (config_select),
-    .enable_in    (config_enable),
-    .flip         (config_flip),
-    .select       (field_select),
-    .enable       (set_enable),
-    .parity_error (config_parity_error),
-    .reserved     (config_reserved)
+    .clock               (core_clk),
+    .reset_n             (rst_n),
+    .write               (config_write),
+    .select_in           (config_select),
+    .enable_in           (config_enable),
+    .flip                (config_flip),
+    .enable              (set_enable),
+    .lookup_field        (lookup_field),
+    .lookup_enable       (lookup_enable),
+    .lookup_parity_error (lookup_parity_error),
+    .lookup_reserved     (lookup_reserved)
   );
 
   // table operations
@@ -71,8 +73,8 @@ module set_engine #(
   logic                 request_write;
   logic [8:0]           request_row;
   logic [255:0]         write_row;
-  logic [LANES-1:0]     tree_grant;
-  logic [LANES-1:0]     rule_grant;
+  logic [LANES-1:0]     tree_taken;
+  logic [LANES-1:0]     rule_taken;
   logic [256*LANES-1:0] tree_read_rows;
   logic [512*LANES-1:0] rule_read_rows;
   logic                 level1_write;
@@ -107,8 +109,8 @@ module set_engine #(
     .request_write    (request_write),
     .request_row      (request_row),
     .write_row        (write_row),
-    .tree_grant       (tree_grant),
-    .rule_grant       (rule_grant),
+    .tree_taken       (tree_taken),
+    .rule_taken       (rule_taken),
     .tree_read_rows   (tree_read_rows),
     .rule_read_rows   (rule_read_rows),
     .level1_write     (level1_write),
@@ -178,10 +180,10 @@ module set_engine #(
       .reset_n             (rst_n),
       .key_valid           (key_valid[lane]),
       .key_tuple           (key_tuple[104 * lane +: 104]),
-      .field_select        (field_select),
-      .set_enable          (set_enable),
-      .config_parity_error (config_parity_error),
-      .config_reserved     (config_reserved),
+      .field_select        (lookup_field),
+      .set_enable          (lookup_enable),
+      .config_parity_error (lookup_parity_error),
+      .config_reserved     (lookup_reserved),
       .level1_separators   (level1_separators),
       .level1_error        (level1_error),
       .level2_separators   (level2_separators),
@@ -191,8 +193,8 @@ module set_engine #(
       .request_write       (request_write),
       .request_row         (request_row),
       .write_row           (write_row),
-      .tree_grant          (tree_grant[lane]),
-      .rule_grant          (rule_grant[lane]),
+      .tree_taken          (tree_taken[lane]),
+      .rule_taken          (rule_taken[lane]),
       .tree_read_row       (tree_read_rows[256 * lane +: 256]),
       .rule_read_rows      (rule_read_rows[512 * lane +: 512]),
       .res_hit             (res_hit[lane]),
@@ -251,19 +253,13 @@ module set_engine #(
     end
   end
 
-  always_ff @(posedge core_clk)
-    if (!rst_n) begin
-      event_corrected <= '0;
-      event_fatal <= '0;
-      event_table <= 3'd0;
-      event_lane <= 1'b0;
-      event_row <= 9'd0;
-    end else begin
-      event_corrected <= {scrub_corrected, lane_corrected};
-      event_fatal <= {scrub_fatal, lane_fatal};
-      event_table <= report_table;
-      event_lane <= report_lane;
-      event_row <= report_row;
-    end
+  // the lane and scrub flags already carry the reset
+  always_ff @(posedge core_clk) begin
+    event_corrected <= {scrub_corrected, lane_corrected};
+    event_fatal <= {scrub_fatal, lane_fatal};
+    event_table <= report_table;
+    event_lane <= report_lane;
+    event_row <= report_row;
+  end
 
 endmodule

@@ -21,8 +21,8 @@ module table_executor #(
   output logic                 request_write,
   output logic [8:0]           request_row,
   output logic [255:0]         write_row,
-  input  logic [LANES-1:0]     tree_grant,
-  input  logic [LANES-1:0]     rule_grant,
+  input  logic [LANES-1:0]     tree_taken,
+  input  logic [LANES-1:0]     rule_taken,
   input  logic [256*LANES-1:0] tree_read_rows,
   input  logic [512*LANES-1:0] rule_read_rows,
 
@@ -50,13 +50,14 @@ module table_executor #(
   localparam logic [2:0] OP_WRITE_LEVEL1 = 3'd4;
   localparam logic [2:0] OP_WRITE_LEVEL2 = 3'd5;
 
-  // Counted from the edge that loads the last address register: a rule row is
-  // written one edge later, and a lookup that read the old tree row samples its
-  // rule address three edges later. A separator is written one edge after its
-  // enable is set, and a lookup that compared the old one samples its rule
-  // address at most six edges after that.
+  // A lane reports a taken slot one edge after it loads its address register
+  // (edge A). A rule row is written at A + 1 and the done pulse follows at
+  // A + 2. A lookup that read the old tree row samples its rule address by
+  // A + 3, where the done pulse of a tree row comes. A separator is written
+  // one edge after its enable is set, and a lookup that compared the old one
+  // samples its rule address at most six edges after that.
   localparam logic [2:0] DRAIN_RULE = 3'd0;
-  localparam logic [2:0] DRAIN_TREE = 3'd2;
+  localparam logic [2:0] DRAIN_TREE = 3'd1;
   localparam logic [2:0] DRAIN_SEPARATOR = 3'd6;
 
   typedef enum logic [3:0] {
@@ -64,9 +65,9 @@ module table_executor #(
     LOAD,
     WRITE,
     READ,
-    WAIT,
     CAPTURE,
     BEAT,
+    SYNDROME,
     CHECK,
     DRAIN
   } state_t;
@@ -115,7 +116,9 @@ module table_executor #(
                                  || command_flip_b[8] && command_flip_b[7:0] == position;
   end
 
-  // scrub check of the captured row
+  // scrub check of the captured row, syndromes a cycle ahead of correction
+  logic [23:0]  row_syndromes;
+  logic [3:0]   row_parities;
   logic [23:0]  check_syndromes;
   logic [3:0]   check_parities;
   logic [255:0] check_row;
@@ -124,9 +127,14 @@ module table_executor #(
 
   row_syndrome u_check_syndrome (
     .row       (write_row),
-    .syndromes (check_syndromes),
-    .parities  (check_parities)
+    .syndromes (row_syndromes),
+    .parities  (row_parities)
   );
+
+  always_ff @(posedge clock) begin
+    check_syndromes <= row_syndromes;
+    check_parities <= row_parities;
+  end
 
   row_corrector u_check_corrector (
     .row           (write_row),
@@ -151,7 +159,7 @@ module table_executor #(
   // slot requests
   logic [LANES-1:0] copy_select;
   logic [LANES-1:0] slot_wanted;
-  logic [LANES-1:0] slot_granted;
+  logic [LANES-1:0] slot_taken;
   logic [LANES-1:0] pending_left;
   logic             last_copy;
 
@@ -159,12 +167,14 @@ module table_executor #(
     assign copy_select[lane] = copy == 1'(lane);
   end
 
-  assign slot_wanted = state == WRITE ? pending : state == READ ? copy_select : '0;
+  // A slot taken in the last cycle is not asked for again while the lane's
+  // report of it is on its way.
+  assign slot_taken = active_tree ? tree_taken : rule_taken;
+  assign pending_left = pending & ~slot_taken;
+  assign slot_wanted = state == WRITE ? pending_left : state == READ ? copy_select & ~slot_taken : '0;
   assign tree_request = active_tree ? slot_wanted : '0;
   assign rule_request = active_tree ? '0 : slot_wanted;
-  assign slot_granted = active_tree ? tree_grant : rule_grant;
-  assign pending_left = pending & ~slot_granted;
-  assign last_copy = copy == LANES - 1;
+  assign last_copy = copy == 1'(LANES - 1);
   assign request_write = state == WRITE;
   assign request_row = active_row;
 
@@ -242,14 +252,14 @@ module table_executor #(
             state <= active_scrub && !last_copy ? READ : DRAIN;
 
         READ:
-          if (slot_granted[copy])
-            state <= WAIT;
-
-        WAIT:
-          state <= CAPTURE;
+          if (slot_taken[copy])
+            state <= CAPTURE;
 
         CAPTURE:
-          state <= active_scrub ? CHECK : BEAT;
+          state <= active_scrub ? SYNDROME : BEAT;
+
+        SYNDROME:
+          state <= CHECK;
 
         BEAT:
           if (beat == 3'd7)
@@ -331,14 +341,10 @@ module table_executor #(
     endcase
 
   // read beats
-  always_ff @(posedge clock)
-    if (!reset_n) begin
-      read_valid <= 1'b0;
-      read_word <= 32'd0;
-    end else begin
-      read_valid <= state == BEAT;
-      read_word <= state == BEAT ? write_row[32 * beat +: 32] : 32'd0;
-    end
+  always_ff @(posedge clock) begin
+    read_valid <= reset_n && state == BEAT;
+    read_word <= reset_n && state == BEAT ? write_row[32 * beat +: 32] : 32'd0;
+  end
 
   // separator write data
   assign separator_index = command_row[2:0];
