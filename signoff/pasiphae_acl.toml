@@ -61,8 +61,7 @@ reason = "held by the core side while the acknowledge is up, and loaded into reg
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
-modes = ["func"]
-reason = "each reset asserts asynchronously and is released through its own reset synchronizer"
+reason = "each reset asserts asynchronously and is released through its own reset synchronizer, which has no scan twin and stays off the chains in both modes"
 
 [[inserted]]
 hold = { scan_en = 0 }
