@@ -26,7 +26,7 @@ module codeword_encoder (
     assign check[weight] = ^covered;
   end
 
-  // A data bit enters the overall parity once directly and once through each
+  // a data bit enters the overall parity once directly and once through each
   // check bit that covers it, so only positions of even weight remain.
   logic [63:0] even_weight;
 

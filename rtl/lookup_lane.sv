@@ -217,7 +217,7 @@ module lookup_lane (
     s4_tree_row <= s3_tree_row;
   end
 
-  // The read data is defined only after an enabled edge, so its capture is
+  // the read data is defined only after an enabled edge, so its capture is
   // enabled from copies of the read flag, one for each 32-bit slice.
   always_ff @(posedge clock)
     s4_read <= {9{s3_valid && s3_enable}};

@@ -26,7 +26,7 @@ module set_config (
       parity <= ^{select_in, enable_in, flip};
     end
 
-  // Decoded view for the lanes, registered because the field select fans out
+  // decoded view for the lanes, registered because the field select fans out
   // to every lane's 32-bit multiplexer. Lookups see a write one cycle later,
   // all of its fields together.
   always_ff @(posedge clock) begin

@@ -50,7 +50,7 @@ module table_executor #(
   localparam logic [2:0] OP_WRITE_LEVEL1 = 3'd4;
   localparam logic [2:0] OP_WRITE_LEVEL2 = 3'd5;
 
-  // A lane reports a taken slot one edge after it loads its address register
+  // a lane reports a taken slot one edge after it loads its address register
   // (edge A). A rule row is written at A + 1 and the done pulse follows at
   // A + 2. A lookup that read the old tree row samples its rule address by
   // A + 3, where the done pulse of a tree row comes. A separator is written
@@ -167,7 +167,7 @@ module table_executor #(
     assign copy_select[lane] = copy == 1'(lane);
   end
 
-  // A slot taken in the last cycle is not asked for again while the lane's
+  // a slot taken in the last cycle is not asked for again while the lane's
   // report of it is on its way.
   assign slot_taken = active_tree ? tree_taken : rule_taken;
   assign pending_left = pending & ~slot_taken;
@@ -318,6 +318,7 @@ module table_executor #(
       end
 
       CHECK: begin
+        // the event keeps its own copy number, because the next read may start now
         scrub_event_lane <= copy;
         pending <= copy_select;
         if (!check_corrected && !last_copy)
@@ -351,7 +352,7 @@ module table_executor #(
   assign separator_value = command_data[31:0];
   assign separator_parity = ^{command_data[31:0], command_flip_a[8]};
 
-  // scrub event, whose copy is kept because the next read may start with it
+  // scrub event
   assign scrub_table_tree = active_tree;
   assign scrub_event_row = active_row;
 
