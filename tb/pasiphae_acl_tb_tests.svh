@@ -1,0 +1,376 @@
+  task automatic phase(string what);
+    $display("%0.1f ns: %s", $realtime, what);
+  endtask
+
+  // sets on every field, spread and packed, and a few dependent entries
+  task automatic standard_tables();
+    images[0] = make_image(0, 8, 512);
+    images[1] = make_image(1, 6, 0);
+    images[2] = make_image(2, 6, 128);
+    images[3] = make_image(3, 8, 0);
+    images[4] = make_image(4, 5, 0);
+    images[5] = make_image(1, 4, 48);
+    load_sets(6'b111111, 1'b1);
+    $display("tables loaded at %0.1f ns", $realtime);
+    clear_keys();
+    for (int s = 0; s < 6; s++) add_image_keys(images[s], 2);
+    standard_dependents();
+    for (int i = 0; i < 16; i++) add_key(random_key(random));
+    add_key('0);
+    add_key('1);
+  endtask
+
+  task automatic standard_dependents();
+    for (int e = 0; e < 4; e++) begin
+      bit [103:0] value;
+      bit [103:0] mask;
+      value = random_key(random);
+      mask = '0;
+      mask[103:72] = 32'hFFFF_0000;
+      mask[7:0] = 8'hFF;
+      write_dependent(3 * e + 1, value, mask, random.next32()[11:0], random.next32()[3:0], 1'b1);
+      add_key(value);
+      add_key({value[103:8], 8'h00});
+    end
+  endtask
+
+  task automatic test_workload();
+    real per_cycle;
+    int window;
+    standard_tables();
+    write_reg(REG_DEFAULT_ACTION, 32'h6);
+    if (!$value$plusargs("cycles=%d", window)) window = 3000;
+    load_percent = 100;
+    measuring = 1'b1;
+    wait_core(window + LATENCY);
+    load_percent = 0;
+    wait_core(LATENCY + 2);
+    measuring = 1'b0;
+    per_cycle = real'(results_counted) / real'(last_result_cycle - first_result_cycle + 1);
+    $display("FIGURE lookups_per_cycle %0.3f", per_cycle);
+    $display("FIGURE latency_cycles %0d", latency_cycles);
+    $display("FIGURE cycles %0d", last_result_cycle - first_result_cycle + 1);
+    if (per_cycle < 2.0) fail($sformatf("sustained rate %0.3f results per cycle, expected 2", per_cycle));
+    if (latency_cycles != LATENCY) fail($sformatf("latency %0d cycles, expected %0d", latency_cycles, LATENCY));
+    check_reg(REG_FATAL_COUNT);
+    check_reg(REG_CORRECTED_COUNT);
+    check_reg(REG_STATUS);
+  endtask
+
+  task automatic test_updates();
+  endtask
+
+  // error injection
+  task automatic clear_error_registers();
+    write_reg(REG_CORRECTED_COUNT, 32'h0);
+    write_reg(REG_FATAL_COUNT, 32'h0);
+    write_reg(REG_FATAL_STATUS, 32'h0);
+    write_reg(REG_CORRECTED_STATUS, 32'h0);
+  endtask
+
+  function automatic bit [31:0] inject_word(int position_a, int position_b);
+    bit [31:0] word;
+    word = '0;
+    if (position_a >= 0) word |= 32'h100 | 32'(position_a);
+    if (position_b >= 0) word |= 32'h0100_0000 | (32'(position_b) << 16);
+    return word;
+  endfunction
+
+  // rewrite a row of a set with up to two stored bits inverted (position -1 for none)
+  task automatic write_row(int s, bit tree_row, int row, payload_t payload, int position_a, int position_b);
+    wait_idle(32'h1 << s, 200);
+    if (position_a >= 0 || position_b >= 0) write_reg(REG_INJECT, inject_word(position_a, position_b));
+    stage_payload(payload, 8);
+    send_command(tree_row ? OP_WRITE_TREE : OP_WRITE_RULE, s, row, 0);
+    wait_idle(32'h1 << s, 200);
+  endtask
+
+  task automatic write_separator(int s, bit level2, int index, bit [31:0] value, bit bad_parity);
+    wait_idle(32'h1 << s, 200);
+    if (bad_parity) write_reg(REG_INJECT, inject_word(random.below(256), -1));
+    stage_payload({196'h0, value}, 1);
+    send_command(level2 ? OP_WRITE_LEVEL2 : OP_WRITE_LEVEL1, s, index, 0);
+    wait_idle(32'h1 << s, 200);
+  endtask
+
+  task automatic burst(int cycles);
+    load_percent = 100;
+    wait_core(cycles);
+    drain();
+  endtask
+
+  // the counters and status after a burst; the test also requires that the case happened
+  task automatic check_errors(string what, bit corrected, bit fatal);
+    bit [31:0] data;
+    read_reg(REG_CORRECTED_COUNT, data);
+    if ((data != 0) != corrected) fail($sformatf("%s: CORRECTED_COUNT %0d", what, data));
+    read_reg(REG_FATAL_COUNT, data);
+    if ((data != 0) != fatal) fail($sformatf("%s: FATAL_COUNT %0d", what, data));
+    read_reg(REG_CORRECTED_STATUS, data);
+    if (data[31] != corrected) fail($sformatf("%s: CORRECTED_STATUS %h", what, data));
+    read_reg(REG_FATAL_STATUS, data);
+    if (data[31] != fatal) fail($sformatf("%s: FATAL_STATUS %h", what, data));
+  endtask
+
+  task automatic pool_rule_keys(set_image image, int leaf, int count);
+    for (int i = 0; i < count; i++) add_key(key_inside(random, image.rules[leaf]));
+  endtask
+
+  function automatic int placed_leaf(set_image image, int nth);
+    int seen;
+    seen = 0;
+    for (int l = 0; l < 512; l++) begin
+      if (!image.placed[l]) continue;
+      if (seen == nth) return l;
+      seen++;
+    end
+    return 511;
+  endfunction
+
+  task automatic test_errors();
+    int leaf;
+    int node;
+    int row;
+    int position;
+    bit [103:0] key;
+    row_t bits;
+    images[0] = make_image(0, 8, 512);
+    images[1] = make_image(1, 6, 0);
+    load_sets(6'b000011, 1'b1);
+    write_dependent(2, random_key(random), {32'hFF00_0000, 72'h0}, 12'h800, 4'h5, 1'b1);
+    write_reg(REG_ERROR_ACTION, 32'hC);
+
+    // single upset in a rule row: corrected and counted
+    phase("single upset in a rule row: corrected and counted");
+    leaf = placed_leaf(images[1], 3);
+    position = random.below(256);
+    clear_error_registers();
+    write_row(1, 1'b0, leaf, images[1].leaf_payload(leaf), position, -1);
+    clear_keys();
+    pool_rule_keys(images[1], leaf, 8);
+    add_image_keys(images[0], 1);
+    burst(300);
+    check_errors("single upset in a rule row", 1'b1, 1'b0);
+    read_row(1, 1'b0, leaf, 1, bits);
+    write_row(1, 1'b0, leaf, images[1].leaf_payload(leaf), -1, -1);
+
+    // adjacent upset in a tree row: two codewords, each corrected
+    phase("adjacent upset in a tree row: two codewords, each corrected");
+    position = random.below(255);
+    clear_error_registers();
+    write_row(1, 1'b1, 63, images[1].row_payload(63), position, position + 1);
+    burst(200);
+    check_errors("adjacent upset in a tree row", 1'b1, 1'b0);
+    read_row(1, 1'b1, 63, 0, bits);
+    write_row(1, 1'b1, 63, images[1].row_payload(63), -1, -1);
+
+    // two upsets in one codeword of a rule row: error results, and the error action changes meanwhile
+    phase("two upsets in one codeword of a rule row: error results, and the error action changes meanwhile");
+    leaf = placed_leaf(images[1], 2);
+    position = random.below(252);
+    clear_error_registers();
+    write_row(1, 1'b0, leaf, images[1].leaf_payload(leaf), position, position + 4);
+    clear_keys();
+    pool_rule_keys(images[1], leaf, 8);
+    add_image_keys(images[1], 1);
+    load_percent = 100;
+    wait_core(100);
+    write_reg(REG_ERROR_ACTION, 32'h3);
+    wait_core(100);
+    drain();
+    check_errors("two upsets in one codeword of a rule row", 1'b0, 1'b1);
+    write_row(1, 1'b0, leaf, images[1].leaf_payload(leaf), -1, -1);
+
+    // two upsets in one codeword of a tree row: every lookup of the set
+    phase("two upsets in one codeword of a tree row: every lookup of the set");
+    position = random.below(252);
+    clear_error_registers();
+    write_row(1, 1'b1, 63, images[1].row_payload(63), position, position + 4);
+    burst(150);
+    check_errors("two upsets in one codeword of a tree row", 1'b0, 1'b1);
+    write_row(1, 1'b1, 63, images[1].row_payload(63), -1, -1);
+
+    // parity of a level-1 separator: every lookup of the set, matching or not
+    phase("parity of a level-1 separator: every lookup of the set, matching or not");
+    clear_error_registers();
+    write_separator(0, 1'b0, 3, images[0].level1[3], 1'b1);
+    clear_keys();
+    add_image_keys(images[0], 1);
+    add_image_keys(images[1], 1);
+    burst(150);
+    check_errors("parity of a level-1 separator", 1'b0, 1'b1);
+    write_separator(0, 1'b0, 3, images[0].level1[3], 1'b0);
+
+    // parity of a level-2 separator: only lookups through that node
+    phase("parity of a level-2 separator: only lookups through that node");
+    leaf = placed_leaf(images[0], 5);
+    node = leaf / 64;
+    position = 8 * node + random.below(7);
+    clear_error_registers();
+    write_separator(0, 1'b1, position, images[0].level2[position], 1'b1);
+    burst(200);
+    check_errors("parity of a level-2 separator", 1'b0, 1'b1);
+    write_separator(0, 1'b1, position, images[0].level2[position], 1'b0);
+
+    // parity of a set configuration, on a set that is not enabled
+    phase("parity of a set configuration, on a set that is not enabled");
+    clear_error_registers();
+    write_reg(REG_INJECT, inject_word(random.below(256), -1));
+    write_config(4, 2, 1'b0);
+    check_reg(REG_INJECT);
+    burst(100);
+    check_errors("parity of a set configuration", 1'b0, 1'b1);
+
+    // a dependent entry error as well: the set's index is lower and wins
+    phase("a dependent entry error as well: the set's index is lower and wins");
+    write_reg(REG_INJECT, inject_word(random.below(256), -1));
+    write_reg(REG_DEP + 16'd16 * 9 + 16'd5, 32'h1234_5678);
+    burst(60);
+    check_reg(REG_FATAL_STATUS);
+    write_config(4, 2, 1'b0);
+    burst(60);
+    check_reg(REG_FATAL_COUNT);
+
+    // parity of a dependent entry that is not valid: every lookup, and the status keeps the first
+    phase("parity of a dependent entry that is not valid: every lookup, and the status keeps the first");
+    clear_error_registers();
+    burst(100);
+    check_errors("parity of a dependent entry", 1'b0, 1'b1);
+    write_reg(REG_DEP + 16'd16 * 9 + 16'd5, 32'h1234_5678);
+    write_reg(REG_INJECT, inject_word(random.below(256), -1));
+    write_reg(REG_DEP + 16'd16 * 9 + 16'd8, 32'h0000_0123);
+    burst(60);
+    write_reg(REG_DEP + 16'd16 * 9 + 16'd8, 32'h0000_0123);
+    check_reg(REG_FATAL_STATUS);
+
+    // enable B alone on a separator does nothing
+    phase("enable B alone on a separator does nothing");
+    clear_error_registers();
+    write_reg(REG_INJECT, inject_word(-1, random.below(256)));
+    stage_payload({196'h0, images[0].level1[5]}, 1);
+    send_command(OP_WRITE_LEVEL1, 0, 5, 0);
+    wait_idle(32'h1, 200);
+    check_reg(REG_INJECT);
+    burst(100);
+    check_errors("enable B on a separator", 1'b0, 1'b0);
+
+    // several errors in a row: the status keeps the first until cleared
+    phase("several errors in a row: the status keeps the first until cleared");
+    write_row(1, 1'b0, leaf, images[1].leaf_payload(leaf), -1, -1);
+    leaf = placed_leaf(images[1], 4);
+    write_row(1, 1'b0, leaf, images[1].leaf_payload(leaf), 7, 11);
+    clear_keys();
+    pool_rule_keys(images[1], leaf, 4);
+    burst(40);
+    write_reg(REG_INJECT, inject_word(9, -1));
+    write_config(5, 1, 1'b0);
+    burst(40);
+    check_reg(REG_FATAL_STATUS);
+    write_reg(REG_FATAL_STATUS, 32'h0);
+    burst(40);
+    check_reg(REG_FATAL_STATUS);
+    check_reg(REG_FATAL_COUNT);
+    write_config(5, 1, 1'b0);
+    write_row(1, 1'b0, leaf, images[1].leaf_payload(leaf), -1, -1);
+    clear_error_registers();
+    burst(60);
+    check_errors("after the repairs", 1'b0, 1'b0);
+  endtask
+
+  // scrub over a set whose every row is written
+  task automatic test_scrub();
+    int tree_row;
+    int fixed_leaf;
+    int broken_leaf;
+    int polls;
+    bit [31:0] passes;
+    bit [31:0] corrected;
+    bit [31:0] fatal;
+    bit [31:0] corrected_word;
+    bit [31:0] fatal_word;
+    row_t bits;
+    images[2] = make_image(2, 5, 0);
+    images[2].use_everything();
+    load_sets(6'b000100, 1'b1);
+    clear_keys();
+    add_image_keys(images[2], 2);
+
+    tree_row = 10 + random.below(40);
+    fixed_leaf = 100 + random.below(300);
+    broken_leaf = fixed_leaf + 1 + random.below(50);
+    write_row(2, 1'b1, tree_row, images[2].row_payload(tree_row), random.below(256), -1);
+    write_row(2, 1'b0, fixed_leaf, images[2].leaf_payload(fixed_leaf), random.below(256), -1);
+    write_row(2, 1'b0, broken_leaf, images[2].leaf_payload(broken_leaf), 17, 21);
+
+    // under traffic on both lanes the set has no free slot, so scrub makes no pass
+    load_percent = 100;
+    wait_core(20);
+    write_reg(REG_SCRUB_CONTROL, 32'h0002_0001);
+    wait_core(1500);
+    expect_reg(REG_SCRUB_PASSES, 32'h0, "scrub under full traffic");
+    drain();
+
+    // idle lanes: a pass completes
+    polls = 0;
+    passes = 0;
+    while (passes == 0 && polls < 100) begin
+      wait_core(200);
+      read_reg(REG_SCRUB_PASSES, passes);
+      polls++;
+    end
+    if (passes == 0) fail("scrub made no pass with idle lanes");
+    write_reg(REG_SCRUB_CONTROL, 32'h0);
+    wait_core(100);
+
+    // each copy of the two corrected rows counts once; the broken row counts at every pass
+    read_reg(REG_SCRUB_PASSES, passes);
+    read_reg(REG_CORRECTED_COUNT, corrected);
+    read_reg(REG_FATAL_COUNT, fatal);
+    read_reg(REG_CORRECTED_STATUS, corrected_word);
+    read_reg(REG_FATAL_STATUS, fatal_word);
+    if (corrected != 4) fail($sformatf("scrub corrected count %0d, expected 4", corrected));
+    if (fatal < 2 * passes || fatal > 2 * passes + 2) fail($sformatf("scrub fatal count %0d after %0d passes", fatal, passes));
+    if ((corrected_word & ~32'h0001_0000) != status_word(2, TABLE_TREE, 0, tree_row)) begin
+      fail($sformatf("scrub corrected status %h, expected tree row %0d", corrected_word, tree_row));
+    end
+    if ((fatal_word & ~32'h0001_0000) != status_word(2, TABLE_RULE, 0, broken_leaf)) begin
+      fail($sformatf("scrub fatal status %h, expected leaf %0d", fatal_word, broken_leaf));
+    end
+    model.scrub_settle(core_cycle, corrected, fatal, corrected_word, fatal_word);
+
+    // the corrected rows were written back, the broken one left as it was
+    for (int lane = 0; lane < 2; lane++) begin
+      read_row(2, 1'b1, tree_row, lane, bits);
+      if (bits != encode_row(images[2].row_payload(tree_row))) fail($sformatf("tree row %0d lane %0d not written back", tree_row, lane));
+      read_row(2, 1'b0, fixed_leaf, lane, bits);
+      if (bits != encode_row(images[2].leaf_payload(fixed_leaf))) fail($sformatf("leaf %0d lane %0d not written back", fixed_leaf, lane));
+      read_row(2, 1'b0, broken_leaf, lane, bits);
+    end
+    burst(200);
+    check_reg(REG_CORRECTED_COUNT);
+    check_reg(REG_FATAL_COUNT);
+  endtask
+
+  task automatic test_padding();
+  endtask
+
+  task automatic test_registers();
+  endtask
+
+  task automatic test_core_reset();
+  endtask
+
+  task automatic test_cfg_reset();
+  endtask
+
+  task automatic test_both_resets();
+  endtask
+
+  task automatic test_cases();
+  endtask
+
+  task automatic test_random();
+  endtask
+
+  function automatic void hook_result(int lane, bit [103:0] key, verdict_t verdict);
+  endfunction
