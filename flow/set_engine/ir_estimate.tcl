@@ -21,8 +21,11 @@ foreach inst [get_cells -hierarchical *] {
   }
 }
 set report [open $result_dir/reports/ir_estimate.rpt w]
-puts $report [format "power at TT with input activity %.2f: %.1f mW, macros by their Liberty (the drop takes the figures above)" \
+puts $report [format "power at TT with input activity %.2f: %.1f mW, macros by their Liberty" \
   $ir_input_activity [expr {[lindex [sta::design_power [sta::cmd_scene]] 3] * 1e3}]]
+dict for {cell power} $ir_macro_power {
+  puts $report [format "drop with %.1f mW for each %s" [expr {$power * 1e3}] $cell]
+}
 
 # static drop, fed over the M6 straps
 foreach net {VDD VSS} {

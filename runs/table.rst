@@ -1,0 +1,72 @@
+Runs
+====
+
+Each run that decided something, in order, with its record. WNS and TNS are
+setup at SS on the long-life views. Hold is timed from the clock tree on, and
+router violations from detailed routing on. Before the routing stage the
+overflow is that of a trial global route after placement. Area is standard-cell area
+without taps and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC count
+     - Area (um2)
+     - Record
+   * - place 1
+     - ``set_engine``
+     - placement
+     - +36.4
+     - 0
+     - not timed
+     - 0
+     - not routed
+     - 6,564
+     - ``set_engine-place-1.rst``
+   * - place 2
+     - ``set_engine``
+     - placement
+     - +36.6
+     - 0
+     - not timed
+     - 0
+     - not routed
+     - 6,564
+     - ``set_engine-place-1.rst``
+   * - place 3
+     - ``set_engine``
+     - placement
+     - +36.4
+     - 0
+     - not timed
+     - 0
+     - not routed
+     - 6,567
+     - ``set_engine-place-1.rst``
+   * - place 4
+     - ``set_engine``
+     - placement
+     - +25.4
+     - 0
+     - not timed
+     - 0
+     - not routed
+     - 6,401
+     - ``set_engine-place-2.rst``
+   * - place 5
+     - ``set_engine``
+     - placement
+     - +6.2
+     - 0
+     - not timed
+     - 0
+     - not routed
+     - 6,417
+     - ``set_engine-place-2.rst``
