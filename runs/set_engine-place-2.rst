@@ -64,7 +64,17 @@ the long-life derates, ideal clocks and wires estimated from placement.
      - 13.8 mV, 0.43 mV
 
 The floorplan check passed all 96 of its checks on run 5, and the chains hold
-1,670, 1,671, 1,671 and 1,671 flops.
+1,670, 1,671, 1,671 and 1,671 flops. The early sign-off on run 5's DEF
+(``make early-layout-set_engine``) passed lock, the tap rule, sdc,
+constrained and exceptions:
+
+.. code-block:: text
+
+   PASS  placement    2 of 2 items passed, 6 s
+   PASS  exceptions   3 of 3 items passed, 71 s
+   PASS  constrained  19 of 19 items passed, 71 s
+   PASS  sdc          22 of 22 items passed, 71 s
+   SIGNOFF PARTIAL set_engine (not signed off): 5 passed
 
 Diagnosis
 ---------
@@ -99,8 +109,8 @@ wires out to the macros.
 Not checked
 -----------
 
-- The early sign-off run could not start, because ``designs/set_engine.json``
-  does not exist yet.
+- The early sign-off judges taps and constraints only, with ideal clocks
+  and no parasitics.
 - Clock tree, hold and routing are later stages. The channels and halos leave
   room for the SRAM inputs' hold buffers, which are not inserted yet.
 - The drop figures are estimates at an assumed input activity of 0.2, with
