@@ -65,4 +65,4 @@ check: check-floorplan-set_engine-bad
 
 # early sign-off of the constraints and taps on the placed DEF
 early-layout-set_engine: $(SET_ENGINE_PNR)/placed.def
-	signoff run signoff/set_engine.toml --early $(SET_ENGINE_PNR)/placed.def --out $(SET_ENGINE_PNR)/early
+	signoff run signoff/set_engine.toml -j 4 --early $(SET_ENGINE_PNR)/placed.def --out $(SET_ENGINE_PNR)/early
