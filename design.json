@@ -65,8 +65,11 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=updates",
       "+test=errors",
-      "+test=scrub"
+      "+test=scrub",
+      "+test=padding",
+      "+test=registers"
     ]
   },
   "spec": "doc/interface.rst",

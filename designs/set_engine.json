@@ -54,8 +54,11 @@
     "instance": "dut.u_set_0",
     "plusargs": [
       "+test=workload",
+      "+test=updates",
       "+test=errors",
-      "+test=scrub"
+      "+test=scrub",
+      "+test=padding",
+      "+test=registers"
     ]
   },
   "spec": "doc/interface.rst",

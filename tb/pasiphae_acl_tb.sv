@@ -131,6 +131,7 @@ module pasiphae_acl_tb;
 
   // traffic
   int load_percent = 0;
+  int lane_load[2] = '{-1, -1};
   bit [103:0] pool0[$];
   bit [103:0] pool1[$];
   bit result_hook = 1'b0;
@@ -163,10 +164,10 @@ module pasiphae_acl_tb;
   endfunction
 
   function automatic void drive_keys();
-    key0_valid = random.below(100) < load_percent;
+    key0_valid = random.below(100) < (lane_load[0] >= 0 ? lane_load[0] : load_percent);
     key0_tuple = key0_valid ? pick_key(0) : random_key(random);
     key0_tag = random.next32()[15:0];
-    key1_valid = random.below(100) < load_percent;
+    key1_valid = random.below(100) < (lane_load[1] >= 0 ? lane_load[1] : load_percent);
     key1_tuple = key1_valid ? pick_key(1) : random_key(random);
     key1_tag = random.next32()[15:0];
   endfunction

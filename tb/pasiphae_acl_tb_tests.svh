@@ -57,7 +57,105 @@
     check_reg(REG_STATUS);
   endtask
 
+  // keys from the pool that reach a leaf of the given bank in a set, on one lane
+  task automatic bank_keys(int s, int bank, bit [103:0] candidates[$], int lane);
+    if (lane == 0) pool0.delete();
+    else pool1.delete();
+    foreach (candidates[i]) begin
+      int leaf;
+      leaf = model.leaf_of(s, lane, candidates[i]);
+      if (leaf >= 0 && leaf % 2 == bank) add_lane_key(lane, candidates[i]);
+    end
+  endtask
+
+  function automatic rule_t changed_rule(rule_t rule);
+    rule.action = rule.action + 4'd1 + 4'(random.below(14));
+    rule.precedence = random.next32()[11:0];
+    return rule;
+  endfunction
+
+  task automatic commit_rule(int s, int leaf, rule_t rule);
+    images[s].place(leaf, rule);
+    stage_payload(images[s].leaf_payload(leaf), 8);
+    send_command(OP_WRITE_RULE, s, leaf, 0);
+  endtask
+
   task automatic test_updates();
+    bit [103:0] candidates[$];
+    bit [31:0] data;
+    int odd_leaf;
+    int even_leaf;
+    set_image fresh;
+    standard_tables();
+    write_reg(REG_DEFAULT_ACTION, 32'h9);
+    candidates = pool0;
+    for (int i = 0; i < 64; i++) candidates.push_back(key_inside(random, images[3].rules[504 + random.below(8)]));
+
+    phase("a rule row in the bank that no lookup reads is written under full traffic");
+    bank_keys(3, 0, candidates, 0);
+    bank_keys(3, 0, candidates, 1);
+    if (pool0.size() == 0) fail("no keys reach the even bank of set 3");
+    load_percent = 100;
+    wait_core(40);
+    odd_leaf = 505 + 2 * random.below(4);
+    commit_rule(3, odd_leaf, changed_rule(images[3].rules[odd_leaf]));
+    wait_idle(32'h8, 40);
+    wait_core(100);
+
+    phase("a rule row in the bank that every lookup reads waits for a slot");
+    even_leaf = 504 + 2 * random.below(4);
+    commit_rule(3, even_leaf, changed_rule(images[3].rules[even_leaf]));
+    model.busy_stuck[3] = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      wait_core(150);
+      check_reg(REG_STATUS);
+      write_reg(REG_DEFAULT_ACTION, 32'(i));
+      check_reg(REG_DEFAULT_ACTION);
+    end
+
+    // lane 1 idle: its copy is written, but lane 0 still has no slot
+    lane_load[1] = 0;
+    wait_core(300);
+    check_reg(REG_STATUS);
+
+    // lane 0 moves to the other bank: the row is written, busy clears
+    model.busy_stuck[3] = 1'b0;
+    bank_keys(3, 1, candidates, 0);
+    if (pool0.size() == 0) fail("no keys reach the odd bank of set 3");
+    wait_idle(32'h8, 40);
+    lane_load[1] = -1;
+    clear_keys();
+    foreach (candidates[i]) add_key(candidates[i]);
+    wait_core(100);
+
+    phase("a tree row waits while every lookup reads the tree, and a separator does not");
+    stage_payload(images[3].row_payload(63), 8);
+    send_command(OP_WRITE_TREE, 3, 63, 0);
+    model.busy_stuck[3] = 1'b1;
+    wait_core(400);
+    check_reg(REG_STATUS);
+    model.busy_stuck[3] = 1'b0;
+    load_percent = 85;
+    wait_idle(32'h8, 100);
+    load_percent = 100;
+    write_separator(3, 1'b1, 8 * 7 + 6, images[3].level2[8 * 7 + 6], 1'b0);
+    write_separator(0, 1'b0, 2, images[0].level1[2], 1'b0);
+
+    phase("a set disabled, rewritten and enabled again under full traffic");
+    fresh = make_image(0, 7, 0);
+    add_image_keys(fresh, 2);
+    write_config(0, 0, 1'b0);
+    wait_core(50);
+    images[0] = fresh;
+    queue_image(0, fresh);
+    run_work(1'b1);
+    write_config(0, 0, 1'b1);
+    wait_core(300);
+    drain();
+    check_reg(REG_STATUS);
+    check_reg(REG_FATAL_COUNT);
+    check_reg(REG_CORRECTED_COUNT);
+    check_reg(REG_COMMAND_ERROR);
   endtask
 
   // error injection
@@ -351,10 +449,217 @@
     check_reg(REG_FATAL_COUNT);
   endtask
 
+  // results that the test itself requires for some keys, on top of the model
+  verdict_t required[bit [103:0]];
+
+  function automatic void hook_result(int lane, bit [103:0] key, verdict_t verdict);
+    if (required.exists(key) && required[key] != verdict) begin
+      fail($sformatf("lane %0d key %h: hit %0d index %0d action %0d, the test requires hit %0d index %0d action %0d",
+                     lane, key, verdict.hit, verdict.index, verdict.action, required[key].hit, required[key].index, required[key].action));
+    end
+    if (insertion_active) check_insertion(key, verdict);
+  endfunction
+
+  function automatic rule_t open_rule(int field, bit [31:0] low, bit [31:0] high, bit [11:0] precedence, bit [3:0] action);
+    return range_rule(field, low, high, precedence, action);
+  endfunction
+
+  task automatic require(bit [103:0] key, bit hit, int index, bit [3:0] action);
+    verdict_t verdict;
+    verdict.hit = hit;
+    verdict.index = 13'(index);
+    verdict.action = action;
+    required[key] = verdict;
+    add_key(key);
+  endtask
+
+  // a partly filled set, an empty one, ties in the dependent array and in the merge, the default action
   task automatic test_padding();
+    bit [103:0] tie_key;
+    bit [103:0] set_tie_key;
+    bit [103:0] mask;
+    images[1] = new(1);
+    images[1].place(507, open_rule(1, 32'h0A00_0000, 32'h1FFF_FFFF, 12'h300, 4'h1));
+    images[1].place(508, open_rule(1, 32'h2000_0000, 32'h3FFF_FFFF, 12'h300, 4'h2));
+    images[1].place(509, open_rule(1, 32'h4000_0000, 32'h7FFF_FFFF, 12'h300, 4'h3));
+    images[1].place(510, open_rule(1, 32'h8000_0000, 32'hBFFF_FFFF, 12'h300, 4'h4));
+    images[1].place(511, open_rule(1, 32'hC000_0000, 32'hFFFF_FFFF, 12'h900, 4'h5));
+    images[1].compile();
+    images[2] = new(0);
+    images[2].compile();
+    images[3] = new(2);
+    images[3].place(510, open_rule(2, 100, 200, 12'h200, 4'h6));
+    images[3].place(511, open_rule(2, 60000, 65535, 12'h900, 4'h7));
+    images[3].compile();
+    images[4] = new(4);
+    images[4].place(509, open_rule(4, 0, 5, 12'h050, 4'h8));
+    images[4].place(510, open_rule(4, 6, 16, 12'h060, 4'h9));
+    images[4].place(511, open_rule(4, 17, 255, 12'h070, 4'hA));
+    images[4].compile();
+    load_sets(6'b011110, 1'b1);
+    clear_keys();
+    for (int s = 1; s < 5; s++) add_image_keys(images[s], 2);
+
+    // both entries match the tie key at equal priority: the lower entry wins
+    tie_key = {32'h0100_0000, 32'h0000_0001, 16'd7, 16'd80, 8'd20};
+    mask = {32'hFFFF_FF00, 32'h0, 16'hFFFF, 16'h0, 8'h0};
+    write_dependent(7, tie_key, mask, 12'h700, 4'hB, 1'b1);
+    write_dependent(3, tie_key, mask, 12'h700, 4'hC, 1'b1);
+    // an entry at the priority of set 1's last rule: the set's lower index wins
+    set_tie_key = {32'h0200_0000, 32'hC000_0001, 16'd9, 16'd9, 8'd99};
+    write_dependent(5, set_tie_key, {32'hFFFF_FFFF, 72'h0}, 12'h900, 4'hD, 1'b1);
+    write_reg(REG_DEFAULT_ACTION, 32'h4);
+
+    phase("all ones and all zeros against partly filled and empty sets");
+    require('1, 1'b1, 512 + 511, 4'h5);
+    require('0, 1'b1, 2048 + 509, 4'h8);
+    require({32'hFFFF_FFFF, 32'h0, 16'h0, 16'h0, 8'd6}, 1'b1, 2048 + 510, 4'h9);
+    require({32'h0, 32'hFFFF_FFFF, 16'hFFFF, 16'hFFFF, 8'h0}, 1'b1, 512 + 511, 4'h5);
+    require({32'h0, 32'h0500_0000, 16'd150, 16'h0, 8'd17}, 1'b1, 1536 + 510, 4'h6);
+    require(tie_key, 1'b1, 3072 + 3, 4'hC);
+    require(set_tie_key, 1'b1, 512 + 511, 4'h5);
+    require({32'h0, 32'h0000_0001, 16'hFFFF, 16'h0, 8'h80}, 1'b1, 1536 + 511, 4'h7);
+    result_hook = 1'b1;
+    burst(400);
+
+    phase("the default action on a miss, changed under traffic");
+    write_config(4, 4, 1'b0);
+    required.delete();
+    require('0, 1'b0, 0, 4'h4);
+    load_percent = 100;
+    wait_core(100);
+    required.delete();
+    write_reg(REG_DEFAULT_ACTION, 32'hE);
+    wait_core(8);
+    require('0, 1'b0, 0, 4'hE);
+    wait_core(100);
+    required.delete();
+    write_reg(REG_ERROR_ACTION, 32'h2);
+    write_reg(REG_DEFAULT_ACTION, 32'h0);
+    wait_core(8);
+    require('0, 1'b0, 0, 4'h0);
+    wait_core(100);
+    drain();
+
+    phase("a set removed from the merge and an entry cleared");
+    write_config(1, 1, 1'b0);
+    write_dependent(3, tie_key, mask, 12'h700, 4'hC, 1'b0);
+    required.delete();
+    require(tie_key, 1'b1, 3072 + 7, 4'hB);
+    require(set_tie_key, 1'b1, 3072 + 5, 4'hD);
+    burst(200);
+    result_hook = 1'b0;
+    required.delete();
   endtask
 
   task automatic test_registers();
+    bit [31:0] value;
+    bit [15:0] unlisted[$];
+    row_t bits;
+    phase("reset values");
+    expect_reg(REG_ID, 32'h5041_4331, "ID");
+    expect_reg(REG_CAPS, 32'h2, "CAPS");
+    expect_reg(REG_DEFAULT_ACTION, 32'h0, "DEFAULT_ACTION");
+    expect_reg(REG_ERROR_ACTION, 32'hF, "ERROR_ACTION");
+    for (int a = REG_SCRUB_CONTROL; a <= REG_SCRUB_PASSES; a++) if (a != 7) expect_reg(16'(a), 32'h0, "reset value");
+    for (int w = 0; w < 8; w++) expect_reg(REG_STAGE + 16'(w), 32'h0, "STAGE");
+    expect_reg(REG_INJECT, 32'h0, "INJECT");
+    for (int w = 0; w <= 8; w++) expect_reg(REG_READBACK + 16'(w), 32'h0, "READBACK");
+    for (int s = 0; s < 6; s++) expect_reg(REG_SET_CONFIG + 16'(s), 32'h0, "SET_CONFIG");
+    for (int w = 0; w < 16; w++) begin
+      expect_reg(REG_DEP + 16'(w), 32'h0, "DEP0");
+      expect_reg(REG_DEP + 16'(16 * 15 + w), 32'h0, "DEP15");
+    end
+
+    phase("read and write registers, with the bits that are not listed");
+    value = random.next32();
+    write_reg(REG_DEFAULT_ACTION, value);
+    expect_reg(REG_DEFAULT_ACTION, value & 32'hF, "DEFAULT_ACTION");
+    value = random.next32();
+    write_reg(REG_ERROR_ACTION, value);
+    expect_reg(REG_ERROR_ACTION, value & 32'hF, "ERROR_ACTION");
+    value = random.next32() & 32'hFFFF_FFFE;
+    write_reg(REG_SCRUB_CONTROL, value);
+    expect_reg(REG_SCRUB_CONTROL, value & 32'hFFFF_0000, "SCRUB_CONTROL");
+    for (int w = 0; w < 8; w++) begin
+      value = random.next32();
+      write_reg(REG_STAGE + 16'(w), value);
+      expect_reg(REG_STAGE + 16'(w), w == 7 ? value & 32'hF : value, "STAGE");
+    end
+    for (int s = 0; s < 6; s++) begin
+      value = random.next32() & 32'hFFFF_FFEF;
+      write_reg(REG_SET_CONFIG + 16'(s), value);
+      expect_reg(REG_SET_CONFIG + 16'(s), value & 32'h7, "SET_CONFIG");
+    end
+    for (int w = 0; w < 16; w++) begin
+      value = random.next32();
+      write_reg(REG_DEP + 16'(16 * 6 + w), value);
+      check_reg(REG_DEP + 16'(16 * 6 + w));
+    end
+    for (int w = 0; w < 9; w++) write_reg(REG_DEP + 16'(16 * 6 + w), 32'h0);
+
+    phase("read-only registers and unlisted addresses");
+    write_reg(REG_ID, random.next32());
+    write_reg(REG_CAPS, random.next32());
+    write_reg(REG_STATUS, random.next32());
+    write_reg(REG_READBACK_STATUS, random.next32());
+    write_reg(REG_READBACK + 16'd3, random.next32());
+    write_reg(REG_COMMAND_ERROR, 32'h3);
+    write_reg(REG_FATAL_COUNT, random.next32());
+    write_reg(REG_SCRUB_PASSES, random.next32());
+    expect_reg(REG_ID, 32'h5041_4331, "ID after a write");
+    expect_reg(REG_CAPS, 32'h2, "CAPS after a write");
+    expect_reg(REG_STATUS, 32'h0, "STATUS after a write");
+    expect_reg(REG_READBACK_STATUS, 32'h0, "READBACK_STATUS after a write");
+    expect_reg(REG_READBACK + 16'd3, 32'h0, "READBACK3 after a write");
+    expect_reg(REG_COMMAND_ERROR, 32'h0, "COMMAND_ERROR");
+    expect_reg(REG_FATAL_COUNT, 32'h0, "FATAL_COUNT after a write");
+    unlisted = '{16'h0007, 16'h000D, 16'h000F, 16'h001A, 16'h001F, 16'h0029, 16'h003F, 16'h0046, 16'h0047,
+                 16'h0080, 16'h00FF, 16'h0200, 16'h1000, 16'hFFFF};
+    foreach (unlisted[i]) begin
+      write_reg(unlisted[i], random.next32());
+      expect_reg(unlisted[i], 32'h0, "unlisted address");
+    end
+
+    phase("injection enables, reserved commands, commands to sets 6 and 7, row reads");
+    write_reg(REG_INJECT, 32'hFFFF_FFFF);
+    expect_reg(REG_INJECT, 32'h01FF_01FF, "INJECT");
+    write_reg(REG_INJECT, 32'h0);
+    for (int s = 0; s < 6; s++) write_config(s, 0, 1'b0);
+    send_command(6, 2, 0, 0);
+    send_command(7, 5, 0, 0);
+    expect_reg(REG_STATUS, 32'h0, "STATUS after reserved commands");
+    send_command(OP_WRITE_RULE, 6, 3, 0);
+    send_command(OP_READ_RULE, 7, 3, 0);
+    expect_reg(REG_STATUS, 32'h0, "STATUS after commands to sets 6 and 7");
+    expect_reg(REG_COMMAND_ERROR, 32'h0, "COMMAND_ERROR after reserved commands");
+    for (int w = 0; w < 8; w++) write_reg(REG_STAGE + 16'(w), random.next32());
+    send_command(OP_WRITE_RULE, 4, 77, 0);
+    wait_idle(32'h10, 40);
+    send_command(OP_WRITE_TREE, 4, 9, 0);
+    wait_idle(32'h10, 40);
+    for (int lane = 0; lane < 2; lane++) begin
+      read_row(4, 1'b0, 77, lane, bits);
+      if (bits != encode_row(model.stage_payload())) fail("rule row read back differs from the staged payload");
+      read_row(4, 1'b1, 9, lane, bits);
+    end
+
+    phase("scrub with no set enabled completes passes at once");
+    write_reg(REG_SCRUB_CONTROL, 32'h0000_0001);
+    value = 0;
+    for (int i = 0; i < 20 && value == 0; i++) begin
+      wait_core(1000);
+      read_reg(REG_SCRUB_PASSES, value);
+    end
+    if (value == 0) fail("no scrub pass with every set disabled");
+    write_reg(REG_SCRUB_CONTROL, 32'h0);
+    wait_core(700);
+    expect_reg(REG_CORRECTED_COUNT, 32'h0, "scrub of disabled sets");
+    expect_reg(REG_FATAL_COUNT, 32'h0, "scrub of disabled sets");
+    model.scrub_settle(core_cycle, 0, 0, 32'h0, 32'h0);
+    check_reg(REG_SCRUB_PASSES);
+    write_reg(REG_SCRUB_PASSES, 32'h1);
+    expect_reg(REG_SCRUB_PASSES, 32'h0, "SCRUB_PASSES after a write");
   endtask
 
   task automatic test_core_reset();
@@ -369,8 +674,11 @@
   task automatic test_cases();
   endtask
 
+  bit insertion_active = 1'b0;
+
+  function automatic void check_insertion(bit [103:0] key, verdict_t verdict);
+  endfunction
+
   task automatic test_random();
   endtask
 
-  function automatic void hook_result(int lane, bit [103:0] key, verdict_t verdict);
-  endfunction
