@@ -16,7 +16,7 @@ include $(sort $(wildcard tools/*.mk))
 early: $(addprefix early-,$(LEVELS))
 
 early-%: build/synth/%/synth.v
-	signoff run signoff/$*.toml --early $(firstword $(wildcard build/pnr/$*/placed.def) build/synth/$*/synth.v) --out build/synth/$*/early
+	signoff run signoff/$*.toml -j 4 --early $(firstword $(wildcard build/pnr/$*/placed.def) build/synth/$*/synth.v) --out build/synth/$*/early
 
 check: early
 
