@@ -106,3 +106,20 @@ did not judge the paths into and out of it, and the size check could not
 run. The crossing entries of ``signoff/pasiphae_acl.toml`` are written from
 the RTL and have not been judged, because the crossings check needs the
 top's layout.
+
+Follow-up
+---------
+
+With the design descriptions committed (``428ae1d``), ``make early`` passed
+lock, placement (taps), sdc, constrained and exceptions on both levels' placed
+DEFs. The partition's RTL of that commit synthesizes to 30,414 cells (9.4%
+SLVT), and both netlists are again proved equal to the RTL.
+
+A trial of the crossings check on the top, with a scratch DEF of the netlist
+and a stand-in partition Liberty written from the partition's synthesized
+netlist, found the two raw resets unlisted in shift mode. The reset entry now
+covers both modes. The request and acknowledge synchronizers, the held
+address, write and read data and both resets then matched their entries. The
+only crossings left unlisted were the partitions' ``scan_out`` pins, which
+the stand-in Liberty leaves unclocked because the RTL ties them low, so the
+check must be repeated on the partition's own Liberty after its layout.
