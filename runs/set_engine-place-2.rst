@@ -106,6 +106,34 @@ placement, mostly in the buffers and inverters (1,497 um2) that the limit
 repairs and setup repair added for the 70 ps transition limit and the long
 wires out to the macros.
 
+Netlist of commit ``3e1dabb``
+-----------------------------
+
+The same scripts then placed the synthesis of the RTL at commit ``3e1dabb``
+(30,414 cells, 6,777 registers) as run 6. It fills the outline to 65.26% at
+the floorplan, and the floorplan check and the early sign-off passed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 6
+   * - WNS, TNS
+     - +19.0 ps, 0
+   * - Cell area, utilization after placement
+     - 6,375 um2, 70.17%
+   * - SLVT share
+     - 15.6%
+   * - Slew violations
+     - 0
+   * - Global route overflow, crowding
+     - 0, 5.8%
+   * - Static drop estimate, worst and average (VDD)
+     - 5.7 mV (0.81%), 0.38 mV
+
+The executor's row logic no longer gathers in one spot, so the worst drop
+estimate fell from 13.8 to 5.7 mV, still over the share of 4.2 mV.
+
 Not checked
 -----------
 
@@ -116,6 +144,6 @@ Not checked
 - The drop figures are estimates at an assumed input activity of 0.2, with
   the macros at the requirements' figures, not sign-off's workload. The worst
   spot is the table executor's row logic, which that activity keeps busy in
-  every cycle. The worst estimate is 2.0% against the partition's share of
-  0.6%, and the average is 0.06%.
+  every cycle. The worst estimate is 2.0% (run 6: 0.81%) against the
+  partition's share of 0.6%, and the average is 0.06%.
 - The SRAM views are typical only, so the SRAM path figures are estimates.

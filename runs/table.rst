@@ -70,3 +70,13 @@ without taps and macros.
      - not routed
      - 6,417
      - ``set_engine-place-2.rst``
+   * - place 6
+     - ``set_engine``
+     - placement
+     - +19.0
+     - 0
+     - not timed
+     - 0
+     - not routed
+     - 6,375
+     - ``set_engine-place-2.rst``
