@@ -131,8 +131,9 @@ the floorplan, and the floorplan check and the early sign-off passed again.
    * - Static drop estimate, worst and average (VDD)
      - 5.7 mV (0.81%), 0.38 mV
 
-The executor's row logic no longer gathers in one spot, so the worst drop
-estimate fell from 13.8 to 5.7 mV, still over the share of 4.2 mV.
+The executor's row logic no longer gathers in one spot. The worst drop
+estimate fell from 13.8 to 5.7 mV, at a lane 1 cell in a pin channel and at
+the executor's syndrome check, and it is still over the share of 4.2 mV.
 
 Not checked
 -----------
