@@ -17,7 +17,11 @@ set_timing_derate -early -cell_delay $::longlife(sram_early) $sram_cells
 set_case_analysis 0 [get_ports scan_en]
 
 # boundary
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views for the top are written with timing_views set, and so without drivers,
+# because a view would count the driver of core_clk into every arc.
+if {![info exists ::timing_views]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # spine budgets, derived in doc/plan_budgets.rst

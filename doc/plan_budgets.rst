@@ -173,6 +173,9 @@ register and one buffer need there. Minimum delays are 0 on both sides: the
 shortest top-level path (clock to output at FF, about 25 ps) is not counted,
 which leaves it for the spread in clock arrival. Partition inputs are driven
 by a ``BUFx4`` and outputs carry 10 fF, the 60 um of wire and a register pin.
+The partition's timing views are written with the Tcl variable
+``timing_views`` set, which leaves the drivers out of the functional SDC,
+because a view would otherwise count the clock port's driver into every arc.
 
 The partition's reset ``rst_n`` is a registered synchronous input from the
 spine and has the same budget as the other inputs. Its scan ports keep these
