@@ -11,9 +11,6 @@ read_sdc $func_sdc
 source flow/common/rc.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use $dont_use_cells
-if {[info exists ::env(LAYOUT_HOOKS)]} {
-  source $::env(LAYOUT_HOOKS)
-}
 set report_dir $result_dir/reports
 file mkdir $report_dir
 
@@ -64,7 +61,6 @@ report_design_area >> $timing_report
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 >> $timing_report
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_electrical.rpt
 report_cell_usage > $report_dir/place_cells.rpt
-report_failing_paths -format tsv -max_count 50 -file $report_dir/place_failing.tsv
 
 # summary
 set block [ord::get_db_block]
