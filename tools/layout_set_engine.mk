@@ -57,9 +57,12 @@ check-floorplan-set_engine: $(SET_ENGINE_PNR)/floorplan.def $(SET_ENGINE_PNR)/pl
 
 # the check must fail on a DEF with known faults
 check-floorplan-set_engine-bad:
+	@mkdir -p $(SET_ENGINE_PNR)
 	@$(SET_ENGINE_CHECK) --floorplan tests/cases/set_engine_bad_floorplan.def \
-		--placed tests/cases/set_engine_bad_floorplan.def; status=$$?; \
-	if [ $$status -ne 1 ]; then echo "the floorplan check gave $$status on a DEF with known faults, not 1"; exit 1; fi
+		--placed tests/cases/set_engine_bad_floorplan.def > $(SET_ENGINE_PNR)/check_bad.log 2>&1; status=$$?; \
+	if [ $$status -ne 1 ]; then cat $(SET_ENGINE_PNR)/check_bad.log; \
+		echo "the floorplan check gave $$status on a DEF with known faults, not 1"; exit 1; fi; \
+	echo "the floorplan check rejects the bad case with $$(grep -c '^FAIL' $(SET_ENGINE_PNR)/check_bad.log) faults"
 
 check: check-floorplan-set_engine-bad
 
