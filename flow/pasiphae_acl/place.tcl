@@ -1,0 +1,284 @@
+source flow/pasiphae_acl/read_design.tcl
+read_db $result_dir/pdn.odb
+read_sdc $func_sdc
+source flow/common/rc.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_clock_layer-$max_routing_layer
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDF* ICG* DFFL* DHL* DLL*}
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
+set report_dir $result_dir/reports
+file mkdir $report_dir
+
+# spine and columns from the placed partitions
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set spine_low 0
+set spine_high [[$block getDieArea] yMax]
+set column_low {}
+set column_high {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "set_engine"} {
+    continue
+  }
+  regexp {(\d+)$} [$inst getName] -> set_number
+  set box [$inst getBBox]
+  if {$set_number < 3} {
+    set spine_high [expr {min($spine_high, [$box yMin])}]
+  } else {
+    set spine_low [expr {max($spine_low, [$box yMax])}]
+    dict set column_low [expr {$set_number - 3}] [$box xMin]
+    dict set column_high [expr {$set_number - 3}] [$box xMax]
+  }
+}
+set die_high_x [[$block getDieArea] xMax]
+proc column_center {column} {
+  return [expr {([dict get $::column_low $column] + [dict get $::column_high $column]) / 2}]
+}
+set west_channel [expr {([dict get $column_high 0] + [dict get $column_low 1]) / 2}]
+
+# span of the partition's key pins, over which columns 1 and 2 place their
+# key registers
+set key_low 1e12
+set key_high -1e12
+foreach mterm [[[ord::get_db] findMaster set_engine] getMTerms] {
+  if {[string match key_* [$mterm getName]]} {
+    set box [$mterm getBBox]
+    set key_low [expr {min($key_low, [$box xMin])}]
+    set key_high [expr {max($key_high, [$box xMax])}]
+  }
+}
+
+# placement guidance
+# Each unit is found by the names of its registers in the netlist, and takes
+# along the logic that feeds only its own registers, which synthesis leaves
+# without a unit in its name. Logic that also feeds another unit, a port or a
+# partition stays free, so that it can sit between them.
+#
+# Most units are fenced into a window of the spine whose width follows from
+# their area at unit_fill. A window covers the north and south 35% of the
+# spine next to the partition pins, and the windows lie west to east with
+# gaps. The middle band and the gaps stay free for the delay lines, the event
+# registers, shared logic and the repair buffers of the through wires, because
+# the legalizer keeps every other cell out of a window.
+set unit_fill 0.4
+set least_window 10.0
+set band [expr {round(($spine_high - $spine_low) * 0.35)}]
+set band_rows [expr {2 * $band / double($dbu) - 2.16}]
+
+# units and where their windows go: at the west or east edge, centred on a
+# place, ending at a place, or just east of another window. The update engine
+# ends above the west channel, where the register port comes in, and column
+# 0's registers follow it, because the command bus starts in the engine and
+# runs east. The dependent match has no window: fenced, it drew four times
+# the repair buffers and crowded the routes past what the spine holds, so it
+# sits where its wires pull it, around the update engine.
+set units [list \
+  ingress {^ingress_} {edge 0} \
+  output {^(result_|output_)} [list edge $die_high_x] \
+  update {^(u_update_engine|u_register_bridge|u_core_reset_sync|u_cfg_reset_sync|core_reset_n)} [list to [dict get $column_high 0]] \
+  column_0 {^(column_[a-z_]+\[0\]|gen_merge\[0\]\.)} {after update} \
+  column_1 {^(column_[a-z_]+\[1\]|gen_merge\[1\]\.)} [list centre [column_center 1]] \
+  column_2 {^(column_[a-z_]+\[2\]|gen_merge\[2\]\.)} [list centre [column_center 2]]]
+
+proc data_pins {insts} {
+  set pins {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$iterm isInputSignal] && [$mterm getSigType] ne "CLOCK" && [$mterm getName] ne "CLK"} {
+        lappend pins [sta::db_to_sta_pin $iterm]
+      }
+    }
+  }
+  return $pins
+}
+
+proc logic_cone {pins} {
+  set cone {}
+  foreach cell [get_fanin -to $pins -flat -only_cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst ne "NULL" && ![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+      lappend cone $inst
+    }
+  }
+  return $cone
+}
+
+proc cell_area {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+  }
+  return $area
+}
+
+proc band_boxes {low high} {
+  return [list \
+    [list $low $::spine_low $high [expr {$::spine_low + $::band}]] \
+    [list $low [expr {$::spine_high - $::band}] $high $::spine_high]]
+}
+
+# Buffers that placement and repair add join no group, and the legalizer
+# would throw those that stand in a window out of it. Each joins the group of
+# the window it stands in before legalizing.
+proc adopt_buffers {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      lappend boxes [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set adopted 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach box $boxes {
+      lassign $box group x1 y1 x2 y2
+      if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+        $group addInst $inst
+        incr adopted
+        break
+      }
+    }
+  }
+  puts "adopt_buffers: $adopted cells joined the group of their window"
+}
+
+proc fence {name cells boxes} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  foreach box $boxes {
+    odb::dbBox_create $region {*}[lmap value $box {expr {round($value)}}]
+  }
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $cells {
+    $group addInst $inst
+  }
+}
+
+# registers of each unit, the rest, and the partitions
+set unit_registers [dict create]
+set other_ends {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend other_ends $inst
+    continue
+  }
+  if {![$master isSequential]} {
+    continue
+  }
+  # the database keeps the netlist's brackets escaped
+  set inst_name [string map {"\\\[" "\[" "\\\]" "\]"} [$inst getName]]
+  set owner {}
+  foreach {name pattern place} $units {
+    if {[regexp $pattern $inst_name]} {
+      set owner $name
+      break
+    }
+  }
+  if {$owner eq {}} {
+    lappend other_ends $inst
+  } else {
+    dict lappend unit_registers $owner $inst
+  }
+}
+
+# logic in more than one cone, or in the cone of a port, stays free
+set cone_count [dict create]
+foreach inst [concat [logic_cone [all_outputs]] [logic_cone [data_pins $other_ends]]] {
+  dict set cone_count $inst 2
+}
+foreach {name pattern place} $units {
+  if {![dict exists $unit_registers $name]} {
+    error "no register matches $pattern for unit $name"
+  }
+  set cone($name) [lsort -unique [logic_cone [data_pins [dict get $unit_registers $name]]]]
+  foreach inst $cone($name) {
+    dict incr cone_count $inst
+  }
+}
+foreach {name pattern place} $units {
+  set cells($name) [dict get $unit_registers $name]
+  foreach inst $cone($name) {
+    if {[dict get $cone_count $inst] == 1} {
+      lappend cells($name) $inst
+    }
+  }
+}
+
+# windows, in the order listed
+foreach {name pattern place} $units {
+  lassign $place rule first
+  set area [cell_area $cells($name)]
+  set width [expr {max($least_window, $area / $unit_fill / $band_rows) * $dbu}]
+  # a column's window spans its partitions' key pins
+  if {$rule eq "centre" && [string match column_* $name]} {
+    set width [expr {max($width, $key_high - $key_low)}]
+    set first [expr {[dict get $column_low [string index $name end]] + ($key_low + $key_high) / 2}]
+  }
+  switch $rule {
+    edge {
+      set low [expr {max(0, min($first - $width / 2, $die_high_x - $width))}]
+    }
+    centre {
+      set low [expr {$first - $width / 2}]
+    }
+    to {
+      set low [expr {$first - $width}]
+    }
+    after {
+      set low [lindex $window($first) 1]
+    }
+  }
+  set high [expr {$low + $width}]
+  foreach {other span} [array get window] {
+    if {$low < [lindex $span 1] && $high > [lindex $span 0]} {
+      error "window $name overlaps window $other"
+    }
+  }
+  set window($name) [list $low $high]
+  fence $name $cells($name) [band_boxes $low $high]
+  puts [format "region %s: %d cells, %.0f um2, from %.1f to %.1f um" $name \
+    [llength $cells($name)] $area [expr {$low / double($dbu)}] [expr {$high / double($dbu)}]]
+}
+
+# global placement
+global_placement -timing_driven -routability_driven -density 0.6
+estimate_parasitics -placement
+report_wns > $report_dir/place_global.rpt
+report_tns >> $report_dir/place_global.rpt
+
+# repair
+adopt_buffers
+repair_design
+adopt_buffers
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+adopt_buffers
+detailed_placement
+check_placement -verbose
+
+# reports
+estimate_parasitics -placement
+set timing_report $report_dir/place_timing.rpt
+report_wns > $timing_report
+report_tns >> $timing_report
+report_design_area >> $timing_report
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 >> $timing_report
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_electrical.rpt
+report_cell_usage > $report_dir/place_cells.rpt
+
+write_db $result_dir/placed.odb
+write_def $result_dir/placed.def
