@@ -80,3 +80,63 @@ without taps and macros.
      - not routed
      - 6,375
      - ``set_engine-place-2.rst``
+   * - place 1
+     - ``pasiphae_acl``
+     - global route
+     - -382
+     - -35,272
+     - not timed
+     - 155,187 tracks
+     - not routed
+     - 9,204
+     - ``pasiphae_acl-place-1.rst``
+   * - place 2
+     - ``pasiphae_acl``
+     - global route
+     - -273
+     - -20,797
+     - not timed
+     - 780,360 tracks
+     - not routed
+     - 9,331
+     - ``pasiphae_acl-place-1.rst``
+   * - place 3
+     - ``pasiphae_acl``
+     - global route
+     - -404
+     - -5,818
+     - not timed
+     - 1,994 tracks
+     - not routed
+     - 8,421
+     - ``pasiphae_acl-place-1.rst``
+   * - place 4
+     - ``pasiphae_acl``
+     - global route
+     - -404
+     - -5,818
+     - not timed
+     - 1,021 tracks
+     - not routed
+     - 8,421
+     - ``pasiphae_acl-place-1.rst``
+   * - place 5
+     - ``pasiphae_acl``
+     - global route
+     - -370
+     - -4,260
+     - not timed
+     - 1,581 tracks
+     - not routed
+     - 8,828
+     - ``pasiphae_acl-place-1.rst``
+   * - place 6
+     - ``pasiphae_acl``
+     - global route
+     - -183
+     - -4,750
+     - not timed
+     - 926 tracks
+     - not routed
+     - 9,118
+     - ``pasiphae_acl-place-1.rst``
