@@ -1,11 +1,11 @@
 First placement of pasiphae_acl
 ===============================
 
-The top was floorplanned, gridded, placed and globally routed six times, with
+The top was floorplanned, gridded, placed and globally routed seven times, with
 the stages as ``tools/layout_pasiphae_acl.mk`` runs them and ``set_engine`` a
 black box of 203.040 x 146.880 um. Runs 1 to 4 took the first synthesized
 netlist of the top (34,253 cells) and the partition's first abstract, whose
-key pins lie between 91.1 and 137.7 um of its edge. Runs 5 and 6 took the
+key pins lie between 91.1 and 137.7 um of its edge. Runs 5 to 7 took the
 netlist of the RTL that keeps only the chosen entry bits in the dependent
 select (34,566 cells) and the partition's next abstract, with its key pins
 between 56.6 and 129.0 um. The partition has no timing view
@@ -43,6 +43,9 @@ run 4 on).
      - 64.80 um
      - windows of columns 1 and 2 as wide as the partition's key pins and
        centred on them
+   * - 7
+     - 71.28 um
+     - the spine for run 6's peak of 2,253 crossing nets, then back to run 6
 
 Results
 -------
@@ -137,6 +140,13 @@ because it follows the update engine. The router ends with:
 The 926 tracks lie in the spine between 150 and 250 um, around the update
 engine and column 0, and near 350 um. Every gcell edge there still has free
 tracks, but the route misses the target of no overflow.
+
+Run 6 counted up to 2,253 nets across a cut at 200 um, which asks for 70 um
+of spine at 90% of the capacity. Run 7 tried that: the dependent match spread
+further over the taller spine, and the overflow rose to 2,443 tracks, with
+placed WNS at -465 ps. The overflow follows where the dependent match spreads
+more than the spine's height, so run 6 stands, and the remedy is in the
+dependent match's structure (below).
 
 The worst paths of run 6 at global route come from the RTL:
 

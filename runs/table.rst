@@ -140,3 +140,13 @@ without taps and macros.
      - not routed
      - 9,118
      - ``pasiphae_acl-place-1.rst``
+   * - place 7
+     - ``pasiphae_acl``
+     - global route
+     - -465
+     - -9,187
+     - not timed
+     - 2,443 tracks
+     - not routed
+     - 8,839
+     - ``pasiphae_acl-place-1.rst``
