@@ -105,6 +105,8 @@ The spine is sized for that peak at 90% of the capacity:
 
 It is rounded up to 64.80 um, a multiple of 2.16 um, the row height times the
 M4 pitch. At the 41 um of the plan, 7% of the die overflowed at global route.
+A taller spine of 71.28 um did not help, because the dependent match spread
+over the extra height and its crossing count stayed the same.
 
 Ports
 -----
