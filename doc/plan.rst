@@ -293,3 +293,25 @@ side and its ``core_clk`` side, each with a two-flop synchronizer. The
 ``cfg_clk`` side also synchronizes the state of the core reset, so that it
 drops its request and completes or holds its acknowledge as
 ``interface.rst`` states.
+
+Floorplan
+---------
+
+The partition is 203.04 x 146.88 um, placed in R0 with its pins on the south
+edge. Each lane's four rule macros stand along the north edge, lane 0 in the
+west half, with the two halves of each bank facing each other across a shared
+pin channel. The tree macros stand in the south-west and south-east corners,
+pins facing inward, and the pins lie on the south edge between them. The
+outline follows from the first synthesis at 65% utilization (cells, taps and
+macros over the core at the floorplan), slightly narrower and taller than the
+first estimate of 214 x 145 um, because each pin channel needs 14 um of rows.
+
+The top is 629.3 x 358.6 um. ``u_set_0`` to ``u_set_2`` stand north of a
+64.8 um spine in R0 and ``u_set_3`` to ``u_set_5`` south of it in MX, with
+10.08 um channels. The spine is sized from the nets that cross it, which is
+taller than the first estimate of 40 um, and the die is 1.76:1. Keys enter on
+the west edge and results leave on the east edge, both at the spine. The
+update engine starts the command bus and ends the read return at column 0, so
+the register port, ``core_clk`` and ``core_rst_n`` come up the west channel.
+The derivations are in ``plan_floorplan.rst`` (spine, bumps and power grid)
+and ``plan_budgets.rst`` (partition port budgets).
