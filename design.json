@@ -69,7 +69,13 @@
       "+test=errors",
       "+test=scrub",
       "+test=padding",
-      "+test=registers"
+      "+test=registers",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=both_resets",
+      "+test=cases",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

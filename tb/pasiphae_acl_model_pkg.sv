@@ -354,6 +354,8 @@ package pasiphae_acl_model_pkg;
     bit [1:0] command_error;
     bit [31:0] readback[8];
     bit [31:0] readback_next[8];
+    bit [31:0] readback_other[8];
+    bit [31:0] readback_other_next[8];
     bit readback_done;
     int read_set;
     bit read_stuck;
@@ -426,6 +428,8 @@ package pasiphae_acl_model_pkg;
         stage_unsure[w] = 1'b0;
         readback[w] = '0;
         readback_next[w] = '0;
+        readback_other[w] = '0;
+        readback_other_next[w] = '0;
       end
       reg_inject = '0;
       inject_used = 1'b0;
@@ -1028,7 +1032,10 @@ package pasiphae_acl_model_pkg;
 
     function void complete_read();
       if (read_set < 0) return;
-      for (int w = 0; w < 8; w++) readback[w] = readback_next[w];
+      for (int w = 0; w < 8; w++) begin
+        readback[w] = readback_next[w];
+        readback_other[w] = readback_other_next[w];
+      end
       readback_done = 1'b1;
       read_set = -1;
       read_stuck = 1'b0;
@@ -1083,16 +1090,27 @@ package pasiphae_acl_model_pkg;
         end
         OP_READ_RULE, OP_READ_TREE: begin
           stored_row_t stored;
+          stored_row_t other_next;
           int kind;
           if (maybe) bench_fault("row read that a reset may have lost");
           kind = op == OP_READ_RULE ? CHANGE_RULE : CHANGE_TREE;
           if (op == OP_READ_TREE && row > 63) bench_fault("tree row number out of range");
-          if (element_unsure(kind, s, row % 512)) bench_fault("row read of a row that a reset left unsure");
           stored = get_row(kind, s, lane, op == OP_READ_RULE ? row : row % 64, all_applied());
+          // a row that a reset left unsure reads back as either version
+          other_next = stored;
+          if (element_unsure(kind, s, op == OP_READ_RULE ? row : row % 64)) begin
+            bit [63:0] mask;
+            mask = all_applied();
+            foreach (pending[i]) if (pending[i].maybe) mask[i] = 1'b0;
+            other_next = get_row(kind, s, lane, op == OP_READ_RULE ? row : row % 64, mask);
+          end
           if (!stored.known) bench_fault("row read of a row the bench never wrote");
           read_set = s;
           readback_done = 1'b0;
-          for (int w = 0; w < 8; w++) readback_next[w] = stored.bits[32 * w +: 32];
+          for (int w = 0; w < 8; w++) begin
+            readback_next[w] = stored.bits[32 * w +: 32];
+            readback_other_next[w] = other_next.bits[32 * w +: 32];
+          end
         end
         OP_WRITE_LEVEL1, OP_WRITE_LEVEL2: begin
           table_change c;
@@ -1334,6 +1352,10 @@ package pasiphae_acl_model_pkg;
             if (read_set >= 0) begin
               expected = $sformatf("%08h or %08h", readback[w], readback_next[w]);
               return data == readback[w] || data == readback_next[w];
+            end
+            if (readback[w] != readback_other[w]) begin
+              expected = $sformatf("%08h or %08h", readback[w], readback_other[w]);
+              return data == readback[w] || data == readback_other[w];
             end
             want = readback[w];
           end else if (address >= REG_SET_CONFIG && address < REG_SET_CONFIG + 6) begin

@@ -449,6 +449,8 @@
     check_reg(REG_FATAL_COUNT);
   endtask
 
+  bit insertion_active = 1'b0;
+
   // results that the test itself requires for some keys, on top of the model
   verdict_t required[bit [103:0]];
 
@@ -662,23 +664,457 @@
     expect_reg(REG_SCRUB_PASSES, 32'h0, "SCRUB_PASSES after a write");
   endtask
 
+  // two small sets and two dependent entries, kept in the images for restoring after a core reset
+  bit [103:0] entry_values[2];
+
+  task automatic small_tables();
+    images[1] = make_image(1, 5, 0);
+    images[3] = make_image(3, 6, 0);
+    load_sets(6'b001010, 1'b1);
+    clear_keys();
+    add_image_keys(images[1], 2);
+    add_image_keys(images[3], 2);
+    for (int e = 0; e < 2; e++) begin
+      entry_values[e] = random_key(random);
+      add_key(entry_values[e]);
+    end
+    restore_entries();
+  endtask
+
+  task automatic restore_entries();
+    write_dependent(4, entry_values[0], {32'hFFFF_0000, 72'h0}, 12'h0A0, 4'h3, 1'b1);
+    write_dependent(9, entry_values[1], {32'h0, 32'hFFFF_FFFF, 40'h0}, 12'hF00, 4'h8, 1'b1);
+  endtask
+
+  // after a core reset: rewrite what a dropped command left unsure, then enable the sets again
+  task automatic restore_tables();
+    int kinds[$];
+    int sets[$];
+    int indices[$];
+    model.unsure_elements(kinds, sets, indices);
+    foreach (kinds[i]) begin
+      case (kinds[i])
+        CHANGE_RULE: queue_row(sets[i], OP_WRITE_RULE, indices[i], images[sets[i]].leaf_payload(indices[i]));
+        CHANGE_TREE: queue_row(sets[i], OP_WRITE_TREE, indices[i], images[sets[i]].row_payload(indices[i]));
+        CHANGE_LEVEL1: queue_separators(sets[i], OP_WRITE_LEVEL1, indices[i], images[sets[i]].level1[indices[i]]);
+        default: queue_separators(sets[i], OP_WRITE_LEVEL2, indices[i], images[sets[i]].level2[indices[i]]);
+      endcase
+    end
+    run_work(1'b1);
+    write_config(1, images[1].field, 1'b1);
+    write_config(3, images[3].field, 1'b1);
+    restore_entries();
+  endtask
+
+  // reset pulses of the minimum length that end just before a falling edge of cfg_clk, where the
+  // next access starts, and away from a rising edge of core_clk, where the next key is sampled
+  function automatic real pulse_start(real earliest);
+    real start;
+    real release_time;
+    real phase_in_cycle;
+    start = cfg_pulse_start(earliest, RESET_NS);
+    release_time = start + RESET_NS;
+    phase_in_cycle = release_time - core_period / 2.0 - $floor((release_time - core_period / 2.0) / core_period) * core_period;
+    if (phase_in_cycle < 0.06 || phase_in_cycle > core_period - 0.06) start -= 0.15;
+    return start;
+  endfunction
+
+  task automatic core_reset_now();
+    wait_until(pulse_start($realtime));
+    core_reset_pulse(RESET_NS);
+  endtask
+
+  task automatic cfg_reset_now();
+    wait_until(pulse_start($realtime));
+    cfg_reset_pulse(RESET_NS);
+  endtask
+
+  // both resets, the register port's starting offset_ns after the core's
+  task automatic both_resets_now(real offset_ns);
+    real start;
+    start = pulse_start($realtime + (offset_ns < 0.0 ? -offset_ns : 0.0)) - (offset_ns > 0.0 ? offset_ns : 0.0);
+    fork
+      begin
+        wait_until(start);
+        core_reset_pulse(RESET_NS);
+      end
+      begin
+        wait_until(start + offset_ns);
+        cfg_reset_pulse(RESET_NS);
+      end
+    join
+  endtask
+
+  // a reset (1 core, 2 register port, 3 both) that starts in cycle k of an access
+  task automatic access_with_reset(bit write, bit [15:0] address, bit [31:0] data, int k, int which, real offset_ns);
+    fork
+      begin
+        bit [31:0] rdata;
+        bit aborted;
+        port_access(write, address, data, 0, rdata, aborted);
+      end
+      begin
+        wait (port_state == PORT_REQUEST);
+        wait_cfg(k);
+        if (which == 1) core_reset_now();
+        else if (which == 2) cfg_reset_now();
+        else both_resets_now(offset_ns);
+      end
+    join
+  endtask
+
   task automatic test_core_reset();
+    small_tables();
+    write_reg(REG_DEFAULT_ACTION, 32'h7);
+    load_percent = 100;
+    wait_core(80);
+
+    phase("core reset alone in mid-traffic, and an access in the first cycle after it");
+    core_reset_now();
+    expect_reg(REG_SET_CONFIG + 16'd1, 32'h0, "first access after the core reset");
+    expect_reg(REG_DEFAULT_ACTION, 32'h0, "DEFAULT_ACTION after the core reset");
+    check_reg(REG_STATUS);
+    check_reg(REG_FATAL_COUNT);
+    restore_tables();
+    wait_core(100);
+
+    phase("core reset in each cycle of a register transfer");
+    for (int k = 0; k < 12; k++) begin
+      case (k % 3)
+        0: access_with_reset(1'b1, REG_DEFAULT_ACTION, 32'(k + 1), k, 1, 0.0);
+        1: access_with_reset(1'b0, REG_SET_CONFIG + 16'd1, 32'h0, k, 1, 0.0);
+        default: begin
+          stage_payload(images[3].leaf_payload(508), 8);
+          access_with_reset(1'b1, REG_COMMAND, command_word(OP_WRITE_RULE, 3, 508, 0), k, 1, 0.0);
+        end
+      endcase
+      expect_reg(REG_DEFAULT_ACTION, 32'h0, "first access after a core reset in a transfer");
+      check_reg(REG_STATUS);
+      restore_tables();
+      wait_core(40);
+    end
+
+    phase("a request raised during the core reset waits for its end");
+    fork
+      core_reset_now();
+      begin
+        wait (core_rst_n === 1'b0);
+        #(25.0);
+        check_reg(REG_ID);
+        check_reg(REG_CAPS);
+      end
+    join
+    restore_tables();
+    wait_core(100);
+    drain();
   endtask
 
   task automatic test_cfg_reset();
+    small_tables();
+    load_percent = 100;
+    wait_core(60);
+
+    phase("register port reset alone in mid-traffic, and an access in the first cycle after it");
+    cfg_reset_now();
+    expect_reg(REG_ID, 32'h5041_4331, "first access after the register port reset");
+    check_reg(REG_SET_CONFIG + 16'd3);
+
+    phase("register port reset in each cycle of a register transfer");
+    for (int k = 0; k < 12; k++) begin
+      case (k % 3)
+        0: begin
+          access_with_reset(1'b1, REG_STAGE + 16'd3, random.next32(), k, 2, 0.0);
+          check_reg(REG_STAGE + 16'd3);
+        end
+        1: begin
+          access_with_reset(1'b0, REG_SET_CONFIG + 16'd3, 32'h0, k, 2, 0.0);
+          check_reg(REG_ID);
+        end
+        default: begin
+          // the tree row has no slot under full traffic, so a second execution would be refused
+          stage_payload(images[3].row_payload(63), 8);
+          access_with_reset(1'b1, REG_COMMAND, command_word(OP_WRITE_TREE, 3, 63, 0), k, 2, 0.0);
+          expect_reg(REG_COMMAND_ERROR, 32'h0, "a command cut by the register port reset ran twice");
+          check_reg(REG_STATUS);
+          load_percent = 85;
+          wait_idle(32'h8, 100);
+          stage_payload(images[3].row_payload(63), 8);
+          send_command(OP_WRITE_TREE, 3, 63, 0);
+          wait_idle(32'h8, 100);
+          load_percent = 100;
+        end
+      endcase
+    end
+    wait_core(100);
+    drain();
+    check_reg(REG_FATAL_COUNT);
   endtask
 
   task automatic test_both_resets();
+    real offsets[$];
+    small_tables();
+    load_percent = 100;
+    wait_core(60);
+    offsets = '{0.0, 10.0, -10.0, 25.0, -25.0, 39.0, -39.0, 2.5, -2.5, 0.0};
+    foreach (offsets[i]) begin
+      phase($sformatf("both resets, the register port's %0.1f ns after the core's, in cycle %0d of a transfer", offsets[i], i));
+      if (i % 2 == 0) access_with_reset(1'b1, REG_STAGE + 16'd2, random.next32(), i, 3, offsets[i]);
+      else access_with_reset(1'b0, REG_DEFAULT_ACTION, 32'h0, i, 3, offsets[i]);
+      expect_reg(REG_STAGE + 16'd2, 32'h0, "first access after both resets");
+      restore_tables();
+      wait_core(60);
+    end
+    drain();
+  endtask
+
+  // the old and new classification of a key during a live change of set 5
+  rule_t insertion_before[$];
+  rule_t insertion_after[$];
+
+  function automatic bit [3:0] classify(rule_t rules[$], bit [103:0] key, output bit hit);
+    hit = 1'b0;
+    foreach (rules[i]) begin
+      if (rule_matches(rules[i], key)) begin
+        hit = 1'b1;
+        return rules[i].action;
+      end
+    end
+    return model.reg_default_action;
+  endfunction
+
+  function automatic void check_insertion(bit [103:0] key, verdict_t verdict);
+    bit hit_before;
+    bit hit_after;
+    bit [3:0] before_action;
+    bit [3:0] after_action;
+    before_action = classify(insertion_before, key, hit_before);
+    after_action = classify(insertion_after, key, hit_after);
+    if (!((verdict.hit == hit_before && verdict.action == before_action) || (verdict.hit == hit_after && verdict.action == after_action))) begin
+      fail($sformatf("live change: key %h gave hit %0d action %0d, which neither the old nor the new list gives", key, verdict.hit, verdict.action));
+    end
+  endfunction
+
+  task automatic live_step(int op, int row, payload_t payload);
+    stage_payload(payload, 8);
+    send_command(op, 5, row, 0);
+    wait_idle(32'h20, 200);
   endtask
 
   task automatic test_cases();
+    int leaf;
+    row_t bits;
+    payload_t first;
+    payload_t second;
+    rule_t rule_a;
+    rule_t rule_b;
+    rule_t rule_c;
+    set_image old_image;
+    set_image new_image;
+    small_tables();
+
+    phase("a second command to a busy set is refused and the pending one is kept");
+    load_percent = 100;
+    wait_core(40);
+    stage_payload(images[3].row_payload(63), 8);
+    send_command(OP_WRITE_TREE, 3, 63, 0);
+    model.busy_stuck[3] = 1'b1;
+    leaf = 506 + random.below(6);
+    stage_payload(rule_payload(changed_rule(images[3].rules[leaf])), 8);
+    send_command(OP_WRITE_RULE, 3, leaf, 0);
+    expect_reg(REG_COMMAND_ERROR, 32'h1, "command to a busy set");
+    check_reg(REG_STATUS);
+    send_command(OP_READ_TREE, 1, 63, 1);
+    model.busy_stuck[1] = 1'b1;
+    model.read_stuck = 1'b1;
+    send_command(OP_READ_RULE, 3, leaf, 0);
+    send_command(OP_READ_RULE, 4, 3, 0);
+    expect_reg(REG_COMMAND_ERROR, 32'h3, "row read while another is in flight");
+    check_reg(REG_STATUS);
+    write_reg(REG_COMMAND_ERROR, 32'h1);
+    expect_reg(REG_COMMAND_ERROR, 32'h2, "COMMAND_ERROR bit 0 cleared");
+    write_reg(REG_COMMAND_ERROR, 32'h2);
+    expect_reg(REG_COMMAND_ERROR, 32'h0, "COMMAND_ERROR bit 1 cleared");
+    model.busy_stuck[1] = 1'b0;
+    model.busy_stuck[3] = 1'b0;
+    model.read_stuck = 1'b0;
+    drain();
+    wait_idle(32'h10A, 100);
+    for (int w = 0; w < 8; w++) check_reg(REG_READBACK + 16'(w));
+    read_row(3, 1'b0, leaf, 0, bits);
+    if (bits != encode_row(images[3].leaf_payload(leaf))) fail("a refused command changed the row");
+
+    phase("a live set changed in the safe order under traffic, with no wrong result");
+    write_config(1, images[1].field, 1'b0);
+    write_config(3, images[3].field, 1'b0);
+    write_dependent(4, entry_values[0], {32'hFFFF_0000, 72'h0}, 12'h0A0, 4'h3, 1'b0);
+    write_dependent(9, entry_values[1], {32'h0, 32'hFFFF_FFFF, 40'h0}, 12'hF00, 4'h8, 1'b0);
+    rule_a = range_rule(3, 10, 19, 12'h100, 4'h1);
+    rule_b = range_rule(3, 30, 39, 12'h100, 4'h2);
+    rule_c = range_rule(3, 20, 29, 12'h100, 4'h3);
+    old_image = new(3);
+    old_image.place(510, rule_a);
+    old_image.place(511, rule_b);
+    old_image.compile();
+    new_image = new(3);
+    new_image.place(509, rule_a);
+    new_image.place(510, rule_c);
+    new_image.place(511, rule_b);
+    new_image.compile();
+    // the padding leaf that the new tree row reaches is written with the set
+    old_image.use_leaf[508] = 1'b1;
+    images[5] = old_image;
+    load_sets(6'b100000, 1'b1);
+    clear_keys();
+    for (int port = 0; port < 46; port++) add_key(key_with_field(random_key(random), 3, 32'(port)));
+    insertion_before = '{rule_a, rule_b};
+    insertion_after = '{rule_a, rule_b, rule_c};
+    insertion_active = 1'b1;
+    result_hook = 1'b1;
+    load_percent = 90;
+    wait_core(100);
+    live_step(OP_WRITE_RULE, 509, new_image.leaf_payload(509));
+    wait_core(50);
+    live_step(OP_WRITE_TREE, 63, new_image.row_payload(63));
+    wait_core(50);
+    live_step(OP_WRITE_RULE, 510, new_image.leaf_payload(510));
+    wait_core(100);
+
+    // removal in the reverse order
+    insertion_before = '{rule_a, rule_b, rule_c};
+    insertion_after = '{rule_a, rule_b};
+    live_step(OP_WRITE_RULE, 510, old_image.leaf_payload(510));
+    wait_core(50);
+    live_step(OP_WRITE_TREE, 63, old_image.row_payload(63));
+    wait_core(50);
+    live_step(OP_WRITE_RULE, 509, old_image.leaf_payload(509));
+    wait_core(100);
+    drain();
+    images[5] = old_image;
+    insertion_active = 1'b0;
+    result_hook = 1'b0;
+
+    phase("a core reset while reg_req stays high after an acknowledged commit does not commit it twice");
+    write_config(1, images[1].field, 1'b1);
+    write_config(3, images[3].field, 1'b1);
+    first = rule_payload(changed_rule(images[3].rules[leaf]));
+    second = rule_payload(changed_rule(images[3].rules[leaf]));
+    stage_payload(first, 8);
+    send_command(OP_WRITE_RULE, 3, leaf, 0);
+    wait_idle(32'h8, 40);
+    stage_payload(second, 8);
+    fork
+      begin
+        bit [31:0] rdata;
+        bit aborted;
+        port_access(1'b1, REG_COMMAND, command_word(OP_WRITE_RULE, 3, leaf, 0), 24, rdata, aborted);
+      end
+      begin
+        wait (port_state == PORT_HOLD);
+        wait_cfg(3);
+        core_reset_now();
+      end
+    join
+    expect_reg(REG_COMMAND_ERROR, 32'h0, "after the core reset with the request held");
+    check_reg(REG_STATUS);
+    wait_core(200);
+    for (int lane = 0; lane < 2; lane++) begin
+      read_row(3, 1'b0, leaf, lane, bits);
+      if (bits != encode_row(first) && bits != encode_row(second)) fail($sformatf("leaf %0d lane %0d was written again after the core reset", leaf, lane));
+    end
+    check_reg(REG_STATUS);
   endtask
 
-  bit insertion_active = 1'b0;
-
-  function automatic void check_insertion(bit [103:0] key, verdict_t verdict);
-  endfunction
-
+  // random tables and random software actions under random traffic
   task automatic test_random();
+    int steps;
+    int broken_set;
+    int broken_leaf;
+    if (!$value$plusargs("steps=%d", steps)) steps = 60;
+    for (int s = 0; s < 6; s++) begin
+      int field;
+      field = random.below(5);
+      images[s] = make_image(field, 2 + random.below(6), random.chance(30) ? 64 + random.below(448) : 0);
+    end
+    load_sets(6'b111111, 1'b1);
+    clear_keys();
+    for (int s = 0; s < 6; s++) add_image_keys(images[s], 1);
+    for (int e = 0; e < 16; e++) begin
+      if (random.chance(40)) begin
+        bit [103:0] value;
+        value = random_key(random);
+        write_dependent(e, value, {random.next32() | 32'hF000_0000, random.next32(), random.next32(), random.next32()[7:0]},
+                        random.next32()[11:0], random.next32()[3:0], 1'b1);
+        add_key(value);
+      end
+    end
+    for (int i = 0; i < 8; i++) add_key(random_key(random));
+    broken_set = -1;
+    broken_leaf = 0;
+
+    for (int step = 0; step < steps; step++) begin
+      int s;
+      int choice;
+      s = random.below(6);
+      choice = random.below(11);
+      case (choice)
+        0: load_percent = random.chance(50) ? 100 : 25 * random.below(4);
+        1: write_reg(REG_DEFAULT_ACTION, random.next32());
+        2: write_reg(REG_ERROR_ACTION, random.next32());
+        3: write_config(s, images[s].field, random.chance(70));
+        4: begin
+          int e;
+          e = random.below(16);
+          write_dependent(e, model.dependent_entry(e).value, random.chance(50) ? model.dependent_entry(e).mask : {random.next32(), 72'h0},
+                          random.next32()[11:0], random.next32()[3:0], random.chance(60));
+        end
+        5, 6: begin
+          // a rule keeps its bound on the field, so the tree stays as it is
+          int leaf;
+          int saved;
+          leaf = placed_leaf(images[s], random.below(8));
+          if (!images[s].placed[leaf]) continue;
+          saved = load_percent;
+          if (load_percent == 100) load_percent = 90;
+          wait_idle(32'h1 << s, 200);
+          commit_rule(s, leaf, changed_rule(images[s].rules[leaf]));
+          wait_idle(32'h1 << s, 200);
+          load_percent = saved;
+        end
+        7: begin
+          int saved;
+          saved = load_percent;
+          if (load_percent == 100) load_percent = 90;
+          if (broken_set >= 0) begin
+            write_row(broken_set, 1'b0, broken_leaf, images[broken_set].leaf_payload(broken_leaf), -1, -1);
+            broken_set = -1;
+          end else begin
+            int position;
+            broken_set = s;
+            broken_leaf = placed_leaf(images[s], random.below(8));
+            position = random.below(252);
+            write_row(s, 1'b0, broken_leaf, images[s].leaf_payload(broken_leaf), position, random.chance(50) ? position + 4 : -1);
+          end
+          load_percent = saved;
+        end
+        8: begin
+          bit [15:0] registers[$];
+          registers = '{REG_STATUS, REG_COMMAND_ERROR, REG_CORRECTED_COUNT, REG_FATAL_COUNT, REG_FATAL_STATUS,
+                        REG_CORRECTED_STATUS, REG_DEFAULT_ACTION, REG_SET_CONFIG + 16'(s), REG_DEP + 16'(16 * s + 8)};
+          check_reg(registers[random.below(registers.size())]);
+        end
+        9: begin
+          bit [15:0] registers[$];
+          registers = '{REG_CORRECTED_COUNT, REG_FATAL_COUNT, REG_FATAL_STATUS, REG_CORRECTED_STATUS};
+          write_reg(registers[random.below(registers.size())], random.next32());
+        end
+        default: wait_core(20 + random.below(200));
+      endcase
+    end
+    drain();
+    check_reg(REG_CORRECTED_COUNT);
+    check_reg(REG_FATAL_COUNT);
+    check_reg(REG_FATAL_STATUS);
+    check_reg(REG_CORRECTED_STATUS);
+    check_reg(REG_STATUS);
   endtask
 
