@@ -29,6 +29,7 @@ module dependent_match #(
   // the match waits until edge 7, so the select ends at edge 11 in time for
   // the column-0 merge
   localparam int MATCH_DELAY = 7;
+  localparam int PIECES = 8;
 
   logic [103:0] entry_value [ENTRIES];
   logic [103:0] entry_mask [ENTRIES];
@@ -108,8 +109,11 @@ module dependent_match #(
   end
 
   // entry read, over two cycles
-  logic [31:0] read_group [4];
-  logic [1:0]  read_group_select;
+  // The word is picked next to each pair of entries in the first cycle and
+  // the pair in the second, so the wire to the update engine starts from a
+  // register.
+  logic [31:0] read_pair [8];
+  logic [2:0]  read_pair_select;
 
   function automatic logic [31:0] entry_word(input logic [3:0] entry, input logic [3:0] word);
     case (word)
@@ -123,13 +127,15 @@ module dependent_match #(
   endfunction
 
   always_ff @(posedge core_clk) begin
-    for (int group = 0; group < 4; group++) begin
-      read_group[group] <= entry_word({2'(group), read_entry[1:0]}, read_word);
+    for (int pair = 0; pair < 8; pair++) begin
+      read_pair[pair] <= entry_word({3'(pair), read_entry[0]}, read_word);
     end
-    read_group_select <= read_entry[3:2];
+    read_pair_select <= read_entry[3:1];
   end
 
-  assign read_data = read_group[read_group_select];
+  always_ff @(posedge core_clk) begin
+    read_data <= read_pair[read_pair_select];
+  end
 
   // parity check
   logic [ENTRIES-1:0] entry_parity_error;
@@ -145,13 +151,16 @@ module dependent_match #(
     end
   end
 
-  always_comb begin
+  // The entry checks and their OR take a register each, because the entries
+  // spread over the array. A lookup whose key arrives within a few cycles of a
+  // DEP write may see the old or the new error state.
+  always_ff @(posedge core_clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      entry_parity_error[e] = (^value_word_parity[e] ^ parity_value[e])
-                            | (^mask_word_parity[e] ^ parity_mask[e])
-                            | (^entry_priority[e] ^ parity_priority[e])
-                            | (^entry_action[e] ^ parity_action[e])
-                            | (entry_valid[e] ^ parity_valid[e]);
+      entry_parity_error[e] <= (^value_word_parity[e] ^ parity_value[e])
+                             | (^mask_word_parity[e] ^ parity_mask[e])
+                             | (^entry_priority[e] ^ parity_priority[e])
+                             | (^entry_action[e] ^ parity_action[e])
+                             | (entry_valid[e] ^ parity_valid[e]);
     end
   end
 
@@ -174,7 +183,7 @@ module dependent_match #(
 
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
     logic [103:0]       key;
-    logic [ENTRIES-1:0] match_line [1:MATCH_DELAY];
+    logic [ENTRIES-1:0] match_line [2:MATCH_DELAY];
 
     logic [7:0]         eight_match;
     logic [11:0]        eight_priority [8];
@@ -198,12 +207,23 @@ module dependent_match #(
 
     assign key = key_tuple[104*lane +: 104];
 
-    // edge 1 compare, then wait
+    // edge 1 compares 13-bit slices, edge 2 joins them, then wait
+    logic [PIECES-1:0]  piece_match [ENTRIES];
+
     always_ff @(posedge core_clk) begin
       for (int e = 0; e < ENTRIES; e++) begin
-        match_line[1][e] <= entry_valid[e] & ~|((key ^ entry_value[e]) & entry_mask[e]);
+        piece_match[e][0] <= entry_valid[e] & ~|((key[12:0] ^ entry_value[e][12:0]) & entry_mask[e][12:0]);
+        for (int piece = 1; piece < PIECES; piece++) begin
+          piece_match[e][piece] <= ~|((key[13*piece +: 13] ^ entry_value[e][13*piece +: 13]) & entry_mask[e][13*piece +: 13]);
+        end
       end
-      for (int stage = 2; stage <= MATCH_DELAY; stage++) begin
+    end
+
+    always_ff @(posedge core_clk) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        match_line[2][e] <= &piece_match[e];
+      end
+      for (int stage = 3; stage <= MATCH_DELAY; stage++) begin
         match_line[stage] <= match_line[stage - 1];
       end
     end

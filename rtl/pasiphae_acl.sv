@@ -100,13 +100,15 @@ module pasiphae_acl #(
     column_key_tuple[2] <= column_key_tuple[1];
   end
 
-  // lookup valid and tag, edges 1 to 14
+  // lookup valid and tag, edges 1 to 11, then one register per column
   // Stage 1 has no reset, so a key sampled on the edge at which the reset
   // synchronizer first sees the release still gives a result. Stage 2 is held
   // clear for the whole reset, which is longer than the line, so the later
   // stages need no reset of their own.
-  logic [LANES-1:0]   lookup_valid [1:14];
-  logic [16*LANES-1:0] lookup_tag [1:14];
+  logic [LANES-1:0]    lookup_valid [1:11];
+  logic [16*LANES-1:0] lookup_tag [1:11];
+  logic [LANES-1:0]    column_valid [3];
+  logic [16*LANES-1:0] column_tag [3];
 
   always_ff @(posedge core_clk) begin
     lookup_valid[1] <= ingress_valid;
@@ -115,16 +117,22 @@ module pasiphae_acl #(
     end else begin
       lookup_valid[2] <= lookup_valid[1];
     end
-    for (int stage = 3; stage <= 14; stage++) begin
+    for (int stage = 3; stage <= 11; stage++) begin
       lookup_valid[stage] <= lookup_valid[stage - 1];
     end
+    column_valid[0] <= lookup_valid[11];
+    column_valid[1] <= column_valid[0];
+    column_valid[2] <= column_valid[1];
   end
 
   always_ff @(posedge core_clk) begin
     lookup_tag[1] <= ingress_tag;
-    for (int stage = 2; stage <= 14; stage++) begin
+    for (int stage = 2; stage <= 11; stage++) begin
       lookup_tag[stage] <= lookup_tag[stage - 1];
     end
+    column_tag[0] <= lookup_tag[11];
+    column_tag[1] <= column_tag[0];
+    column_tag[2] <= column_tag[1];
   end
 
   // register bridge and update engine
@@ -683,16 +691,22 @@ module pasiphae_acl #(
     );
   end
 
-  // output registers, edge 15
-  // copies of the two action registers kept at the east end
-  logic [3:0] output_default_action;
-  logic [3:0] output_error_action;
+  // action copies, one register per column
+  // A written action reaches the last copy three cycles after the write, so
+  // results that leave four cycles after it take the new value.
+  logic [3:0] column_default_action [3];
+  logic [3:0] column_error_action [3];
 
   always_ff @(posedge core_clk) begin
-    output_default_action <= default_action;
-    output_error_action <= error_action;
+    column_default_action[0] <= default_action;
+    column_error_action[0] <= error_action;
+    for (int column = 1; column < 3; column++) begin
+      column_default_action[column] <= column_default_action[column - 1];
+      column_error_action[column] <= column_error_action[column - 1];
+    end
   end
 
+  // output registers, edge 15
   logic [LANES-1:0]     result_valid;
   logic [LANES-1:0]     result_hit;
   logic [12*LANES-1:0]  result_index;
@@ -704,7 +718,7 @@ module pasiphae_acl #(
     logic error;
     logic hit;
 
-    assign valid = lookup_valid[14][lane];
+    assign valid = column_valid[2][lane];
     assign error = best_error[3][lane];
     assign hit = best_hit[3][lane];
 
@@ -719,16 +733,16 @@ module pasiphae_acl #(
         result_valid[lane] <= 1'b1;
         result_hit[lane] <= error | hit;
         result_index[12*lane +: 12] <= (error | hit) ? {best_set[3][3*lane +: 3], best_leaf[3][9*lane +: 9]} : 12'h0;
-        result_action[4*lane +: 4] <= error ? output_error_action : (hit ? best_action[3][4*lane +: 4] : output_default_action);
-        result_tag[16*lane +: 16] <= lookup_tag[14][16*lane +: 16];
+        result_action[4*lane +: 4] <= error ? column_error_action[2] : (hit ? best_action[3][4*lane +: 4] : column_default_action[2]);
+        result_tag[16*lane +: 16] <= column_tag[2][16*lane +: 16];
       end
     end
   end
 
   // lookup events for the counters, one per lookup
   always_ff @(posedge core_clk) begin
-    lookup_corrected <= lookup_valid[14] & best_corrected[3];
-    lookup_fatal <= lookup_valid[14] & best_error[3];
+    lookup_corrected <= column_valid[2] & best_corrected[3];
+    lookup_fatal <= column_valid[2] & best_error[3];
   end
 
   assign res0_valid = result_valid[0];

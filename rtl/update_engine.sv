@@ -509,7 +509,6 @@ module update_engine #(
   logic        read_is_write;
   logic [31:0] read_low;
   logic [31:0] read_low_held;
-  logic [31:0] read_dependent_held;
 
   function automatic logic [31:0] status_word(input logic valid, input logic [15:0] status);
     return {valid, 4'h0, status[15:13], 1'b0, status[12:10], 3'h0, status[9], 7'h0, status[8:0]};
@@ -546,7 +545,6 @@ module update_engine #(
 
   always_ff @(posedge core_clk) begin
     read_low_held <= low_page ? read_low : 32'h0;
-    read_dependent_held <= dependent_rdata;
     read_from_dependent <= dependent_page;
     read_is_write <= request_write;
   end
@@ -565,7 +563,7 @@ module update_engine #(
     if (read_is_write) begin
       access_rdata <= 32'h0;
     end else if (read_from_dependent) begin
-      access_rdata <= read_dependent_held;
+      access_rdata <= dependent_rdata;
     end else begin
       access_rdata <= read_low_held;
     end
