@@ -35,8 +35,11 @@ check-layout: layout-set_engine layout-pasiphae_acl
 
 # the gate must fail on a negative slack that the pending list leaves out
 check-layout-bad:
+	@mkdir -p build
 	@if python3 scripts/check_layout_results.py --root tests/cases/layout_results_bad \
-		set_engine_placed_setup pasiphae_acl_placed_setup; then \
+		set_engine_placed_setup pasiphae_acl_placed_setup > build/check_layout_bad.log 2>&1; then \
+		cat build/check_layout_bad.log; \
 		echo "the layout gate passed a negative slack that no pending row lists"; exit 1; fi
+	@echo "the layout gate rejects the bad case: $$(grep -c '^FAIL' build/check_layout_bad.log) faults"
 
 signoff:
