@@ -44,6 +44,8 @@ module dependent_match #(
 
   logic [3:0]   value_word_parity [ENTRIES];
   logic [3:0]   mask_word_parity [ENTRIES];
+  logic         late_parity_value [ENTRIES];
+  logic         late_parity_mask [ENTRIES];
   logic         parity_error;
 
   // entry writes
@@ -151,13 +153,22 @@ module dependent_match #(
     end
   end
 
+  // The stored value and mask parities are checked one cycle late, like the
+  // word parities, so a write never shows a false error for one cycle.
+  always_ff @(posedge core_clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      late_parity_value[e] <= parity_value[e];
+      late_parity_mask[e] <= parity_mask[e];
+    end
+  end
+
   // The entry checks and their OR take a register each, because the entries
   // spread over the array. A lookup whose key arrives within a few cycles of a
   // DEP write may see the old or the new error state.
   always_ff @(posedge core_clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      entry_parity_error[e] <= (^value_word_parity[e] ^ parity_value[e])
-                             | (^mask_word_parity[e] ^ parity_mask[e])
+      entry_parity_error[e] <= (^value_word_parity[e] ^ late_parity_value[e])
+                             | (^mask_word_parity[e] ^ late_parity_mask[e])
                              | (^entry_priority[e] ^ parity_priority[e])
                              | (^entry_action[e] ^ parity_action[e])
                              | (entry_valid[e] ^ parity_valid[e]);
