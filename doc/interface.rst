@@ -205,9 +205,9 @@ one from the dependent array. The result is chosen among them as follows.
      - 0
      - ``DEFAULT_ACTION``
 
-``DEFAULT_ACTION`` and ``ERROR_ACTION`` are read when the result is formed, so
-a write to either takes effect for results that leave at least four cycles
-after the register write completes in the core domain.
+``DEFAULT_ACTION`` and ``ERROR_ACTION`` are copied east along the spine, so a
+write to either takes effect for results that leave four or more core cycles
+after the register changes in the core domain.
 
 Set lookup
 ~~~~~~~~~~
@@ -263,7 +263,9 @@ lower entry number.
 
 A parity error in any field of any entry, valid or not, matching or not,
 makes the dependent array give an error candidate for every lookup while the
-error stays.
+error stays. A lookup whose key arrives within four core cycles of a ``DEP``
+write may see the entry and its error state before or after the write, and
+a write never gives an error that neither state has.
 
 Table formats
 -------------

@@ -62,8 +62,12 @@ The key to result latency is 15 cycles against the limit of 22. Because the
 keys reach column *c* one edge after column *c* − 1 and the running best
 leaves column *c* one edge later too, every partition's result meets the
 running best on the same edge, and one key bus and one result bus per lane
-cross each cut of the spine. The dependent match has edges 1 to 11 for its
-compare and priority select, and the tag and valid travel in a delay line.
+cross each cut of the spine. The dependent match takes the key again in a
+register of its own at edge 1, beside the array, compares 13-bit slices of
+every entry at edge 2 and joins them at edge 3, and selects the highest
+priority over edges 8 to 11. The tag and valid travel in a delay line whose
+last three stages are column registers, and the default and error actions
+reach the output registers through one register per column.
 
 Partition pipeline
 ------------------
