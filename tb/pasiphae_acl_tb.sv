@@ -567,7 +567,7 @@ module pasiphae_acl_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if ($value$plusargs("period_ns=%f", period_ns)) core_period = period_ns;
-    if (!$value$plusargs("watchdog_ns=%f", watchdog_ns)) watchdog_ns = 2000000.0;
+    if (!$value$plusargs("watchdog_ns=%f", watchdog_ns)) watchdog_ns = 400000.0;
     random = new(64'(seed) * 64'd7919 + 64'(test_name.len()));
     model = new();
     cfg_phase = 0.1 + real'(random.below(4800)) / 1000.0;
@@ -599,6 +599,15 @@ module pasiphae_acl_tb;
         finish_bench();
       end
     join_none
+
+    // gate-level runs fill variables at random, so the key line starts empty
+    for (int slot = 0; slot < 32; slot++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        line[lane][slot] = '0;
+        line_unsure[lane][slot] = 1'b0;
+        line_verdict_count[lane][slot] = 0;
+      end
+    end
 
     // both resets from the start; outputs are judged once they have acted
     started = 1'b1;

@@ -329,6 +329,15 @@
     burst(60);
     check_reg(REG_FATAL_COUNT);
 
+    // parity of a valid entry that matches some keys
+    clear_error_registers();
+    write_reg(REG_INJECT, inject_word(random.below(256), -1));
+    write_reg(REG_DEP + 16'd16 * 2 + 16'd1, model.reg_dep[2][1]);
+    add_key(model.dependent_entry(2).value);
+    burst(60);
+    check_errors("parity of a valid dependent entry", 1'b0, 1'b1);
+    write_reg(REG_DEP + 16'd16 * 2 + 16'd1, model.reg_dep[2][1]);
+
     // parity of a dependent entry that is not valid: every lookup, and the status keeps the first
     phase("parity of a dependent entry that is not valid: every lookup, and the status keeps the first");
     clear_error_registers();
