@@ -28,8 +28,10 @@ their plusargs in ``design.json``.
        slot is counted at each macro's own stage, and a lookup that reads
        the other rule bank leaves a slot. The integration notes give the
        idle rate that updates and scrub need.
-     - Bench run ``test=update``: rows committed under full traffic, and a
-       set disabled, rewritten and enabled again under full traffic
+     - Bench run ``test=updates``: rows committed under full traffic in
+       the bank that no lookup reads and in the one that every lookup
+       reads, a tree row waiting for a slot, and a set disabled, rewritten
+       and enabled again under full traffic
    * - R2
      - A register transfer held on the core side for an unbounded time
        completes after a ``cfg_rst_n`` pulse and acknowledges a later
@@ -38,9 +40,10 @@ their plusargs in ``design.json``.
      - Every access completes in a bounded number of core cycles. Either
        reset clears the handshake, and the minimum reset length of 40 ns is
        derived from that bound and the synchronizers.
-     - Bench run ``test=resets``: each reset alone in each cycle of a
-       transfer, both together, from a random start, and an access in the
-       first cycle after each reset
+     - Bench runs ``test=core_reset``, ``test=cfg_reset`` and
+       ``test=both_resets``: each reset alone in mid-traffic and in each
+       cycle of a transfer, both together, and an access in the first cycle
+       after each reset; ``test=random`` from a random start
    * - R3
      - An upset in a level-2 separator sends keys one node too low and they
        miss with the default action. Nothing is counted and scrub never
@@ -59,7 +62,7 @@ their plusargs in ``design.json``.
      - Medium
      - Real rules stand at leaves 512 − *n* to 511, and padding below them
        has lower bound 0 and an invalid row.
-     - Bench run ``test=corners`` and the model's cases
+     - Bench run ``test=padding`` and the model's cases
        (``tests/cases``): all-ones and all-zeros fields against a partly
        filled set and an empty set
    * - R5
@@ -88,8 +91,8 @@ their plusargs in ``design.json``.
        access is acknowledged with read data 0 and never executed after the
        reset, and the core side waits for the request to fall before taking
        another.
-     - Bench run ``test=resets``: core reset with ``reg_req`` held after an
-       acknowledged commit
+     - Bench run ``test=cases``: a core reset while ``reg_req`` stays high
+       after an acknowledged commit
    * - B2
      - Inserting a rule into a live set moves its neighbour to another leaf.
        Either write order lets keys reach a leaf that no longer holds their
@@ -99,7 +102,7 @@ their plusargs in ``design.json``.
      - The specification gives the write order for insertion and removal. A
        tree row or separator write reports done only after every lookup that
        read the old contents has passed its rule read.
-     - Bench run ``test=update``: insertion in that order under full
+     - Bench run ``test=cases``: a live set changed in that order under
        traffic, with every result checked
    * - B3
      - Clock cells at SS get only the 5% OCV derate, not the 7% aging, so a
@@ -128,4 +131,4 @@ their plusargs in ``design.json``.
      - Each set holds its command and a copy of the payload. A command to a
        busy set is acknowledged, refused with a sticky error bit, and leaves
        the pending command unchanged.
-     - Bench run ``test=update``: a second command to a busy set
+     - Bench run ``test=cases``: a second command to a busy set
