@@ -64,50 +64,77 @@ module dependent_match #(
     written_mask_parity[write_word[1:0]] = write_data_parity;
   end
 
-  always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      for (int e = 0; e < ENTRIES; e++) begin
-        entry_value[e] <= '0;
-        entry_mask[e] <= '0;
-        entry_priority[e] <= '0;
-        entry_action[e] <= '0;
-        entry_valid[e] <= 1'b0;
-        parity_value[e] <= 1'b0;
-        parity_mask[e] <= 1'b0;
-        parity_priority[e] <= 1'b0;
-        parity_action[e] <= 1'b0;
-        parity_valid[e] <= 1'b0;
+  // Each entry has its own registers and write decode. A write through a
+  // variable entry index and a variable word slice was lost by one reading
+  // of the RTL, so every slice below is fixed.
+  for (genvar e = 0; e < ENTRIES; e++) begin : gen_entry
+    logic [103:0] value;
+    logic [103:0] mask;
+    logic [11:0]  priority_field;
+    logic [3:0]   action;
+    logic         valid;
+    logic         value_parity;
+    logic         mask_parity;
+    logic         priority_parity;
+    logic         action_parity;
+    logic         valid_parity;
+    logic         selected;
+
+    assign selected = write_enable && write_entry == 4'(e);
+
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        value <= '0;
+        mask <= '0;
+        priority_field <= '0;
+        action <= '0;
+        valid <= 1'b0;
+        value_parity <= 1'b0;
+        mask_parity <= 1'b0;
+        priority_parity <= 1'b0;
+        action_parity <= 1'b0;
+        valid_parity <= 1'b0;
+      end else if (selected) begin
+        case (write_word)
+          4'd0: value[31:0] <= write_data;
+          4'd1: value[63:32] <= write_data;
+          4'd2: value[95:64] <= write_data;
+          4'd3: value[103:96] <= write_data[7:0];
+          4'd4: mask[31:0] <= write_data;
+          4'd5: mask[63:32] <= write_data;
+          4'd6: mask[95:64] <= write_data;
+          4'd7: mask[103:96] <= write_data[7:0];
+          4'd8: begin
+            priority_field <= write_data[11:0];
+            action <= write_data[19:16];
+            valid <= write_data[24];
+            priority_parity <= ^write_data[11:0] ^ write_flip;
+            action_parity <= ^write_data[19:16];
+            valid_parity <= write_data[24];
+          end
+          default: begin
+          end
+        endcase
+
+        if (write_word <= 4'd3) begin
+          value_parity <= ^written_value_parity ^ write_flip;
+        end
+        if (write_word >= 4'd4 && write_word <= 4'd7) begin
+          mask_parity <= ^written_mask_parity ^ write_flip;
+        end
       end
-    end else if (write_enable) begin
-      case (write_word)
-        4'd0, 4'd1, 4'd2: begin
-          entry_value[write_entry][32*write_word[1:0] +: 32] <= write_data;
-          parity_value[write_entry] <= ^written_value_parity ^ write_flip;
-        end
-        4'd3: begin
-          entry_value[write_entry][103:96] <= write_data[7:0];
-          parity_value[write_entry] <= ^written_value_parity ^ write_flip;
-        end
-        4'd4, 4'd5, 4'd6: begin
-          entry_mask[write_entry][32*write_word[1:0] +: 32] <= write_data;
-          parity_mask[write_entry] <= ^written_mask_parity ^ write_flip;
-        end
-        4'd7: begin
-          entry_mask[write_entry][103:96] <= write_data[7:0];
-          parity_mask[write_entry] <= ^written_mask_parity ^ write_flip;
-        end
-        4'd8: begin
-          entry_priority[write_entry] <= write_data[11:0];
-          entry_action[write_entry] <= write_data[19:16];
-          entry_valid[write_entry] <= write_data[24];
-          parity_priority[write_entry] <= ^write_data[11:0] ^ write_flip;
-          parity_action[write_entry] <= ^write_data[19:16];
-          parity_valid[write_entry] <= write_data[24];
-        end
-        default: begin
-        end
-      endcase
     end
+
+    assign entry_value[e] = value;
+    assign entry_mask[e] = mask;
+    assign entry_priority[e] = priority_field;
+    assign entry_action[e] = action;
+    assign entry_valid[e] = valid;
+    assign parity_value[e] = value_parity;
+    assign parity_mask[e] = mask_parity;
+    assign parity_priority[e] = priority_parity;
+    assign parity_action[e] = action_parity;
+    assign parity_valid[e] = valid_parity;
   end
 
   // entry read, over two cycles
