@@ -220,8 +220,7 @@ module dependent_match #(
   endfunction
 
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
-    logic [103:0]       key;
-    logic [ENTRIES-1:0] match_line [2:MATCH_DELAY];
+    logic [ENTRIES-1:0] match_line [3:MATCH_DELAY];
 
     logic [7:0]         eight_match;
     logic [11:0]        eight_priority [8];
@@ -243,25 +242,35 @@ module dependent_match #(
     logic [3:0]         final_entry;
     logic [3:0]         final_action;
 
-    assign key = key_tuple[104*lane +: 104];
+    // The key is registered again beside the array at edge 1, because the
+    // ingress registers at the west edge are too far away to compare in the
+    // same cycle. Each group of four entries has its own copy, so that one
+    // key bit drives four compares rather than sixteen across the array.
+    logic [103:0]       key_copy [ENTRIES/4];
 
-    // edge 1 compares 13-bit slices, edge 2 joins them, then wait
+    always_ff @(posedge core_clk) begin
+      for (int group = 0; group < ENTRIES/4; group++) begin
+        key_copy[group] <= key_tuple[104*lane +: 104];
+      end
+    end
+
+    // edge 2 compares 13-bit slices, edge 3 joins them, then wait
     logic [PIECES-1:0]  piece_match [ENTRIES];
 
     always_ff @(posedge core_clk) begin
       for (int e = 0; e < ENTRIES; e++) begin
-        piece_match[e][0] <= entry_valid[e] & ~|((key[12:0] ^ entry_value[e][12:0]) & entry_mask[e][12:0]);
+        piece_match[e][0] <= entry_valid[e] & ~|((key_copy[e/4][12:0] ^ entry_value[e][12:0]) & entry_mask[e][12:0]);
         for (int piece = 1; piece < PIECES; piece++) begin
-          piece_match[e][piece] <= ~|((key[13*piece +: 13] ^ entry_value[e][13*piece +: 13]) & entry_mask[e][13*piece +: 13]);
+          piece_match[e][piece] <= ~|((key_copy[e/4][13*piece +: 13] ^ entry_value[e][13*piece +: 13]) & entry_mask[e][13*piece +: 13]);
         end
       end
     end
 
     always_ff @(posedge core_clk) begin
       for (int e = 0; e < ENTRIES; e++) begin
-        match_line[2][e] <= &piece_match[e];
+        match_line[3][e] <= &piece_match[e];
       end
-      for (int stage = 3; stage <= MATCH_DELAY; stage++) begin
+      for (int stage = 4; stage <= MATCH_DELAY; stage++) begin
         match_line[stage] <= match_line[stage - 1];
       end
     end

@@ -200,6 +200,14 @@ module pasiphae_acl #(
   logic [LANES-1:0]           dependent_fatal;
   logic [LANES-1:0]           lookup_corrected;
   logic [LANES-1:0]           lookup_fatal;
+  logic [6*EVENT_WIDTH-1:0]   hop_event_corrected;
+  logic [6*EVENT_WIDTH-1:0]   hop_event_fatal;
+  logic [17:0]                hop_event_table;
+  logic [5:0]                 hop_event_lane;
+  logic [53:0]                hop_event_row;
+  logic [LANES-1:0]           hop_dependent_fatal;
+  logic [LANES-1:0]           hop_lookup_corrected;
+  logic [LANES-1:0]           hop_lookup_fatal;
 
   update_engine #(
     .LANES (LANES)
@@ -239,15 +247,38 @@ module pasiphae_acl #(
     .scrub_done             (returned_scrub_done),
     .read_valid             (returned_read_valid),
     .read_word              (returned_read_word),
-    .event_corrected        (column_event_corrected),
-    .event_fatal            (column_event_fatal),
-    .event_table            (column_event_table),
-    .event_lane             (column_event_lane),
-    .event_row              (column_event_row),
-    .dependent_fatal        (dependent_fatal),
-    .lookup_corrected       (lookup_corrected),
-    .lookup_fatal           (lookup_fatal)
+    .event_corrected        (hop_event_corrected),
+    .event_fatal            (hop_event_fatal),
+    .event_table            (hop_event_table),
+    .event_lane             (hop_event_lane),
+    .event_row              (hop_event_row),
+    .dependent_fatal        (hop_dependent_fatal),
+    .lookup_corrected       (hop_lookup_corrected),
+    .lookup_fatal           (hop_lookup_fatal)
   );
+
+  // event hop
+  // Events from the eastern columns cross most of the spine to the update
+  // engine, so every event takes one more register on the way. All of them
+  // take it, so the counters and status see them in the same order.
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      hop_event_corrected <= '0;
+      hop_event_fatal <= '0;
+      hop_dependent_fatal <= '0;
+      hop_lookup_corrected <= '0;
+      hop_lookup_fatal <= '0;
+    end else begin
+      hop_event_corrected <= column_event_corrected;
+      hop_event_fatal <= column_event_fatal;
+      hop_dependent_fatal <= dependent_fatal;
+      hop_lookup_corrected <= lookup_corrected;
+      hop_lookup_fatal <= lookup_fatal;
+    end
+    hop_event_table <= column_event_table;
+    hop_event_lane <= column_event_lane;
+    hop_event_row <= column_event_row;
+  end
 
   // dependent match, result at edge 11
   logic [LANES-1:0]     dependent_error;
