@@ -150,3 +150,33 @@ without taps and macros.
      - not routed
      - 8,839
      - ``pasiphae_acl-place-1.rst``
+   * - place 8
+     - ``pasiphae_acl``
+     - global route
+     - -389
+     - -9,187
+     - not timed
+     - 1,442 places
+     - not routed
+     - not recorded
+     - ``pasiphae_acl-place-2.rst``
+   * - place 9
+     - ``pasiphae_acl``
+     - global route
+     - -77
+     - not recorded
+     - not timed
+     - 1,358 tracks
+     - not routed
+     - not recorded
+     - ``pasiphae_acl-place-2.rst``
+   * - place 10
+     - ``pasiphae_acl``
+     - global route
+     - -46.5
+     - -867
+     - not timed
+     - 469 tracks
+     - not routed
+     - 9,341
+     - ``pasiphae_acl-place-2.rst``
