@@ -41,10 +41,9 @@ partition instance or lane that no error run exercises, for example:
 
 The error and scrub runs inject upsets into sets 0 and 4 and mostly lane 0,
 so a mutant in the same logic of another set or lane is never seen. The
-others are a level-2 parity bit of set 0 whose node no injection reaches, the
-first stage of the register port's reset synchronizer stuck at 1, and a
-dependent value word that the bench writes only with data equal to its reset
-value. The fix is in the bench, not the design: the error and scrub runs must
-inject into every set and lane, and write every dependent word with data that
-differs from its old value. Until then the general draw is listed in
-``signoff/pending``.
+other three are a level-2 parity bit of set 0, the first stage of the
+register port's reset synchronizer stuck at 1, and the write decode of one
+dependent value word; they have not been analysed yet. The fix for the first
+group is in the bench, not the design: the error and scrub runs must inject
+into every set and lane. Until the survivors are answered by better tests,
+the general draw is listed in ``signoff/pending``.
