@@ -373,6 +373,8 @@ package pasiphae_acl_model_pkg;
     bit [3:0] default_action;
     bit [3:0] error_action;
     table_change pending[$];
+    bit [63:0] watch;
+    bit [63:0] touched;
 
     // error counters and status
     event_counter corrected_count;
@@ -408,6 +410,8 @@ package pasiphae_acl_model_pkg;
       end
       next_command = 0;
       bench_faults = 0;
+      watch = '0;
+      touched = '0;
       core_reset();
     endfunction
 
@@ -471,6 +475,11 @@ package pasiphae_acl_model_pkg;
 
     // view of the state through a set of applied pending changes
     function separator_t get_separator(int kind, int s, int index, bit [63:0] applied);
+      if (watch != 0) begin
+        for (int i = 0; i < pending.size() && i < 64; i++) begin
+          if (pending[i].kind == kind && pending[i].set == s && pending[i].index == index) touched[i] = 1'b1;
+        end
+      end
       if (applied != 0) begin
         for (int i = pending.size() - 1; i >= 0; i--) begin
           if (applied[i] && pending[i].kind == kind && pending[i].set == s && pending[i].index == index) return pending[i].separator;
@@ -480,6 +489,11 @@ package pasiphae_acl_model_pkg;
     endfunction
 
     function stored_row_t get_row(int kind, int s, int lane, int index, bit [63:0] applied);
+      if (watch != 0) begin
+        for (int i = 0; i < pending.size() && i < 64; i++) begin
+          if (pending[i].kind == kind && pending[i].set == s && pending[i].index == index && pending[i].lanes[lane]) touched[i] = 1'b1;
+        end
+      end
       if (applied != 0) begin
         for (int i = pending.size() - 1; i >= 0; i--) begin
           if (applied[i] && pending[i].kind == kind && pending[i].set == s && pending[i].index == index && pending[i].lanes[lane]) return pending[i].row;
@@ -489,6 +503,9 @@ package pasiphae_acl_model_pkg;
     endfunction
 
     function set_config_t get_config(int s, bit [63:0] applied);
+      if (watch != 0) begin
+        for (int i = 0; i < pending.size() && i < 64; i++) if (pending[i].kind == CHANGE_CONFIG && pending[i].set == s) touched[i] = 1'b1;
+      end
       if (applied != 0) begin
         for (int i = pending.size() - 1; i >= 0; i--) begin
           if (applied[i] && pending[i].kind == CHANGE_CONFIG && pending[i].set == s) return pending[i].configuration;
@@ -498,6 +515,9 @@ package pasiphae_acl_model_pkg;
     endfunction
 
     function dependent_t get_dependent(int e, bit [63:0] applied);
+      if (watch != 0) begin
+        for (int i = 0; i < pending.size() && i < 64; i++) if (pending[i].kind == CHANGE_DEPENDENT && pending[i].index == e) touched[i] = 1'b1;
+      end
       if (applied != 0) begin
         for (int i = pending.size() - 1; i >= 0; i--) begin
           if (applied[i] && pending[i].kind == CHANGE_DEPENDENT && pending[i].index == e) return pending[i].entry;
@@ -507,6 +527,9 @@ package pasiphae_acl_model_pkg;
     endfunction
 
     function bit [3:0] get_action(int kind, bit [63:0] applied);
+      if (watch != 0) begin
+        for (int i = 0; i < pending.size() && i < 64; i++) if (pending[i].kind == kind) touched[i] = 1'b1;
+      end
       if (applied != 0) begin
         for (int i = pending.size() - 1; i >= 0; i--) begin
           if (applied[i] && pending[i].kind == kind) return pending[i].action;
@@ -753,15 +776,38 @@ package pasiphae_acl_model_pkg;
       return 2;
     endfunction
 
-    function void uncertain_changes(int lane, longint key, output bit [63:0] base, output int uncertain[$]);
+    // changes that may or may not be seen, among those that the lookup reads either way
+    function void uncertain_changes(int lane, longint key, bit [103:0] tuple, output bit [63:0] base, output int uncertain[$]);
+      bit [63:0] open;
+      bit [63:0] relevant;
+      bit [63:0] previous;
       base = '0;
+      open = '0;
       uncertain.delete();
       for (int i = 0; i < pending.size() && i < 64; i++) begin
         int state;
         state = change_state(pending[i], lane, key);
         if (state == 1) base[i] = 1'b1;
-        else if (state == 2) uncertain.push_back(i);
+        else if (state == 2) open[i] = 1'b1;
       end
+      if (open == 0) return;
+
+      // widen the set of relevant changes until the views read nothing new
+      relevant = '0;
+      previous = '1;
+      while (relevant != previous) begin
+        verdict_t verdict;
+        lookup_effect_t effect;
+        previous = relevant;
+        watch = open;
+        touched = '0;
+        evaluate(lane, tuple, base, verdict, effect);
+        evaluate(lane, tuple, base | open, verdict, effect);
+        evaluate(lane, tuple, base | relevant, verdict, effect);
+        relevant |= touched & open;
+        watch = '0;
+      end
+      for (int i = 0; i < 64; i++) if (relevant[i]) uncertain.push_back(i);
     endfunction
 
     // every verdict that the lookup may give
@@ -769,7 +815,7 @@ package pasiphae_acl_model_pkg;
       bit [63:0] base;
       int uncertain[$];
       verdicts.delete();
-      uncertain_changes(lane, key_cycle, base, uncertain);
+      uncertain_changes(lane, key_cycle, key, base, uncertain);
       if (uncertain.size() > MAX_UNCERTAIN) begin
         bench_fault("too many changes in flight for one lookup");
         while (uncertain.size() > MAX_UNCERTAIN) void'(uncertain.pop_back());
@@ -801,7 +847,7 @@ package pasiphae_acl_model_pkg;
       certain_effect = '0;
       possible_effect = '0;
       expected = "";
-      uncertain_changes(lane, key_cycle, base, uncertain);
+      uncertain_changes(lane, key_cycle, key, base, uncertain);
       if (uncertain.size() > MAX_UNCERTAIN) begin
         bench_fault("too many changes in flight for one lookup");
         while (uncertain.size() > MAX_UNCERTAIN) void'(uncertain.pop_back());
@@ -1041,8 +1087,8 @@ package pasiphae_acl_model_pkg;
       read_stuck = 1'b0;
     endfunction
 
-    // a write to COMMAND as the design takes it; maybe is set when a reset may have lost it
-    function void commit(bit [31:0] data, longint w_lo, longint w_hi, bit maybe);
+    // a write to COMMAND as the design takes it
+    function void commit(bit [31:0] data, longint w_lo, longint w_hi);
       int op;
       int s;
       int lane;
@@ -1054,12 +1100,12 @@ package pasiphae_acl_model_pkg;
       row = data[24:16];
       if (s >= 6) return;
       if (busy_command[s] >= 0) begin
-        if (busy_stuck[s] && !maybe) command_error[0] = 1'b1;
+        if (busy_stuck[s]) command_error[0] = 1'b1;
         else bench_fault($sformatf("command to set %0d while it may still be busy", s));
         return;
       end
       if ((op == OP_READ_RULE || op == OP_READ_TREE) && read_set >= 0) begin
-        if (read_stuck && !maybe) command_error[1] = 1'b1;
+        if (read_stuck) command_error[1] = 1'b1;
         else bench_fault("row read while another may be in flight");
         return;
       end
@@ -1084,7 +1130,6 @@ package pasiphae_acl_model_pkg;
           c = new(op == OP_WRITE_RULE ? CHANGE_RULE : CHANGE_TREE, s, op == OP_WRITE_RULE ? row : row % 64, w_lo);
           c.row = make_row(bits);
           c.command = id;
-          c.maybe = maybe;
           add_change(c);
           if (scrub_running) scrub_maybe_fix(c.kind, s, c.index);
         end
@@ -1092,7 +1137,6 @@ package pasiphae_acl_model_pkg;
           stored_row_t stored;
           stored_row_t other_next;
           int kind;
-          if (maybe) bench_fault("row read that a reset may have lost");
           kind = op == OP_READ_RULE ? CHANGE_RULE : CHANGE_TREE;
           if (op == OP_READ_TREE && row > 63) bench_fault("tree row number out of range");
           stored = get_row(kind, s, lane, op == OP_READ_RULE ? row : row % 64, all_applied());
@@ -1126,7 +1170,6 @@ package pasiphae_acl_model_pkg;
           c.separator.bad = enable_a;
           c.separator.value = reg_stage[0];
           c.command = id;
-          c.maybe = maybe;
           add_change(c);
         end
         default: ;
@@ -1180,12 +1223,9 @@ package pasiphae_acl_model_pkg;
       return 32'hFFFF_FFFF;
     endfunction
 
-    // a completed write, seen by the core domain within [w_lo, w_hi]
-    function void write(bit [15:0] address, bit [31:0] data, longint w_lo, longint w_hi, bit maybe);
+    // a write as the core domain takes it, within [w_lo, w_hi]
+    function void write(bit [15:0] address, bit [31:0] data, longint w_lo, longint w_hi);
       table_change c;
-      if (maybe && !(address >= REG_STAGE && address < REG_STAGE + 8) && address != REG_COMMAND) begin
-        bench_fault($sformatf("a reset may have lost a write to %04h, which the model cannot follow", address));
-      end
       case (address)
         REG_DEFAULT_ACTION, REG_ERROR_ACTION: begin
           c = new(address == REG_DEFAULT_ACTION ? CHANGE_DEFAULT : CHANGE_ERROR_ACTION, 0, 0, w_lo);
@@ -1200,7 +1240,7 @@ package pasiphae_acl_model_pkg;
           if (data[0]) scrub_start(w_lo);
         end
         REG_COMMAND_ERROR: command_error &= ~data[1:0];
-        REG_COMMAND: commit(data, w_lo, w_hi, maybe);
+        REG_COMMAND: commit(data, w_lo, w_hi);
         REG_INJECT: begin
           reg_inject = data & 32'h01FF_01FF;
           inject_used = 1'b0;
@@ -1213,12 +1253,7 @@ package pasiphae_acl_model_pkg;
             value = w == 7 ? data & 32'hF : data;
             access_stage = w;
             stage_previous = reg_stage[w];
-            if (maybe) begin
-              stage_other[w] = reg_stage[w];
-              stage_unsure[w] = value != reg_stage[w];
-            end else begin
-              stage_unsure[w] = 1'b0;
-            end
+            stage_unsure[w] = 1'b0;
             reg_stage[w] = value;
           end else if (address >= REG_SET_CONFIG && address < REG_SET_CONFIG + 6) begin
             int s;

@@ -448,7 +448,7 @@ module pasiphae_acl_tb;
       if (!core_rst_n && $realtime - core_reset_at < 20.0) model.bench_fault("request raised too close to a core reset");
       access_pre_known = exact_value(access_address, access_pre_value);
       model.access_start();
-      if (access_write) model.write(access_address, access_wdata, access_req_cycle, NEVER, 1'b0);
+      if (access_write) model.write(access_address, access_wdata, access_req_cycle, NEVER);
       port_state = PORT_REQUEST;
       port_since = cfg_cycle;
       port_deadline = core_rst_n ? cfg_cycle + ACK_CYCLES : NEVER;

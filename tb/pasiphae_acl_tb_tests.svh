@@ -83,47 +83,63 @@
   task automatic test_updates();
     bit [103:0] candidates[$];
     bit [31:0] data;
-    int odd_leaf;
-    int even_leaf;
     set_image fresh;
     standard_tables();
     write_reg(REG_DEFAULT_ACTION, 32'h9);
     candidates = pool0;
-    for (int i = 0; i < 64; i++) candidates.push_back(key_inside(random, images[3].rules[504 + random.below(8)]));
 
-    phase("a rule row in the bank that no lookup reads is written under full traffic");
-    bank_keys(3, 0, candidates, 0);
-    bank_keys(3, 0, candidates, 1);
-    if (pool0.size() == 0) fail("no keys reach the even bank of set 3");
-    load_percent = 100;
-    wait_core(40);
-    odd_leaf = 505 + 2 * random.below(4);
-    commit_rule(3, odd_leaf, changed_rule(images[3].rules[odd_leaf]));
-    wait_idle(32'h8, 40);
-    wait_core(100);
+    for (int s = 0; s < 6; s++) begin
+      int busy_bank;
+      int leaf;
+      phase($sformatf("set %0d: a rule row in the bank that no lookup reads is written under full traffic", s));
+      busy_bank = s % 2;
+      bank_keys(s, busy_bank, candidates, 0);
+      bank_keys(s, busy_bank, candidates, 1);
+      if (pool0.size() == 0) begin
+        busy_bank = 1 - busy_bank;
+        bank_keys(s, busy_bank, candidates, 0);
+        bank_keys(s, busy_bank, candidates, 1);
+      end
+      load_percent = 100;
+      wait_core(40);
+      leaf = -1;
+      for (int l = 0; l < 512; l++) if (images[s].placed[l] && l % 2 != busy_bank) leaf = l;
+      if (leaf >= 0) begin
+        commit_rule(s, leaf, changed_rule(images[s].rules[leaf]));
+        wait_idle(32'h1 << s, 40);
+      end
 
-    phase("a rule row in the bank that every lookup reads waits for a slot");
-    even_leaf = 504 + 2 * random.below(4);
-    commit_rule(3, even_leaf, changed_rule(images[3].rules[even_leaf]));
-    model.busy_stuck[3] = 1'b1;
-    for (int i = 0; i < 4; i++) begin
-      wait_core(150);
+      phase($sformatf("set %0d: a rule row in the bank that every lookup reads waits for a slot", s));
+      leaf = -1;
+      for (int l = 0; l < 512; l++) if (images[s].placed[l] && l % 2 == busy_bank) leaf = l;
+      if (leaf < 0 || pool0.size() == 0) begin
+        fail($sformatf("set %0d has no rule in the bank that its keys read", s));
+        continue;
+      end
+      commit_rule(s, leaf, changed_rule(images[s].rules[leaf]));
+      model.busy_stuck[s] = 1'b1;
+      for (int i = 0; i < 3; i++) begin
+        int other;
+        wait_core(100);
+        check_reg(REG_STATUS);
+        // other sets take other commands meanwhile
+        other = (s + 1 + i) % 6;
+        write_separator(other, i % 2, i % 2 == 0 ? 3 : 8 * 7 + 3, i % 2 == 0 ? images[other].level1[3] : images[other].level2[8 * 7 + 3], 1'b0);
+      end
+
+      // lane 1 idle: its copy is written, but lane 0 still has no slot
+      lane_load[1] = 0;
+      wait_core(200);
       check_reg(REG_STATUS);
-      write_reg(REG_DEFAULT_ACTION, 32'(i));
-      check_reg(REG_DEFAULT_ACTION);
+
+      // lane 0 moves to the other bank: the row is written, busy clears
+      model.busy_stuck[s] = 1'b0;
+      bank_keys(s, 1 - busy_bank, candidates, 0);
+      if (pool0.size() == 0) pool0 = candidates;
+      wait_idle(32'h1 << s, 40);
+      lane_load[1] = -1;
+      wait_core(60);
     end
-
-    // lane 1 idle: its copy is written, but lane 0 still has no slot
-    lane_load[1] = 0;
-    wait_core(300);
-    check_reg(REG_STATUS);
-
-    // lane 0 moves to the other bank: the row is written, busy clears
-    model.busy_stuck[3] = 1'b0;
-    bank_keys(3, 1, candidates, 0);
-    if (pool0.size() == 0) fail("no keys reach the odd bank of set 3");
-    wait_idle(32'h8, 40);
-    lane_load[1] = -1;
     clear_keys();
     foreach (candidates[i]) add_key(candidates[i]);
     wait_core(100);
@@ -225,123 +241,120 @@
     return 511;
   endfunction
 
+  // a second upset in another codeword of the same row, so the row is still corrected
+  function automatic int other_codeword(int position);
+    return (position + 1 + random.below(3) + 4 * random.below(8)) % 256;
+  endfunction
+
+  // whether a key of the pool reaches a level-2 node of a set
+  function automatic bit node_reached(int s, int node);
+    foreach (pool0[i]) begin
+      int reached;
+      int row;
+      void'(images[s].walk(key_field(pool0[i], images[s].field), reached, row));
+      if (reached == node) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // every kind of upset and parity error, in every set
   task automatic test_errors();
     int leaf;
-    int node;
     int row;
     int position;
-    bit [103:0] key;
     row_t bits;
-    images[0] = make_image(0, 8, 512);
-    images[1] = make_image(1, 6, 0);
-    load_sets(6'b000011, 1'b1);
+    for (int s = 0; s < 6; s++) images[s] = make_image(s % 5, 8, 512);
+    load_sets(6'b111111, 1'b1);
+    clear_keys();
+    for (int s = 0; s < 6; s++) add_image_keys(images[s], 1);
     write_dependent(2, random_key(random), {32'hFF00_0000, 72'h0}, 12'h800, 4'h5, 1'b1);
     write_reg(REG_ERROR_ACTION, 32'hC);
 
-    // single upset in a rule row: corrected and counted
-    phase("single upset in a rule row: corrected and counted");
-    leaf = placed_leaf(images[1], 3);
-    position = random.below(256);
-    clear_error_registers();
-    write_row(1, 1'b0, leaf, images[1].leaf_payload(leaf), position, -1);
-    clear_keys();
-    pool_rule_keys(images[1], leaf, 8);
-    add_image_keys(images[0], 1);
-    burst(300);
-    check_errors("single upset in a rule row", 1'b1, 1'b0);
-    read_row(1, 1'b0, leaf, 1, bits);
-    write_row(1, 1'b0, leaf, images[1].leaf_payload(leaf), -1, -1);
+    for (int s = 0; s < 6; s++) begin
+      phase($sformatf("set %0d: a single upset in a rule row is corrected and counted", s));
+      leaf = placed_leaf(images[s], random.below(8));
+      position = random.below(256);
+      clear_error_registers();
+      write_row(s, 1'b0, leaf, images[s].leaf_payload(leaf), position, -1);
+      burst(100);
+      check_errors("single upset in a rule row", 1'b1, 1'b0);
+      read_row(s, 1'b0, leaf, s % 2, bits);
+      write_row(s, 1'b0, leaf, images[s].leaf_payload(leaf), -1, -1);
 
-    // adjacent upset in a tree row: two codewords, each corrected
-    phase("adjacent upset in a tree row: two codewords, each corrected");
-    position = random.below(255);
-    clear_error_registers();
-    write_row(1, 1'b1, 63, images[1].row_payload(63), position, position + 1);
-    burst(200);
-    check_errors("adjacent upset in a tree row", 1'b1, 1'b0);
-    read_row(1, 1'b1, 63, 0, bits);
-    write_row(1, 1'b1, 63, images[1].row_payload(63), -1, -1);
+      phase($sformatf("set %0d: upsets in two codewords of a tree row, adjacent or not, are corrected", s));
+      row = placed_leaf(images[s], random.below(8)) / 8;
+      position = random.below(255);
+      clear_error_registers();
+      write_row(s, 1'b1, row, images[s].row_payload(row), position, s % 2 == 0 ? position + 1 : other_codeword(position));
+      burst(100);
+      check_errors("upsets in two codewords of a tree row", 1'b1, 1'b0);
+      read_row(s, 1'b1, row, 1 - s % 2, bits);
+      write_row(s, 1'b1, row, images[s].row_payload(row), -1, -1);
 
-    // two upsets in one codeword of a rule row: error results, and the error action changes meanwhile
-    phase("two upsets in one codeword of a rule row: error results, and the error action changes meanwhile");
-    leaf = placed_leaf(images[1], 2);
-    position = random.below(252);
-    clear_error_registers();
-    write_row(1, 1'b0, leaf, images[1].leaf_payload(leaf), position, position + 4);
-    clear_keys();
-    pool_rule_keys(images[1], leaf, 8);
-    add_image_keys(images[1], 1);
-    load_percent = 100;
-    wait_core(100);
-    write_reg(REG_ERROR_ACTION, 32'h3);
-    wait_core(100);
-    drain();
-    check_errors("two upsets in one codeword of a rule row", 1'b0, 1'b1);
-    write_row(1, 1'b0, leaf, images[1].leaf_payload(leaf), -1, -1);
+      phase($sformatf("set %0d: two upsets in one codeword of a rule row give error results", s));
+      leaf = placed_leaf(images[s], random.below(8));
+      position = random.below(252);
+      clear_error_registers();
+      write_row(s, 1'b0, leaf, images[s].leaf_payload(leaf), position, position + 4 * (1 + random.below((255 - position) / 4)));
+      pool_rule_keys(images[s], leaf, 4);
+      burst(100);
+      check_errors("two upsets in one codeword of a rule row", 1'b0, 1'b1);
+      write_row(s, 1'b0, leaf, images[s].leaf_payload(leaf), -1, -1);
 
-    // two upsets in one codeword of a tree row: every lookup of the set
-    phase("two upsets in one codeword of a tree row: every lookup of the set");
-    position = random.below(252);
-    clear_error_registers();
-    write_row(1, 1'b1, 63, images[1].row_payload(63), position, position + 4);
-    burst(150);
-    check_errors("two upsets in one codeword of a tree row", 1'b0, 1'b1);
-    write_row(1, 1'b1, 63, images[1].row_payload(63), -1, -1);
+      phase($sformatf("set %0d: two upsets in one codeword of a tree row give error results", s));
+      row = leaf / 8;
+      position = random.below(252);
+      clear_error_registers();
+      write_row(s, 1'b1, row, images[s].row_payload(row), position, position + 4);
+      burst(100);
+      check_errors("two upsets in one codeword of a tree row", 1'b0, 1'b1);
+      write_row(s, 1'b1, row, images[s].row_payload(row), -1, -1);
 
-    // parity of a level-1 separator: every lookup of the set, matching or not
-    phase("parity of a level-1 separator: every lookup of the set, matching or not");
-    clear_error_registers();
-    write_separator(0, 1'b0, 3, images[0].level1[3], 1'b1);
-    clear_keys();
-    add_image_keys(images[0], 1);
-    add_image_keys(images[1], 1);
-    burst(150);
-    check_errors("parity of a level-1 separator", 1'b0, 1'b1);
-    write_separator(0, 1'b0, 3, images[0].level1[3], 1'b0);
+      phase($sformatf("set %0d: a level-1 separator parity error fails every lookup of the set", s));
+      position = random.below(7);
+      clear_error_registers();
+      write_separator(s, 1'b0, position, images[s].level1[position], 1'b1);
+      burst(80);
+      check_errors("parity of a level-1 separator", 1'b0, 1'b1);
+      write_separator(s, 1'b0, position, images[s].level1[position], 1'b0);
 
-    // parity of a level-2 separator: only lookups through that node
-    phase("parity of a level-2 separator: only lookups through that node");
-    leaf = placed_leaf(images[0], 5);
-    node = leaf / 64;
-    position = 8 * node + random.below(7);
-    clear_error_registers();
-    write_separator(0, 1'b1, position, images[0].level2[position], 1'b1);
-    burst(200);
-    check_errors("parity of a level-2 separator", 1'b0, 1'b1);
-    write_separator(0, 1'b1, position, images[0].level2[position], 1'b0);
+      phase($sformatf("set %0d: a level-2 separator parity error fails only the lookups through its node", s));
+      for (int node = 0; node < 8; node++) begin
+        bit reached;
+        if (!images[s].use_node[node]) continue;
+        reached = node_reached(s, node);
+        position = 8 * node + (node + s) % 7;
+        clear_error_registers();
+        write_separator(s, 1'b1, position, images[s].level2[position], 1'b1);
+        burst(60);
+        check_errors("parity of a level-2 separator", 1'b0, reached);
+        write_separator(s, 1'b1, position, images[s].level2[position], 1'b0);
+      end
 
-    // parity of a set configuration, on a set that is not enabled
-    phase("parity of a set configuration, on a set that is not enabled");
-    clear_error_registers();
-    write_reg(REG_INJECT, inject_word(random.below(256), -1));
-    write_config(4, 2, 1'b0);
-    check_reg(REG_INJECT);
-    burst(100);
-    check_errors("parity of a set configuration", 1'b0, 1'b1);
+      phase($sformatf("set %0d: a configuration parity error fails every lookup", s));
+      clear_error_registers();
+      write_reg(REG_INJECT, inject_word(random.below(256), -1));
+      write_config(s, images[s].field, s % 2);
+      check_reg(REG_INJECT);
+      burst(60);
+      check_errors("parity of a set configuration", 1'b0, 1'b1);
+      write_config(s, images[s].field, 1'b1);
+    end
 
-    // a dependent entry error as well: the set's index is lower and wins
     phase("a dependent entry error as well: the set's index is lower and wins");
     write_reg(REG_INJECT, inject_word(random.below(256), -1));
+    write_config(4, images[4].field, 1'b1);
+    write_reg(REG_INJECT, inject_word(random.below(256), -1));
     write_reg(REG_DEP + 16'd16 * 9 + 16'd5, 32'h1234_5678);
+    clear_error_registers();
     burst(60);
     check_reg(REG_FATAL_STATUS);
-    write_config(4, 2, 1'b0);
-    burst(60);
     check_reg(REG_FATAL_COUNT);
+    write_config(4, images[4].field, 1'b1);
 
-    // parity of a valid entry that matches some keys
-    clear_error_registers();
-    write_reg(REG_INJECT, inject_word(random.below(256), -1));
-    write_reg(REG_DEP + 16'd16 * 2 + 16'd1, model.reg_dep[2][1]);
-    add_key(model.dependent_entry(2).value);
-    burst(60);
-    check_errors("parity of a valid dependent entry", 1'b0, 1'b1);
-    write_reg(REG_DEP + 16'd16 * 2 + 16'd1, model.reg_dep[2][1]);
-
-    // parity of a dependent entry that is not valid: every lookup, and the status keeps the first
     phase("parity of a dependent entry that is not valid: every lookup, and the status keeps the first");
     clear_error_registers();
-    burst(100);
+    burst(60);
     check_errors("parity of a dependent entry", 1'b0, 1'b1);
     write_reg(REG_DEP + 16'd16 * 9 + 16'd5, 32'h1234_5678);
     write_reg(REG_INJECT, inject_word(random.below(256), -1));
@@ -350,7 +363,15 @@
     write_reg(REG_DEP + 16'd16 * 9 + 16'd8, 32'h0000_0123);
     check_reg(REG_FATAL_STATUS);
 
-    // enable B alone on a separator does nothing
+    phase("parity of a valid entry that matches some keys");
+    clear_error_registers();
+    write_reg(REG_INJECT, inject_word(random.below(256), -1));
+    write_reg(REG_DEP + 16'd16 * 2 + 16'd1, model.reg_dep[2][1]);
+    add_key(model.dependent_entry(2).value);
+    burst(60);
+    check_errors("parity of a valid dependent entry", 1'b0, 1'b1);
+    write_reg(REG_DEP + 16'd16 * 2 + 16'd1, model.reg_dep[2][1]);
+
     phase("enable B alone on a separator does nothing");
     clear_error_registers();
     write_reg(REG_INJECT, inject_word(-1, random.below(256)));
@@ -358,37 +379,34 @@
     send_command(OP_WRITE_LEVEL1, 0, 5, 0);
     wait_idle(32'h1, 200);
     check_reg(REG_INJECT);
-    burst(100);
+    burst(60);
     check_errors("enable B on a separator", 1'b0, 1'b0);
 
-    // several errors in a row: the status keeps the first until cleared
     phase("several errors in a row: the status keeps the first until cleared");
-    write_row(1, 1'b0, leaf, images[1].leaf_payload(leaf), -1, -1);
     leaf = placed_leaf(images[1], 4);
     write_row(1, 1'b0, leaf, images[1].leaf_payload(leaf), 7, 11);
-    clear_keys();
     pool_rule_keys(images[1], leaf, 4);
     burst(40);
     write_reg(REG_INJECT, inject_word(9, -1));
-    write_config(5, 1, 1'b0);
+    write_config(5, images[5].field, 1'b0);
     burst(40);
     check_reg(REG_FATAL_STATUS);
     write_reg(REG_FATAL_STATUS, 32'h0);
     burst(40);
     check_reg(REG_FATAL_STATUS);
     check_reg(REG_FATAL_COUNT);
-    write_config(5, 1, 1'b0);
+    write_config(5, images[5].field, 1'b1);
     write_row(1, 1'b0, leaf, images[1].leaf_payload(leaf), -1, -1);
     clear_error_registers();
     burst(60);
     check_errors("after the repairs", 1'b0, 1'b0);
   endtask
 
-  // scrub over a set whose every row is written
+  // scrub over six sets whose every row is written
   task automatic test_scrub();
-    int tree_row;
-    int fixed_leaf;
-    int broken_leaf;
+    int tree_row[6];
+    int fixed_leaf[6];
+    int broken_leaf[6];
     int polls;
     bit [31:0] passes;
     bit [31:0] corrected;
@@ -396,32 +414,40 @@
     bit [31:0] corrected_word;
     bit [31:0] fatal_word;
     row_t bits;
-    images[2] = make_image(2, 5, 0);
-    images[2].use_everything();
-    load_sets(6'b000100, 1'b1);
+    for (int s = 0; s < 6; s++) begin
+      images[s] = make_image(s % 5, 3, 0);
+      images[s].use_everything();
+    end
+    load_sets(6'b111111, 1'b1);
     clear_keys();
-    add_image_keys(images[2], 2);
+    for (int s = 0; s < 6; s++) add_image_keys(images[s], 1);
 
-    tree_row = 10 + random.below(40);
-    fixed_leaf = 100 + random.below(300);
-    broken_leaf = fixed_leaf + 1 + random.below(50);
-    write_row(2, 1'b1, tree_row, images[2].row_payload(tree_row), random.below(256), -1);
-    write_row(2, 1'b0, fixed_leaf, images[2].leaf_payload(fixed_leaf), random.below(256), -1);
-    write_row(2, 1'b0, broken_leaf, images[2].leaf_payload(broken_leaf), 17, 21);
+    // distinct rows in each set, so that set 0 holds the first of each kind in scrub order
+    for (int s = 0; s < 6; s++) begin
+      int position;
+      tree_row[s] = 2 + 10 * s + random.below(10);
+      fixed_leaf[s] = 10 + 80 * s + random.below(40);
+      broken_leaf[s] = fixed_leaf[s] + 1 + random.below(39);
+      position = random.below(256);
+      write_row(s, 1'b1, tree_row[s], images[s].row_payload(tree_row[s]), position, other_codeword(position));
+      write_row(s, 1'b0, fixed_leaf[s], images[s].leaf_payload(fixed_leaf[s]), random.below(256), -1);
+      position = random.below(128);
+      write_row(s, 1'b0, broken_leaf[s], images[s].leaf_payload(broken_leaf[s]), position, position + 4 * (1 + random.below(31)));
+    end
 
-    // under traffic on both lanes the set has no free slot, so scrub makes no pass
+    phase("under traffic on both lanes no set has a free slot, so scrub makes no pass");
     load_percent = 100;
     wait_core(20);
-    write_reg(REG_SCRUB_CONTROL, 32'h0002_0001);
+    write_reg(REG_SCRUB_CONTROL, 32'h0001_0001);
     wait_core(1500);
     expect_reg(REG_SCRUB_PASSES, 32'h0, "scrub under full traffic");
     drain();
 
-    // idle lanes: a pass completes
+    phase("with idle lanes a pass completes, and corrected rows are written back");
     polls = 0;
     passes = 0;
     while (passes == 0 && polls < 100) begin
-      wait_core(200);
+      wait_core(300);
       read_reg(REG_SCRUB_PASSES, passes);
       polls++;
     end
@@ -429,29 +455,30 @@
     write_reg(REG_SCRUB_CONTROL, 32'h0);
     wait_core(100);
 
-    // each copy of the two corrected rows counts once; the broken row counts at every pass
+    // each copy of the corrected rows counts once, the broken rows at every pass
     read_reg(REG_SCRUB_PASSES, passes);
     read_reg(REG_CORRECTED_COUNT, corrected);
     read_reg(REG_FATAL_COUNT, fatal);
     read_reg(REG_CORRECTED_STATUS, corrected_word);
     read_reg(REG_FATAL_STATUS, fatal_word);
-    if (corrected != 4) fail($sformatf("scrub corrected count %0d, expected 4", corrected));
-    if (fatal < 2 * passes || fatal > 2 * passes + 2) fail($sformatf("scrub fatal count %0d after %0d passes", fatal, passes));
-    if ((corrected_word & ~32'h0001_0000) != status_word(2, TABLE_TREE, 0, tree_row)) begin
-      fail($sformatf("scrub corrected status %h, expected tree row %0d", corrected_word, tree_row));
+    if (corrected != 24) fail($sformatf("scrub corrected count %0d, expected 24", corrected));
+    if (fatal < 12 * passes || fatal > 12 * passes + 12) fail($sformatf("scrub fatal count %0d after %0d passes", fatal, passes));
+    if ((corrected_word & ~32'h0001_0000) != status_word(0, TABLE_TREE, 0, tree_row[0])) begin
+      fail($sformatf("scrub corrected status %h, expected tree row %0d of set 0", corrected_word, tree_row[0]));
     end
-    if ((fatal_word & ~32'h0001_0000) != status_word(2, TABLE_RULE, 0, broken_leaf)) begin
-      fail($sformatf("scrub fatal status %h, expected leaf %0d", fatal_word, broken_leaf));
+    if ((fatal_word & ~32'h0001_0000) != status_word(0, TABLE_RULE, 0, broken_leaf[0])) begin
+      fail($sformatf("scrub fatal status %h, expected leaf %0d of set 0", fatal_word, broken_leaf[0]));
     end
     model.scrub_settle(core_cycle, corrected, fatal, corrected_word, fatal_word);
 
-    // the corrected rows were written back, the broken one left as it was
-    for (int lane = 0; lane < 2; lane++) begin
-      read_row(2, 1'b1, tree_row, lane, bits);
-      if (bits != encode_row(images[2].row_payload(tree_row))) fail($sformatf("tree row %0d lane %0d not written back", tree_row, lane));
-      read_row(2, 1'b0, fixed_leaf, lane, bits);
-      if (bits != encode_row(images[2].leaf_payload(fixed_leaf))) fail($sformatf("leaf %0d lane %0d not written back", fixed_leaf, lane));
-      read_row(2, 1'b0, broken_leaf, lane, bits);
+    for (int s = 0; s < 6; s++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        read_row(s, 1'b1, tree_row[s], lane, bits);
+        if (bits != encode_row(images[s].row_payload(tree_row[s]))) fail($sformatf("set %0d tree row %0d lane %0d not written back", s, tree_row[s], lane));
+        read_row(s, 1'b0, fixed_leaf[s], lane, bits);
+        if (bits != encode_row(images[s].leaf_payload(fixed_leaf[s]))) fail($sformatf("set %0d leaf %0d lane %0d not written back", s, fixed_leaf[s], lane));
+      end
+      read_row(s, 1'b0, broken_leaf[s], s % 2, bits);
     end
     burst(200);
     check_reg(REG_CORRECTED_COUNT);
@@ -471,10 +498,6 @@
     if (insertion_active) check_insertion(key, verdict);
   endfunction
 
-  function automatic rule_t open_rule(int field, bit [31:0] low, bit [31:0] high, bit [11:0] precedence, bit [3:0] action);
-    return range_rule(field, low, high, precedence, action);
-  endfunction
-
   task automatic require(bit [103:0] key, bit hit, int index, bit [3:0] action);
     verdict_t verdict;
     verdict.hit = hit;
@@ -490,22 +513,22 @@
     bit [103:0] set_tie_key;
     bit [103:0] mask;
     images[1] = new(1);
-    images[1].place(507, open_rule(1, 32'h0A00_0000, 32'h1FFF_FFFF, 12'h300, 4'h1));
-    images[1].place(508, open_rule(1, 32'h2000_0000, 32'h3FFF_FFFF, 12'h300, 4'h2));
-    images[1].place(509, open_rule(1, 32'h4000_0000, 32'h7FFF_FFFF, 12'h300, 4'h3));
-    images[1].place(510, open_rule(1, 32'h8000_0000, 32'hBFFF_FFFF, 12'h300, 4'h4));
-    images[1].place(511, open_rule(1, 32'hC000_0000, 32'hFFFF_FFFF, 12'h900, 4'h5));
+    images[1].place(507, range_rule(1, 32'h0A00_0000, 32'h1FFF_FFFF, 12'h300, 4'h1));
+    images[1].place(508, range_rule(1, 32'h2000_0000, 32'h3FFF_FFFF, 12'h300, 4'h2));
+    images[1].place(509, range_rule(1, 32'h4000_0000, 32'h7FFF_FFFF, 12'h300, 4'h3));
+    images[1].place(510, range_rule(1, 32'h8000_0000, 32'hBFFF_FFFF, 12'h300, 4'h4));
+    images[1].place(511, range_rule(1, 32'hC000_0000, 32'hFFFF_FFFF, 12'h900, 4'h5));
     images[1].compile();
     images[2] = new(0);
     images[2].compile();
     images[3] = new(2);
-    images[3].place(510, open_rule(2, 100, 200, 12'h200, 4'h6));
-    images[3].place(511, open_rule(2, 60000, 65535, 12'h900, 4'h7));
+    images[3].place(510, range_rule(2, 100, 200, 12'h200, 4'h6));
+    images[3].place(511, range_rule(2, 60000, 65535, 12'h900, 4'h7));
     images[3].compile();
     images[4] = new(4);
-    images[4].place(509, open_rule(4, 0, 5, 12'h050, 4'h8));
-    images[4].place(510, open_rule(4, 6, 16, 12'h060, 4'h9));
-    images[4].place(511, open_rule(4, 17, 255, 12'h070, 4'hA));
+    images[4].place(509, range_rule(4, 0, 5, 12'h050, 4'h8));
+    images[4].place(510, range_rule(4, 6, 16, 12'h060, 4'h9));
+    images[4].place(511, range_rule(4, 17, 255, 12'h070, 4'hA));
     images[4].compile();
     load_sets(6'b011110, 1'b1);
     clear_keys();
@@ -559,6 +582,20 @@
     require(tie_key, 1'b1, 3072 + 7, 4'hB);
     require(set_tie_key, 1'b1, 3072 + 5, 4'hD);
     burst(200);
+
+    phase("every dependent entry, each matched by its own keys on both lanes");
+    required.delete();
+    for (int e = 0; e < 16; e++) begin
+      bit [103:0] value;
+      bit [103:0] entry_mask;
+      value = random_key(random);
+      entry_mask = {random.next32(), random.next32(), random.next32(), 8'hFF} | {32'hFFFF_FFFF, 72'h0};
+      value[103:72] = 32'hA000_0000 + 32'(e);
+      write_dependent(e, value, entry_mask, 12'hF00 + 12'(e), 4'(e), 1'b1);
+      require(value, 1'b1, 3072 + e, 4'(e));
+      require(value ^ ~entry_mask, 1'b1, 3072 + e, 4'(e));
+    end
+    burst(300);
     result_hook = 1'b0;
     required.delete();
   endtask
