@@ -810,6 +810,19 @@ package pasiphae_acl_model_pkg;
       for (int i = 0; i < 64; i++) if (relevant[i]) uncertain.push_back(i);
     endfunction
 
+    // a view may see a change only with every change that was done before it started
+    function bit consistent(int uncertain[$], int combo);
+      for (int j = 0; j < uncertain.size(); j++) begin
+        if (!combo[j]) continue;
+        for (int i = 0; i < uncertain.size(); i++) begin
+          table_change earlier;
+          earlier = pending[uncertain[i]];
+          if (!combo[i] && !earlier.maybe && earlier.t_hi != NEVER && earlier.t_hi < pending[uncertain[j]].t_lo) return 1'b0;
+        end
+      end
+      return 1'b1;
+    endfunction
+
     // every verdict that the lookup may give
     function void possible_verdicts(int lane, longint key_cycle, bit [103:0] key, output verdict_t verdicts[$]);
       bit [63:0] base;
@@ -825,6 +838,7 @@ package pasiphae_acl_model_pkg;
         verdict_t verdict;
         lookup_effect_t effect;
         bit seen;
+        if (!consistent(uncertain, combo)) continue;
         mask = base;
         for (int j = 0; j < uncertain.size(); j++) if (combo[j]) mask[uncertain[j]] = 1'b1;
         evaluate(lane, key, mask, verdict, effect);
@@ -859,6 +873,7 @@ package pasiphae_acl_model_pkg;
         bit [63:0] mask;
         verdict_t verdict;
         lookup_effect_t effect;
+        if (!consistent(uncertain, combo)) continue;
         mask = base;
         for (int j = 0; j < uncertain.size(); j++) if (combo[j]) mask[uncertain[j]] = 1'b1;
         evaluate(lane, key, mask, verdict, effect);
