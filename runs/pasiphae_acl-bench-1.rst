@@ -47,3 +47,21 @@ dependent value word; they have not been analysed yet. The fix for the first
 group is in the bench, not the design: the error and scrub runs must inject
 into every set and lane. Until the survivors are answered by better tests,
 the general draw is listed in ``signoff/pending``.
+
+Second draw
+-----------
+
+The error and scrub runs were then extended to inject into every set on both
+lanes and to match every dependent entry (commit ``93b7c6a``). The same check
+from a clean checkout gave:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 72 s
+           fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+
+The control draw still passed with 14 of 20. Seven survivors remain, among
+them one rule-macro address bit of set 2, one scrub row bit, one flip
+position, a level-2 parity bit and the first stage of the ``cfg_clk`` reset
+synchronizer; each needs a directed test, and the draw stays listed in
+``signoff/pending``.
