@@ -317,6 +317,7 @@ package pasiphae_acl_model_pkg;
       int i;
       fixed = 1'b0;
       value = '0;
+      unbounded = 1'b0;
       cleared_until = c_hi;
       i = 0;
       while (i < key_cycle.size()) begin
@@ -1313,8 +1314,14 @@ package pasiphae_acl_model_pkg;
       case (address)
         REG_CORRECTED_COUNT: corrected_count.clear(w_lo, w_hi);
         REG_FATAL_COUNT: fatal_count.clear(w_lo, w_hi);
-        REG_FATAL_STATUS: fatal_status.clear(w_lo, w_hi);
-        REG_CORRECTED_STATUS: corrected_status.clear(w_lo, w_hi);
+        REG_FATAL_STATUS: begin
+          fatal_status.clear(w_lo, w_hi);
+          fatal_status.unbounded = scrub_running;
+        end
+        REG_CORRECTED_STATUS: begin
+          corrected_status.clear(w_lo, w_hi);
+          corrected_status.unbounded = scrub_running;
+        end
         REG_SCRUB_PASSES: begin
           scrub_passes = 0;
           scrub_seen_at = w_hi;

@@ -167,12 +167,43 @@
 
   // rules disjoint on the field, at leaves 512 - count to 511, or spread over the top span leaves
   function automatic set_image make_image(int field, int count, int span);
+    int leaves[$];
+    if (span > count) begin
+      int leaf;
+      leaf = 511;
+      for (int i = 0; i < count; i++) begin
+        leaves.push_front(leaf);
+        leaf -= 1 + random.below(2 * span / (count + 1));
+        if (leaf < count - i - 1) leaf = count - i - 1;
+      end
+    end else begin
+      for (int i = 0; i < count; i++) leaves.push_back(512 - count + i);
+    end
+    return image_at(field, leaves);
+  endfunction
+
+  // rules at a leaf and at the leaves that differ from it in one address bit, so that a
+  // row read from a wrong address gives another rule
+  function automatic set_image address_image(int field);
+    int leaves[$];
+    int base;
+    base = random.below(512);
+    leaves.push_back(base);
+    for (int k = 0; k < 9; k++) leaves.push_back(base ^ (1 << k));
+    leaves.sort();
+    if (leaves[leaves.size() - 1] != 511) leaves.push_back(511);
+    return image_at(field, leaves);
+  endfunction
+
+  // rules with random disjoint ranges on the field, at the given ascending leaves
+  function automatic set_image image_at(int field, int leaves[$]);
     set_image image;
     bit [31:0] points[$];
-    int leaves[$];
     bit [31:0] top;
+    int count;
     image = new(field);
     top = field_max(field);
+    count = leaves.size();
     for (int i = 0; i < count; i++) begin
       bit [31:0] point;
       bit fresh;
@@ -185,17 +216,6 @@
       points.push_back(point);
     end
     points.sort();
-    if (span > count) begin
-      int leaf;
-      leaf = 511;
-      for (int i = 0; i < count; i++) begin
-        leaves.push_front(leaf);
-        leaf -= 1 + random.below(2 * span / (count + 1));
-        if (leaf < count - i - 1) leaf = count - i - 1;
-      end
-    end else begin
-      for (int i = 0; i < count; i++) leaves.push_back(512 - count + i);
-    end
     for (int i = 0; i < count; i++) begin
       rule_t rule;
       bit [31:0] high;

@@ -246,27 +246,19 @@
     return (position + 1 + random.below(3) + 4 * random.below(8)) % 256;
   endfunction
 
-  // whether a key of the pool reaches a level-2 node of a set
-  function automatic bit node_reached(int s, int node);
-    foreach (pool0[i]) begin
-      int reached;
-      int row;
-      void'(images[s].walk(key_field(pool0[i], images[s].field), reached, row));
-      if (reached == node) return 1'b1;
-    end
-    return 1'b0;
-  endfunction
-
   // every kind of upset and parity error, in every set
   task automatic test_errors();
     int leaf;
     int row;
     int position;
     row_t bits;
-    for (int s = 0; s < 6; s++) images[s] = make_image(s % 5, 8, 512);
+    bit [103:0] all_keys[$];
+    for (int s = 0; s < 6; s++) images[s] = address_image(s % 5);
     load_sets(6'b111111, 1'b1);
     clear_keys();
     for (int s = 0; s < 6; s++) add_image_keys(images[s], 1);
+    phase("rules at leaves that differ in one address bit");
+    burst(300);
     write_dependent(2, random_key(random), {32'hFF00_0000, 72'h0}, 12'h800, 4'h5, 1'b1);
     write_reg(REG_ERROR_ACTION, 32'hC);
 
@@ -319,17 +311,31 @@
       write_separator(s, 1'b0, position, images[s].level1[position], 1'b0);
 
       phase($sformatf("set %0d: a level-2 separator parity error fails only the lookups through its node", s));
+      // every separator of the last node, one of each other node, with keys through that node and others
+      all_keys = pool0;
       for (int node = 0; node < 8; node++) begin
         bit reached;
         if (!images[s].use_node[node]) continue;
-        reached = node_reached(s, node);
-        position = 8 * node + (node + s) % 7;
-        clear_error_registers();
-        write_separator(s, 1'b1, position, images[s].level2[position], 1'b1);
-        burst(60);
-        check_errors("parity of a level-2 separator", 1'b0, reached);
-        write_separator(s, 1'b1, position, images[s].level2[position], 1'b0);
+        reached = 1'b0;
+        clear_keys();
+        foreach (all_keys[i]) begin
+          int reached_node;
+          void'(images[s].walk(key_field(all_keys[i], images[s].field), reached_node, row));
+          if (reached_node == node) reached = 1'b1;
+          if (reached_node == node || i % 8 == 0) add_key(all_keys[i]);
+        end
+        for (int k = 0; k < 7; k++) begin
+          if (node != 7 && k != (node + s) % 7) continue;
+          position = 8 * node + k;
+          clear_error_registers();
+          write_separator(s, 1'b1, position, images[s].level2[position], 1'b1);
+          burst(40);
+          check_errors("parity of a level-2 separator", 1'b0, reached);
+          write_separator(s, 1'b1, position, images[s].level2[position], 1'b0);
+        end
       end
+      clear_keys();
+      foreach (all_keys[i]) add_key(all_keys[i]);
 
       phase($sformatf("set %0d: a configuration parity error fails every lookup", s));
       clear_error_registers();
