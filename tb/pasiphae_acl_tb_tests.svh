@@ -246,6 +246,13 @@
     return (position + 1 + random.below(3) + 4 * random.below(8)) % 256;
   endfunction
 
+  // the general keys, and a fifth as many again that hit one rule
+  task automatic focus_keys(bit [103:0] keys[$], int s, int leaf);
+    clear_keys();
+    foreach (keys[i]) add_key(keys[i]);
+    pool_rule_keys(images[s], leaf, keys.size() / 5 + 4);
+  endtask
+
   // every kind of upset and parity error, in every set
   task automatic test_errors();
     int leaf;
@@ -257,6 +264,7 @@
     load_sets(6'b111111, 1'b1);
     clear_keys();
     for (int s = 0; s < 6; s++) add_image_keys(images[s], 1);
+    all_keys = pool0;
     phase("rules at leaves that differ in one address bit");
     burst(300);
     write_dependent(2, random_key(random), {32'hFF00_0000, 72'h0}, 12'h800, 4'h5, 1'b1);
@@ -265,6 +273,7 @@
     for (int s = 0; s < 6; s++) begin
       phase($sformatf("set %0d: a single upset in a rule row is corrected and counted", s));
       leaf = placed_leaf(images[s], random.below(8));
+      focus_keys(all_keys, s, leaf);
       position = random.below(256);
       clear_error_registers();
       write_row(s, 1'b0, leaf, images[s].leaf_payload(leaf), position, -1);
@@ -274,7 +283,9 @@
       write_row(s, 1'b0, leaf, images[s].leaf_payload(leaf), -1, -1);
 
       phase($sformatf("set %0d: upsets in two codewords of a tree row, adjacent or not, are corrected", s));
-      row = placed_leaf(images[s], random.below(8)) / 8;
+      leaf = placed_leaf(images[s], random.below(8));
+      focus_keys(all_keys, s, leaf);
+      row = leaf / 8;
       position = random.below(255);
       clear_error_registers();
       write_row(s, 1'b1, row, images[s].row_payload(row), position, s % 2 == 0 ? position + 1 : other_codeword(position));
@@ -285,22 +296,30 @@
 
       phase($sformatf("set %0d: two upsets in one codeword of a rule row give error results", s));
       leaf = placed_leaf(images[s], random.below(8));
+      focus_keys(all_keys, s, leaf);
       position = random.below(252);
       clear_error_registers();
       write_row(s, 1'b0, leaf, images[s].leaf_payload(leaf), position, position + 4 * (1 + random.below((255 - position) / 4)));
-      pool_rule_keys(images[s], leaf, 4);
       burst(100);
       check_errors("two upsets in one codeword of a rule row", 1'b0, 1'b1);
       write_row(s, 1'b0, leaf, images[s].leaf_payload(leaf), -1, -1);
 
+      // the leaf read after an uncorrectable tree row is unknown, so all eight under it are written
       phase($sformatf("set %0d: two upsets in one codeword of a tree row give error results", s));
       row = leaf / 8;
+      for (int c = 0; c < 8; c++) begin
+        if (images[s].use_leaf[8 * row + c]) continue;
+        images[s].use_leaf[8 * row + c] = 1'b1;
+        write_row(s, 1'b0, 8 * row + c, images[s].leaf_payload(8 * row + c), -1, -1);
+      end
       position = random.below(252);
       clear_error_registers();
       write_row(s, 1'b1, row, images[s].row_payload(row), position, position + 4);
       burst(100);
       check_errors("two upsets in one codeword of a tree row", 1'b0, 1'b1);
       write_row(s, 1'b1, row, images[s].row_payload(row), -1, -1);
+      clear_keys();
+      foreach (all_keys[i]) add_key(all_keys[i]);
 
       phase($sformatf("set %0d: a level-1 separator parity error fails every lookup of the set", s));
       position = random.below(7);
@@ -601,7 +620,11 @@
       require(value, 1'b1, 3072 + e, 4'(e));
       require(value ^ ~entry_mask, 1'b1, 3072 + e, 4'(e));
     end
-    burst(300);
+    burst(200);
+
+    // a value or mask word written again after the priority word changes no other field's parity
+    for (int e = 0; e < 16; e++) write_reg(REG_DEP + 16'(16 * e + 4 + e % 3), model.reg_dep[e][4 + e % 3]);
+    burst(200);
     result_hook = 1'b0;
     required.delete();
   endtask
