@@ -182,14 +182,18 @@
     return image_at(field, leaves);
   endfunction
 
-  // rules at a leaf and at the leaves that differ from it in one address bit, so that a
-  // row read from a wrong address gives another rule, and one rule in every level-2 node
+  // rules at a leaf of each bank and at the leaves that differ from them in one address bit,
+  // so that a row read from a wrong address gives another rule, and one rule in every level-2 node
   function automatic set_image address_image(int field);
     int leaves[$];
     int base;
     base = random.below(512);
     leaves.push_back(base);
-    for (int k = 0; k < 9; k++) leaves.push_back(base ^ (1 << k));
+    leaves.push_back(base ^ 1);
+    for (int k = 1; k < 9; k++) begin
+      leaves.push_back(base ^ (1 << k));
+      leaves.push_back(base ^ 1 ^ (1 << k));
+    end
     for (int node = 0; node < 8; node++) begin
       int leaf;
       leaf = 64 * node + random.below(64);
