@@ -51,7 +51,7 @@ set_output_delay {*}$cfg_edge -max 2250 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$cfg_edge -min 0 [get_ports {reg_ack reg_rdata*}]
 
 # scan ports, shifted on core_clk
-set_input_delay {*}$core_edge -max 250 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core_edge -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$core_edge -max 345 [get_ports scan_out*]
-set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]
+set_input_delay {*}$core_edge -max 250 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$core_edge -min 0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$core_edge -max 345 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]

@@ -40,7 +40,7 @@ set_output_delay {*}$cfg_edge -max 2250 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$cfg_edge -min 0 [get_ports {reg_ack reg_rdata*}]
 
 # scan chains
-set_input_delay {*}$core_edge -max 250 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core_edge -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$core_edge -max 345 [get_ports scan_out*]
-set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]
+set_input_delay {*}$core_edge -max 250 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$core_edge -min 0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$core_edge -max 345 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]

@@ -14,11 +14,11 @@ load_ff = 4
 
 [[mode]]
 name = "func"
-sdc = ["constraints/pasiphae_acl.func.sdc"]
+sdc = ["constraints/pasiphae_acl.func.sdc", "constraints/pasiphae_acl.scan_ports.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/pasiphae_acl.shift.sdc"]
+sdc = ["constraints/pasiphae_acl.shift.sdc", "constraints/pasiphae_acl.scan_ports.sdc"]
 
 # the partition, hardened once and placed six times
 [[macro]]
@@ -67,7 +67,7 @@ reason = "each reset asserts asynchronously and is released through its own rese
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout flow swaps the top's flops for scan flops and stitches them into the chains that run through the partitions"
+reason = "the layout flow swaps the top's flops for scan flops, stitches its core_clk flops into the heads of the chains that run through the partitions, and adds the ports scan_in_cfg and scan_out_cfg for a chain of its cfg_clk flops"
 
 # bumps
 # Points at the centre of each 16 um bump on every M9 strap of its net under it,

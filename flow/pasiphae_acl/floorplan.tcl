@@ -1,4 +1,5 @@
 source flow/pasiphae_acl/read_design.tcl
+source flow/pasiphae_acl/scan.tcl
 read_verilog $netlist
 link_design $design_name
 read_sdc $func_sdc
@@ -82,6 +83,7 @@ tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x 1.08 -halo_width_y 1.08 -row_min_width 14
 
 # ports
+add_cfg_scan_ports
 proc port_names {patterns} {
   set names {}
   foreach pattern $patterns {
@@ -95,13 +97,13 @@ set pin_low [expr {$spine_low + 2.0}]
 set pin_high [expr {$spine_high - 2.0}]
 set west_channel [expr {$partition_width + $channel / 2}]
 
-# keys and scan inputs enter on the west edge at the spine
+# keys and the core_clk chains' inputs enter on the west edge at the spine
 set_io_pin_constraint -region left:$pin_low-$pin_high \
-  -pin_names [port_names {key0_* key1_* scan_en scan_in*}]
+  -pin_names [port_names {key0_* key1_* scan_en scan_in[*]}]
 
-# results and scan outputs leave on the east edge at the spine
+# results and the core_clk chains' outputs leave on the east edge at the spine
 set_io_pin_constraint -region right:$pin_low-$pin_high \
-  -pin_names [port_names {res0_* res1_* scan_out*}]
+  -pin_names [port_names {res0_* res1_* scan_out[*]}]
 
 # Register port, core clock and core reset come in through the west channel.
 # The update engine there starts the command bus at column 0 and ends the
@@ -109,7 +111,7 @@ set_io_pin_constraint -region right:$pin_low-$pin_high \
 set channel_reach [expr {$channel / 2 - 0.5}]
 set_io_pin_constraint \
   -region bottom:[expr {$west_channel - $channel_reach}]-[expr {$west_channel + $channel_reach}] \
-  -pin_names [port_names {reg_* cfg_clk cfg_rst_n core_clk core_rst_n}]
+  -pin_names [concat [port_names {reg_* cfg_clk cfg_rst_n core_clk core_rst_n}] [list $scan_cfg_in $scan_cfg_out]]
 
 place_pins -hor_layers {M4 M6} -ver_layers {M3 M5}
 

@@ -1,4 +1,5 @@
 source flow/pasiphae_acl/read_design.tcl
+source flow/pasiphae_acl/scan.tcl
 read_db $result_dir/pdn.odb
 read_sdc $func_sdc
 source flow/common/rc.tcl
@@ -10,6 +11,8 @@ if {[info exists ::env(LAYOUT_HOOKS)]} {
 }
 set report_dir $result_dir/reports
 file mkdir $report_dir
+
+swap_scan_flops
 
 # spine and columns from the placed partitions
 set block [ord::get_db_block]
@@ -253,15 +256,22 @@ foreach {name pattern place} $units {
     [llength $cells($name)] $area [expr {$low / double($dbu)}] [expr {$high / double($dbu)}]]
 }
 
-# global placement
-global_placement -timing_driven -routability_driven -density 0.6
+# chains by the location of a first placement, which timing-driven
+# placement then refines
+global_placement -density 0.6
+stitch_scan_chains
+global_placement -timing_driven -routability_driven -skip_initial_place -density 0.6
 estimate_parasitics -placement
 report_wns > $report_dir/place_global.rpt
 report_tns >> $report_dir/place_global.rpt
 
 # repair
+# Repair leaves nets under case analysis alone, so the shift enable is freed
+# for it to get its buffer tree, and then held at 0 again as mode func has it.
 adopt_buffers
+unset_case_analysis [get_ports $scan_enable]
 repair_design
+set_case_analysis 0 [get_ports $scan_enable]
 adopt_buffers
 detailed_placement
 estimate_parasitics -placement
