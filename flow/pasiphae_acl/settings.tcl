@@ -15,3 +15,28 @@ set ::env(TIMING_CORNER) $timing_corner
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
+
+# scan
+# Eight core_clk chains start in the top and run on through the three
+# partitions of their row, and one cfg_clk chain holds the register bridge's
+# cfg_clk side. Synchronizer stages stay off the chains.
+set scan_enable scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_core_chains 8
+set scan_cfg_in scan_in_cfg
+set scan_cfg_out scan_out_cfg
+set scan_skip_patterns {*_sync.stage_*}
+set scan_band_height 10.0
+
+# clock tree
+set route_thread_count 8
+set clock_ports {core_clk cfg_clk}
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_max_skew 20
+set clock_sink_slew 38
+set trunk_layers {M6 M7}
+set trunk_rule clock_trunk
+set hold_margin 8
+set setup_margin 5
