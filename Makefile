@@ -43,3 +43,76 @@ check-layout-bad:
 	@echo "the layout gate rejects the bad case: $$(grep -c '^FAIL' build/check_layout_bad.log) faults"
 
 signoff:
+
+# targets that sign-off does not measure
+# Each reads a level's final DEF, or both levels' drop reports, and keeps its
+# log in build/targets. FINAL_STAGE=placed measures the placed DEFs instead.
+TARGETS_BUILD := build/targets
+TARGETS_CHECK := python3 scripts/check_targets.py
+FINAL_STAGE ?= final
+PARTITION_FINAL := build/pnr/set_engine/$(FINAL_STAGE).def
+TOP_FINAL := build/pnr/pasiphae_acl/$(FINAL_STAGE).def
+PARTITION_ABSTRACT := build/pnr/set_engine/set_engine.lef
+TARGET_CASES := tests/cases/targets
+
+target_run = @mkdir -p $(TARGETS_BUILD); $(TARGETS_CHECK) $(2) > $(TARGETS_BUILD)/$(1).log 2>&1; \
+	status=$$?; cat $(TARGETS_BUILD)/$(1).log; exit $$status
+
+.PHONY: targets targets-hold targets-slvt targets-utilization targets-channels targets-ir targets-trunk \
+	check-targets-bad
+
+signoff: targets
+check: check-targets-bad
+
+targets: targets-hold targets-slvt targets-utilization targets-channels targets-ir targets-trunk
+
+targets-hold:
+	$(call target_run,hold_set_engine,hold --def $(PARTITION_FINAL))
+	$(call target_run,hold_pasiphae_acl,hold --def $(TOP_FINAL) --lef $(PARTITION_ABSTRACT))
+
+targets-slvt:
+	$(call target_run,slvt_set_engine,slvt --def $(PARTITION_FINAL))
+	$(call target_run,slvt_pasiphae_acl,slvt --def $(TOP_FINAL) --lef $(PARTITION_ABSTRACT))
+
+targets-utilization:
+	$(call target_run,utilization_set_engine,utilization --floorplan build/pnr/set_engine/floorplan.def \
+		--final $(PARTITION_FINAL) --settings flow/set_engine/settings.tcl)
+
+targets-channels:
+	$(call target_run,channels,channels --def $(TOP_FINAL) --partition-lef $(PARTITION_ABSTRACT))
+
+targets-trunk:
+	$(call target_run,trunk_set_engine,trunk --def $(PARTITION_FINAL) --clock core_clk --layers M5 M6)
+	$(call target_run,trunk_pasiphae_acl,trunk --def $(TOP_FINAL) --clock core_clk cfg_clk --layers M6 M7 \
+		--lef $(PARTITION_ABSTRACT))
+
+# Each level's drop comes from sign-off's own check, run alone here. A level
+# over its share still gives its report, so the sum is taken either way.
+targets-ir:
+	@mkdir -p $(TARGETS_BUILD)/ir
+	-signoff run signoff/set_engine.toml -j 4 --only ir --out $(TARGETS_BUILD)/ir/set_engine
+	-signoff run signoff/pasiphae_acl.toml -j 4 --only ir --out $(TARGETS_BUILD)/ir/pasiphae_acl
+	$(call target_run,ir,ir --partition $(TARGETS_BUILD)/ir/set_engine/report.json \
+		--top $(TARGETS_BUILD)/ir/pasiphae_acl/report.json)
+
+# every target check must fail on its bad case, with the figure worked out by hand
+check-targets-bad:
+	@mkdir -p $(TARGETS_BUILD)
+	@log=$(TARGETS_BUILD)/bad.log; failed=0; \
+	expect() { want=$$1; figure=$$2; shift 2; \
+		$(TARGETS_CHECK) "$$@" > $$log 2>&1; status=$$?; \
+		if [ $$status -ne $$want ] || ! grep -qF -- "$$figure" $$log; then cat $$log; \
+			echo "check_targets.py $$1 gave $$status on its bad case, not $$want with '$$figure'"; failed=1; \
+		else echo "check_targets.py $$1 rejects its bad case: $$(grep -m1 '^FAIL\|^error' $$log)"; fi; }; \
+	expect 1 "11.65% of cell area" hold --def $(TARGET_CASES)/cells_bad.def; \
+	expect 1 "SLVT 8 of 24 cells, 33.33%" slvt --def $(TARGET_CASES)/cells_bad.def; \
+	expect 1 "floorplan 77.48%" utilization --floorplan $(TARGET_CASES)/floorplan_bad.def \
+		--settings $(TARGET_CASES)/floorplan_settings.tcl; \
+	expect 1 "u_set_1 to u_set_2 is 14.000 um" channels --def $(TARGET_CASES)/top_bad.def \
+		--partition-lef $(TARGET_CASES)/set_engine_block.lef; \
+	expect 1 "VDD: partition 0.550% + top 1.520% = 2.070%" ir --partition $(TARGET_CASES)/ir_partition.json \
+		--top $(TARGET_CASES)/ir_top.json; \
+	expect 2 "no sign-off report" ir --partition $(TARGET_CASES)/ir_partition.json \
+		--top $(TARGET_CASES)/ir_missing.json; \
+	expect 1 "40.81 of 45.91 um, 88.89%" trunk --def $(TARGET_CASES)/trunk_bad.def --clock core_clk --layers M5 M6; \
+	exit $$failed
