@@ -20,6 +20,8 @@ RESET_NETLIST_set_engine ?= $(CHECK_NETLIST_set_engine)
 RESET_NETLIST_pasiphae_acl ?= $(firstword $(wildcard build/pnr/pasiphae_acl/final.v) build/synth/pasiphae_acl/synth.v)
 EQUIV_NETLIST_set_engine ?= $(CHECK_NETLIST_set_engine)
 EQUIV_NETLIST_pasiphae_acl ?= build/pnr/pasiphae_acl/final.v
+EQUIV_HINTS_set_engine ?= build/synth/set_engine/stages
+EQUIV_HINTS_pasiphae_acl ?= build/synth/pasiphae_acl/stages
 PLACED_DB_set_engine := build/pnr/set_engine/place.odb
 PLACED_DB_pasiphae_acl := build/pnr/pasiphae_acl/placed.odb
 
@@ -122,7 +124,7 @@ equiv-final-$(1): $$(filter $(NETLIST_BUILD)/%/placed.v,$$(EQUIV_NETLIST_$(1))) 
 	$(NETLIST_PYTHON) scripts/netlist_copy.py --netlist $$(EQUIV_NETLIST_$(1)) --top $(1) --cells $$(NETLIST_CELLS) \
 		--drop-output scan_out scan_out_cfg --tie-input scan_in_cfg=0 --drop-empty-cells --out $(NETLIST_BUILD)/$(1)/equiv/netlist.v
 	$(NETLIST_PYTHON) tools/netlist_equiv_job.py --top $(1) --folder equiv --clock $$(EQUIV_CLOCKS_$(1)) \
-		--hints build/synth/$(1)/stages --out $(NETLIST_BUILD)/$(1)/equiv/job.yaml
+		--hints $$(EQUIV_HINTS_$(1)) --out $(NETLIST_BUILD)/$(1)/equiv/job.yaml
 	cd $$$$(realpath $(NETLIST_BUILD)/$(1)) && eqcheck --config equiv/job.yaml > equiv/equiv.log 2>&1 \
 		|| { tail -n 20 equiv/equiv.log; exit 1; }
 	@grep -h 'Verdict' $(NETLIST_BUILD)/$(1)/equiv/equiv.log
@@ -167,7 +169,7 @@ equiv-final-bad: equiv-final-set_engine
 	$(NETLIST_PYTHON) scripts/netlist_copy.py --netlist $(EQUIV_NETLIST_set_engine) --top set_engine --cells $(NETLIST_CELLS) \
 		--faults $(NETLIST_FAULTS) --case equivalence --drop-output scan_out --drop-empty-cells --out $(NETLIST_BAD)/equiv/netlist.v
 	$(NETLIST_PYTHON) tools/netlist_equiv_job.py --top set_engine --folder equiv --clock $(EQUIV_CLOCKS_set_engine) \
-		--hints build/synth/set_engine/stages --out $(NETLIST_BAD)/equiv/job.yaml
+		--hints $(EQUIV_HINTS_set_engine) --out $(NETLIST_BAD)/equiv/job.yaml
 	@cd $$(realpath $(NETLIST_BAD)) && eqcheck --config equiv/job.yaml > equiv/equiv.log 2>&1; status=$$?; \
 	if [ $$status -ne 1 ]; then tail -n 20 equiv/equiv.log; echo "the changed gate gave exit $$status, not 1"; exit 1; fi
 	@grep -h 'Verdict' $(NETLIST_BAD)/equiv/equiv.log
