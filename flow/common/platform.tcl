@@ -19,7 +19,13 @@ set ::rc_tcl [file join $::platform_dir setRC.tcl]
 # cells the layout names
 set ::site asap7sc7p5t
 set ::tap_master TAPCELL_ASAP7_75t_R
-set ::filler_masters {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+# each threshold flavour has rows of its own implant, so fills of all three
+set ::filler_masters {}
+foreach flavour {R L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend ::filler_masters ${cell}_ASAP7_75t_$flavour
+  }
+}
 
 # grids
 set ::site_width 0.054
