@@ -60,7 +60,9 @@ if {[llength $rule_macros] != 4 * $lanes || [llength $tree_macros] != $lanes} {
 # rule banks along the north edge
 # Each bank is a low half mirrored MY and a high half in R0, with their pins
 # facing one channel, because every codeword takes bits from both halves.
-# Backs of neighbouring banks abut, so all spare width goes to the channels.
+# Backs of neighbouring banks stand one M4 spacing apart, because the
+# macros' M4 obstructions reach their edges, so the rest of the spare width
+# goes to the channels.
 set rule_master [[lindex $rule_macros 0 end] getMaster]
 set rule_width [expr {[$rule_master getWidth] / 1000.0}]
 set rule_height [expr {[$rule_master getHeight] / 1000.0}]
@@ -88,6 +90,9 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
       }
       if {$found eq {}} {
         error "no $rule_macro for lane $lane bank $bank $half half"
+      }
+      if {$half eq "low" && $x > $core_left} {
+        set x [expr {$x + $macro_gap}]
       }
       set x [snap_up $x $macro_step_x]
       place_macro -macro_name [$found getName] -location [list $x $rule_y] -orientation $orientation -exact

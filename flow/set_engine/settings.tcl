@@ -22,6 +22,7 @@ set macro_lane_pattern {lane_slice\W*([0-9]+)}
 set macro_bank_pattern {rule_bank\W*([0-9]+)}
 set macro_high_pattern {\Wu_high\W}
 set macro_halo 1.0
+set macro_gap 0.024
 set mouth_depth 6.0
 set mouth_density 50
 set min_row_width 14.0
