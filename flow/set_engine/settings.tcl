@@ -80,3 +80,33 @@ set scan_band_height 10.0
 set place_density 0.60
 # repairs keep to the cells that synthesis may use
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DHL* DLL* ICG*}
+
+# clock tree
+set route_thread_count 8
+set clock_port core_clk
+set clock_gate_cell ICGx2_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_max_skew 20
+set clock_sink_slew 38
+set trunk_layers {M5 M6}
+set trunk_rule clock_trunk
+
+# SRAM clocks
+# The lead over the mean register arrival at SS is derived in doc/plan.rst.
+# Delays are in ps and lengths in um, the buffer and wire figures serving
+# only to pick the tap.
+set sram_clock_lead 60
+set sram_tap_buffer BUFx6f_ASAP7_75t_SL
+set sram_pin_buffer BUFx12f_ASAP7_75t_SL
+set sram_segment 40.0
+set sram_reach 160.0
+set sram_per_net 2
+set sram_tap_slew 30.0
+set sram_buffer_delay 18.0
+set sram_wire_delay 0.1
+set sram_buffer_gap 3.0
+
+# repairs after the tree and at global route
+set setup_margin 5
+set hold_margin 8
