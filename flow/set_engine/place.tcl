@@ -92,7 +92,6 @@ close $summary
 
 write_db $result_dir/place.odb
 write_def $result_dir/placed.def
-write_abstract_lef -bloat_occupied_layers $result_dir/$design_name.lef
 
 # congestion of a trial global route, which is not kept
 global_route -congestion_report_file $report_dir/place_congestion.rpt -allow_congestion -verbose
