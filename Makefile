@@ -4,7 +4,7 @@
 LEVELS := set_engine pasiphae_acl
 RTL := $(sort $(wildcard rtl/*.sv))
 
-.PHONY: all views synth equiv-synth early check signoff test-model bench check-layout check-layout-bad
+.PHONY: all views synth equiv-synth early check signoff test-model bench coverage check-layout check-layout-bad
 .SECONDARY:
 
 all: synth
@@ -29,6 +29,14 @@ test-model:
 
 bench:
 	signoff run signoff/pasiphae_acl.toml -j 4 --only lock,design,bench,mutants --out build/signoff/pasiphae_acl-bench
+
+# code coverage of the bench at both levels
+# Both levels run even when the first fails, and the target fails if either does.
+coverage:
+	status=0; \
+	signoff run signoff/set_engine.toml -j 4 --only coverage --out build/cov/set_engine || status=1; \
+	signoff run signoff/pasiphae_acl.toml -j 4 --only coverage --out build/cov/top || status=1; \
+	exit $$status
 
 check-layout: layout-set_engine layout-pasiphae_acl
 	python3 scripts/check_layout_results.py

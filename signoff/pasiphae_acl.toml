@@ -169,3 +169,19 @@ sources.VSS = [
   ["M9", 612.556, 179.280], ["M9", 606.400, 179.280], ["M9", 600.000, 179.280],
   ["M9", 612.556, 281.726], ["M9", 606.400, 281.726], ["M9", 600.000, 281.726],
 ]
+
+# coverage exclusions
+[[coverage.exclude]]
+module = "register_bridge"
+text = ["default: begin"]
+reason = "Both state registers leave reset through their own reset arm and every arm assigns a listed state. cfg_state uses three of its four codes and core_state all four, so neither default arm can be entered."
+
+[[coverage.exclude]]
+module = "table_executor"
+text = ["default: begin"]
+reason = "The update engine sends a command to a set only for a read or a store (command_send in update_engine.sv), which are operations 0 to 5. The reserved operations 6 and 7 finish in the update engine, so cmd_op never carries them and this arm of the operation case can't be entered."
+
+[[coverage.exclude]]
+module = "dependent_match"
+text = ["default: begin"]
+reason = "The update engine raises dependent_write only for words 0 to 8 (dependent_write in update_engine.sv), so a selected entry never sees words 9 to 15 and this arm of the word case can't be entered."

@@ -33,3 +33,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps the flops for scan flops and stitches the chains after placement; the RTL ties scan_out low"
+
+# coverage exclusions
+[[coverage.exclude]]
+module = "table_executor"
+text = ["default: begin"]
+reason = "The top's update engine sends a command to a set only for a read or a store (command_send in update_engine.sv), which are operations 0 to 5. The reserved operations 6 and 7 finish in the update engine, so cmd_op never carries them and this arm of the operation case can't be entered."
