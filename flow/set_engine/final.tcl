@@ -30,8 +30,19 @@ set summary [open $report_dir/final_summary.rpt w]
 puts $summary [format "setup at SS: WNS %.1f ps, TNS %.1f ps" [worst_slack -max -scene SS] [total_negative_slack -max -scene SS]]
 puts $summary [format "hold at FF: WNS %.1f ps, TNS %.1f ps" [worst_slack -min -scene FF] [total_negative_slack -min -scene FF]]
 puts $summary [format "hold at SS: WNS %.1f ps; setup at FF: WNS %.1f ps" [worst_slack -min -scene SS] [worst_slack -max -scene FF]]
+set srams [get_cells -of_objects [get_pins -of_objects [get_nets -hierarchical sram_clock_*] -filter "name == clk"]]
 foreach corner {SS FF} {
-  puts $summary [format "mean register clock arrival at %s: %.1f ps" $corner [mean_clock_arrival $clock_port $corner]]
+  set mean [mean_clock_arrival $clock_port $corner]
+  set leads {}
+  foreach sram $srams {
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 [get_pins -of_objects $sram -filter "name == clk"]}
+    if {![regexp {\(core_clk \^\) r ([0-9.-]+):([0-9.-]+)} $text -> early late]} {
+      error "no clock arrival at [get_full_name $sram] in $corner"
+    }
+    lappend leads [expr {$mean - ($early + $late) / 2}]
+  }
+  puts $summary [format "mean register clock arrival at %s: %.1f ps, SRAM lead %.1f to %.1f ps" \
+    $corner $mean [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
 }
 set timing_report $report_dir/final_timing.rpt
 report_checks -path_delay max -scenes SS -group_path_count 10 -fields {slew cap fanout} -digits 1 > $timing_report
@@ -58,10 +69,22 @@ foreach net [$block getNets] {
   }
 }
 with_output_to_variable wires {report_wire_length -net $trunk_nets -detailed_route -verbose}
-puts $summary "trunk nets: [llength $trunk_nets]"
 set wire_report [open $report_dir/final_trunks.rpt w]
 puts $wire_report $wires
 close $wire_report
+set trunk_wire 0.0
+set all_wire 0.0
+foreach {line layer length} [regexp -all -inline -line {^\s*Layer (\S+)\s*:\s*([0-9.]+)um} $wires] {
+  set all_wire [expr {$all_wire + $length}]
+  if {$layer in $trunk_layers} {
+    set trunk_wire [expr {$trunk_wire + $length}]
+  }
+}
+if {$all_wire <= 0} {
+  error "no trunk wire found in the routes"
+}
+puts $summary [format "trunk nets: %d, %.1f um of wire, %.2f%% on %s" \
+  [llength $trunk_nets] $all_wire [expr {100.0 * $trunk_wire / $all_wire}] [join $trunk_layers " and "]]
 
 # area
 set cell_area 0.0
