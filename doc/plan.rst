@@ -319,3 +319,53 @@ update engine starts the command bus and ends the read return at column 0, so
 the register port, ``core_clk`` and ``core_rst_n`` come up the west channel.
 The derivations are in ``plan_floorplan.rst`` (spine, bumps and power grid)
 and ``plan_budgets.rst`` (partition port budgets).
+
+Clock tree
+----------
+
+``core_clk`` enters the partition on its south edge and is buffered to
+every register and clock gate by one tree, with at most 20 ps of skew and
+clock-pin slews within the 40 ps limit. Every net from the root down to the
+last buffer ahead of the leaf clusters is a trunk, routed on M5 and M6 alone
+at twice the width and spacing. The nine clock gates are sized up to
+``ICGx2`` so that their outputs meet the slew limit.
+
+The SRAM clock pins are not sinks of that tree. Each macro is fed by a short
+chain of buffers from a trunk net whose arrival puts its clock pin a planned
+lead ahead of the mean register arrival. A register launches the address,
+write enable and write data straight into the macro, so the macro's hold of
+50 ps is met only if its clock comes early enough. The lead is derived at FF,
+where hold is checked, and set in the tree at SS, where the tree's delay is
+about 1.6 times that at FF (mean register arrival 227 ps at SS, 142 ps at
+FF).
+
+.. list-table:: SRAM clock lead
+   :header-rows: 1
+
+   * - Term
+     - Time (ps)
+   * - SRAM hold time, every input pin (typical view, not derated)
+     - 50
+   * - Hold uncertainty
+     - 8
+   * - Skew allowed between a launching register and the macro at FF
+     - 10
+   * - Less the fastest launch: scan flop clock to output at FF, early derate
+     - −30
+   * - Lead needed at FF
+     - 38
+   * - Lead set at SS (38 × 1.6)
+     - 60
+
+The lead costs no path its margin. A read launched at the macro's early
+clock has 218 × 1.177 = 257 ps of clock to output at SS and gains the lead
+on its way to the syndrome registers, which had 19 ps of slack with ideal
+clocks at placement. On the input side the register's clock to output (about
+90 ps at SS), the macro's 50 ps setup and the 20 ps uncertainty leave over
+500 ps of the period.
+
+The lead is realized from the trunk nets that lie within 160 um of each
+macro, two macros at most to a net, so the achieved figure varies from macro
+to macro. In the routed partition it is 1.5 to 69.7 ps at SS and −1.4 to
+43.7 ps at FF. Inputs of the macros whose lead came out short are covered by
+hold buffers, which the hold repair adds with an 8 ps margin.
