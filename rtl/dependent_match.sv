@@ -220,7 +220,7 @@ module dependent_match #(
   endfunction
 
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
-    logic [ENTRIES-1:0] match_line [3:MATCH_DELAY];
+    logic [ENTRIES-1:0] match_line [4:MATCH_DELAY];
 
     logic [7:0]         eight_match;
     logic [11:0]        eight_priority [8];
@@ -242,19 +242,24 @@ module dependent_match #(
     logic [3:0]         final_entry;
     logic [3:0]         final_action;
 
-    // The key is registered again beside the array at edge 1, because the
-    // ingress registers at the west edge are too far away to compare in the
-    // same cycle. Each group of four entries has its own copy, so that one
-    // key bit drives four compares rather than sixteen across the array.
+    // The array stands about 200 um east of the ingress registers, so the key
+    // takes one register on the way at edge 1 and is copied beside the array
+    // at edge 2. Each group of four entries has its own copy, so that one key
+    // bit drives four compares rather than sixteen across the array.
+    logic [103:0]       key_hop;
     logic [103:0]       key_copy [ENTRIES/4];
 
     always_ff @(posedge core_clk) begin
+      key_hop <= key_tuple[104*lane +: 104];
+    end
+
+    always_ff @(posedge core_clk) begin
       for (int group = 0; group < ENTRIES/4; group++) begin
-        key_copy[group] <= key_tuple[104*lane +: 104];
+        key_copy[group] <= key_hop;
       end
     end
 
-    // edge 2 compares 13-bit slices, edge 3 joins them, then wait
+    // edge 3 compares 13-bit slices, edge 4 joins them, then wait
     logic [PIECES-1:0]  piece_match [ENTRIES];
 
     always_ff @(posedge core_clk) begin
@@ -268,9 +273,9 @@ module dependent_match #(
 
     always_ff @(posedge core_clk) begin
       for (int e = 0; e < ENTRIES; e++) begin
-        match_line[3][e] <= &piece_match[e];
+        match_line[4][e] <= &piece_match[e];
       end
-      for (int stage = 4; stage <= MATCH_DELAY; stage++) begin
+      for (int stage = 5; stage <= MATCH_DELAY; stage++) begin
         match_line[stage] <= match_line[stage - 1];
       end
     end

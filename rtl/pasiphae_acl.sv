@@ -100,13 +100,13 @@ module pasiphae_acl #(
     column_key_tuple[2] <= column_key_tuple[1];
   end
 
-  // lookup valid and tag, edges 1 to 11, then one register per column
+  // lookup valid and tag, edges 1 to 13, then one register per column
   // Stage 1 has no reset, so a key sampled on the edge at which the reset
   // synchronizer first sees the release still gives a result. Stage 2 is held
   // clear for the whole reset, which is longer than the line, so the later
   // stages need no reset of their own.
-  logic [LANES-1:0]    lookup_valid [1:11];
-  logic [16*LANES-1:0] lookup_tag [1:11];
+  logic [LANES-1:0]    lookup_valid [1:13];
+  logic [16*LANES-1:0] lookup_tag [1:13];
   logic [LANES-1:0]    column_valid [3];
   logic [16*LANES-1:0] column_tag [3];
 
@@ -117,20 +117,20 @@ module pasiphae_acl #(
     end else begin
       lookup_valid[2] <= lookup_valid[1];
     end
-    for (int stage = 3; stage <= 11; stage++) begin
+    for (int stage = 3; stage <= 13; stage++) begin
       lookup_valid[stage] <= lookup_valid[stage - 1];
     end
-    column_valid[0] <= lookup_valid[11];
+    column_valid[0] <= lookup_valid[13];
     column_valid[1] <= column_valid[0];
     column_valid[2] <= column_valid[1];
   end
 
   always_ff @(posedge core_clk) begin
     lookup_tag[1] <= ingress_tag;
-    for (int stage = 2; stage <= 11; stage++) begin
+    for (int stage = 2; stage <= 13; stage++) begin
       lookup_tag[stage] <= lookup_tag[stage - 1];
     end
-    column_tag[0] <= lookup_tag[11];
+    column_tag[0] <= lookup_tag[13];
     column_tag[1] <= column_tag[0];
     column_tag[2] <= column_tag[1];
   end
@@ -659,7 +659,7 @@ module pasiphae_acl #(
     .event_row       (set_event_row[5])
   );
 
-  // result merge, edges 12 to 14
+  // result merge, edges 12, 14 and 16
   logic [LANES-1:0]    best_corrected [4];
   logic [LANES-1:0]    best_error [4];
   logic [LANES-1:0]    best_hit [4];
@@ -688,9 +688,8 @@ module pasiphae_acl #(
 
   for (genvar column = 0; column < 3; column++) begin : gen_merge
     result_merge #(
-      .LANES     (LANES),
-      .NORTH_SET (3'(column)),
-      .SOUTH_SET (3'(column + 3))
+      .LANES  (LANES),
+      .COLUMN (column)
     ) u_result_merge (
       .core_clk        (core_clk),
       .west_corrected  (best_corrected[column]),
@@ -737,7 +736,7 @@ module pasiphae_acl #(
     end
   end
 
-  // output registers, edge 15
+  // output registers, edge 17
   logic [LANES-1:0]     result_valid;
   logic [LANES-1:0]     result_hit;
   logic [12*LANES-1:0]  result_index;

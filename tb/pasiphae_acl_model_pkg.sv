@@ -2,7 +2,7 @@ package pasiphae_acl_model_pkg;
 
   import pasiphae_acl_tb_pkg::*;
 
-  localparam int LATENCY = 15;
+  localparam int LATENCY = 17;
   localparam longint NEVER = 64'sh3FFF_FFFF_FFFF_FFFF;
   localparam int EVENT_SLACK = 8;
   localparam int RETIRE_AFTER = 24;
