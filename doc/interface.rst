@@ -160,8 +160,8 @@ Lookup
 ------
 
 Each key with ``key*_valid`` at 1 gives exactly one result on the result lane
-of the same number, 15 core clock cycles later: a key sampled at rising edge
-*n* gives ``res*_valid`` at 1 after rising edge *n* + 15. Results leave in key
+of the same number, 17 core clock cycles later: a key sampled at rising edge
+*n* gives ``res*_valid`` at 1 after rising edge *n* + 17. Results leave in key
 order, and both lanes run the same table contents. Two keys per cycle are
 accepted in every cycle, and updates, scrub and register accesses never stall
 a lookup.

@@ -51,23 +51,36 @@ Edges are counted from the input register, which samples the key at edge 0.
      - Partition edges 0 to 9 for column 0 (one edge later per column)
    * - 12
      - Column-0 merge: the dependent result with the results of sets 0 and 3
-   * - 13, 14
-     - Column-1 and column-2 merges, each taking the running best from the
-       column to its west
+   * - 13
+     - Column-1 hop register taking the running best, and the local best of
+       sets 1 and 4
+   * - 14
+     - Column-1 merge, and the local best of sets 2 and 5
    * - 15
+     - Column-2 hop register taking the running best
+   * - 16
+     - Column-2 merge
+   * - 17
      - Output registers at the east end: default action on a miss, error
        action on an error
 
-The key to result latency is 15 cycles against the limit of 22. Because the
-keys reach column *c* one edge after column *c* − 1 and the running best
-leaves column *c* one edge later too, every partition's result meets the
-running best on the same edge, and one key bus and one result bus per lane
-cross each cut of the spine. The dependent match takes the key again in a
-register of its own at edge 1, beside the array, compares 13-bit slices of
-every entry at edge 2 and joins them at edge 3, and selects the highest
-priority over edges 8 to 11. The tag and valid travel in a delay line whose
-last three stages are column registers, and the default and error actions
-reach the output registers through one register per column.
+The key to result latency is 17 cycles against the limit of 22. A column
+pitch is about 213 um of spine, which leaves no time for the compare in the
+same cycle, so the running best crosses each cut of the spine into a hop
+register and is merged one edge later. Each partition's result is first
+reduced to the local best of its column's two sets. The keys reach column *c*
+one edge after column *c* − 1 while the running best takes two edges per
+column, so the local best of column *c* is held for *c* cycles and meets the
+running best on the edge of its merge. One key bus and one result bus per
+lane cross each cut of the spine.
+
+The dependent array stands about 200 um east of the input registers. The key
+takes a register of its own on the way at edge 1 and is copied again beside
+the array at edge 2, once for each group of four entries. The match compares
+13-bit slices of every entry at edge 3, joins them at edge 4 and selects the
+highest priority over edges 8 to 11. The tag and valid travel in a delay line
+whose last three stages are column registers, and the default and error
+actions reach the output registers through one register per column.
 
 Partition pipeline
 ------------------
@@ -102,8 +115,8 @@ pipeline. Levels 1 and 2 are flops shared by both lanes.
      - Correction, five range compares, hit, priority, action, leaf and error
        at the partition output registers
 
-The address registers at edges 3 and 6 spend two of the seven spare cycles of
-the latency budget, so that each SRAM is driven straight from a register and
+The address registers at edges 3 and 6 spend two cycles of the latency
+budget, so that each SRAM is driven straight from a register and
 the rule row is corrected and compared within two periods of its read.
 
 A table operation takes a macro's slot in the address register's cycle: the
