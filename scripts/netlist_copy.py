@@ -2,8 +2,10 @@
 """Write an edited copy of a level's netlist.
 
 Plain edits, for the equivalence check: outputs taken off the module (they
-stay as wires), inputs taken off and tied, and cells without pins (taps,
-fill, decap) left out. A port that the netlist lacks is only noted.
+stay as wires), inputs taken off and tied, a pin of every instance of a block
+tied, and cells without pins (taps, fill, decap) left out. A port that the
+netlist lacks is only noted. With --text-only the file is not read as a
+netlist, which serves the word-level reference, and only block pins are tied.
 
 Faults, for the bad cases of the netlist checks:
   --swap-links C:A:B   the flops at positions A and B of chain C take each
@@ -169,6 +171,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--drop-output", nargs="*", default=[])
     parser.add_argument("--tie-input", nargs="*", default=[], help="NAME=LEVEL")
+    parser.add_argument("--tie-block-input", nargs="*", default=[], help="CELL.PIN=CONSTANT")
+    parser.add_argument("--text-only", action="store_true")
     parser.add_argument("--drop-empty-cells", action="store_true")
     parser.add_argument("--swap-links", nargs="*", default=[])
     parser.add_argument("--cut-chain", nargs="*", default=[])
@@ -192,6 +196,14 @@ def main():
                     raise netlist_graph.NetlistError(f"case {args.case} has an unknown fault {key}")
                 getattr(args, key).extend(values)
         text = open(args.netlist).read()
+        if args.text_only:
+            editor = Editor(text)
+            notes = tie_block_inputs(editor, args.tie_block_input)
+            with open(args.out, "w") as handle:
+                handle.write(editor.text)
+            for note in notes:
+                print(note)
+            return 0
         modules = netlist_graph.read_modules([args.netlist])
         if args.top not in modules:
             raise netlist_graph.NetlistError(f"no module {args.top} in {args.netlist}")
@@ -274,6 +286,8 @@ def main():
             editor.text = editor.text[:end] + f" assign {name} = 1'b{level};\n" + editor.text[end:]
             notes.append(f"input {name} taken off the module and tied to {level}")
 
+        notes += tie_block_inputs(editor, args.tie_block_input)
+
         if args.drop_empty_cells:
             editor.text, count = re.subn(r"^[ \t]*[A-Za-z_][\w$]*\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\(\s*\)\s*;\n?", "", editor.text, flags=re.M)
             notes.append(f"{count} cells without pins left out")
@@ -286,6 +300,22 @@ def main():
     for note in notes:
         print(note)
     return 0
+
+
+def tie_block_inputs(editor, items):
+    """Ties a pin of every instance of a block to a constant, by text alone."""
+    notes = []
+    for item in items:
+        target, _, constant = item.partition("=")
+        cell, _, pin = target.partition(".")
+        pattern = re.compile(r"^[ \t]*" + re.escape(cell) + r"\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
+        names = [match.group(1).lstrip("\\") for match in pattern.finditer(editor.text)]
+        if not names:
+            raise netlist_graph.NetlistError(f"no instance of {cell}")
+        for name in names:
+            editor.set_pin(name, pin, constant)
+        notes.append(f"{pin} of {len(names)} instances of {cell} tied to {constant}")
+    return notes
 
 
 def port_to_wire(text, top, name, direction):

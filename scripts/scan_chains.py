@@ -5,7 +5,10 @@ A chain link passes through buffers, inverters and lockup latches, and ends
 at a scan flop's SI pin, at a block's scan input (whose own chains were
 traced before, from its own netlist) or at a scan output port. The result is
 a JSON file with each chain's flop count and inversion, which the scan shift
-testbench takes.
+testbench takes. With the layout's chain report, the counts that the report
+gives are the ones expected, so that a faulty netlist can't set its own
+expectation. The report gives either whole chains by number or, for a chain
+that runs on through blocks, the level's own flops by scan input.
 
 Exit 0 when every chain ends at its own output and every scan flop is on a
 chain, 1 on a fault, 2 when an input can't be read.
@@ -24,6 +27,9 @@ THROUGH = (
     (re.compile(r"^(DLL|DHL)"), "D", "Q", 0),
 )
 REPORT_LINE = re.compile(r"chain\s+(\d+)\s+has\s+(\d+)\s+flops")
+# a chain that runs on through blocks is reported by its port and its own flops
+REPORT_HEAD = re.compile(r"(\S+)\s+heads its chain with\s+(\d+)\s+\w+ flops")
+REPORT_PORTS = re.compile(r"(\S+)\s+to\s+\S+\s+holds\s+(\d+)\s+\w+ flops")
 
 
 def through_cell(cell):
@@ -99,6 +105,7 @@ def trace(graph, pairs, scan_in, scan_out, block_chains):
     for index, (port, end) in enumerate(pairs):
         net = graph.find(port)
         length = 0
+        own = 0
         inversion = 0
         first = last = None
         blocks = []
@@ -121,6 +128,7 @@ def trace(graph, pairs, scan_in, scan_out, block_chains):
                     break
                 chained.add(item.name)
                 length += 1
+                own += 1
                 inversion ^= 1
                 first = first or item.name
                 last = item.name
@@ -147,7 +155,7 @@ def trace(graph, pairs, scan_in, scan_out, block_chains):
             if net is None:
                 faults.append(f"chain {index}: {instance.name} {scan_out}[{inner}] drives nothing")
                 break
-        chains.append({"chain": index, "scan_in": port, "scan_out": end, "length": length,
+        chains.append({"chain": index, "scan_in": port, "scan_out": end, "length": length, "own": own,
                        "inverted": inversion, "first": first, "last": last, "blocks": blocks})
     unchained = sorted(flops - chained)
     if unchained:
@@ -156,14 +164,20 @@ def trace(graph, pairs, scan_in, scan_out, block_chains):
 
 
 def read_report(path):
-    lengths = {}
+    """Expected flops by chain number (whole chains) and by scan input (own flops only)."""
+    by_chain = {}
+    by_port = {}
     for line in open(path):
         match = REPORT_LINE.search(line)
         if match:
-            lengths[int(match.group(1))] = int(match.group(2))
-    if not lengths:
+            by_chain[int(match.group(1))] = int(match.group(2))
+            continue
+        match = REPORT_HEAD.search(line) or REPORT_PORTS.search(line)
+        if match:
+            by_port[match.group(1)] = int(match.group(2))
+    if not by_chain and not by_port:
         raise netlist_graph.NetlistError(f"no chain lines in {path}")
-    return lengths
+    return by_chain, by_port
 
 
 def main():
@@ -206,14 +220,19 @@ def main():
     for chain in chains:
         chain["expected_length"] = chain["length"]
         chain["expected_inverted"] = chain["inverted"]
-        if expected is not None:
-            if chain["chain"] not in expected:
-                faults.append(f"chain {chain['chain']}: not in the chain report")
-                continue
-            chain["expected_length"] = expected[chain["chain"]]
-            chain["expected_inverted"] = chain["inverted"] ^ ((chain["length"] - chain["expected_length"]) & 1)
-            if expected[chain["chain"]] != chain["length"]:
-                faults.append(f"chain {chain['chain']}: {chain['length']} flops traced, {expected[chain['chain']]} in the chain report")
+        if expected is None:
+            continue
+        by_chain, by_port = expected
+        if chain["chain"] in by_chain:
+            chain["expected_length"] = by_chain[chain["chain"]]
+        elif chain["scan_in"] in by_port:
+            chain["expected_length"] = by_port[chain["scan_in"]] + chain["length"] - chain["own"]
+        else:
+            faults.append(f"chain {chain['chain']}: not in the chain report")
+            continue
+        chain["expected_inverted"] = chain["inverted"] ^ ((chain["length"] - chain["expected_length"]) & 1)
+        if chain["expected_length"] != chain["length"]:
+            faults.append(f"chain {chain['chain']}: {chain['length']} flops traced, {chain['expected_length']} from the chain report")
     result = {"top": args.top, "netlist": args.netlist[0], "scan_flops": flop_count, "chains": chains,
               "report": args.report, "faults": faults}
     with open(args.out, "w") as handle:
