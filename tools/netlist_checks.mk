@@ -35,13 +35,19 @@ RESETS_pasiphae_acl := core_rst_n:0 cfg_rst_n:0
 CONTROLS_set_engine := res_hit res_error cmd_done read_valid scrub_done event_corrected event_fatal
 CONTROLS_pasiphae_acl := res0_valid res1_valid res0_hit res1_hit reg_ack
 SCAN_REPORT_set_engine := build/pnr/set_engine/place.log
-SCAN_REPORT_pasiphae_acl :=
+SCAN_REPORT_pasiphae_acl := build/pnr/pasiphae_acl/place.log
 EXTRA_CHAINS_set_engine :=
 EXTRA_CHAINS_pasiphae_acl := scan_in_cfg:scan_out_cfg
 BLOCKS_set_engine :=
 BLOCKS_pasiphae_acl := set_engine
 EQUIV_CLOCKS_set_engine := core_clk
 EQUIV_CLOCKS_pasiphae_acl := core_clk cfg_clk
+# With scan_en at 0 a block's scan inputs reach only the scan flops' SI pins,
+# which ignore them, but the block is compared at its pins, and the top's
+# stitching feeds them from its own flops instead of the ports. They are tied
+# in both designs, and each block's own check covers its inside.
+EQUIV_TIE_BLOCKS_set_engine :=
+EQUIV_TIE_BLOCKS_pasiphae_acl := set_engine.scan_in=4'b0000
 
 .PHONY: netlist-checks scan-shift reset-sim equiv-final scan-shift-bad reset-sim-bad equiv-final-bad netlist-models
 
@@ -64,8 +70,10 @@ $(NETLIST_MODELS): scripts/cell_models.py
 	$(NETLIST_PYTHON) scripts/cell_models.py --out $(@D)
 
 # netlist of the placed database, written again when the database is newer
-$(NETLIST_BUILD)/%/placed.v: FORCE
-	@test -f $(PLACED_DB_$*) || { echo "no placed database $(PLACED_DB_$*) for the netlist of $*"; exit 1; }
+NETLIST_PLACED := $(foreach level,$(LEVELS),$(NETLIST_BUILD)/$(level)/placed.v)
+
+$(NETLIST_PLACED): $(NETLIST_BUILD)/%/placed.v: FORCE
+	@test -f "$(PLACED_DB_$*)" || { echo "no placed database $(PLACED_DB_$*) for the netlist of $*"; exit 1; }
 	@mkdir -p $(@D)
 	@if [ ! -f $@ ] || [ $(PLACED_DB_$*) -nt $@ ] || [ scripts/write_netlist.tcl -nt $@ ]; then \
 		NETLIST_DB=$(PLACED_DB_$*) NETLIST_OUT=$@ $(NETLIST_LAYOUT) scripts/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 \
@@ -80,11 +88,11 @@ FORCE:
 define NETLIST_CHECKS
 .PHONY: scan-shift-$(1) reset-sim-$(1) equiv-final-$(1)
 
-scan-shift-$(1): $(NETLIST_MODELS) $$(filter $(NETLIST_BUILD)/%/placed.v,$$(CHECK_NETLIST_$(1)) $$(foreach block,$$(BLOCKS_$(1)),$$(CHECK_NETLIST_$$(block)))) \
+scan-shift-$(1): $(NETLIST_MODELS) $$(filter $$(NETLIST_PLACED),$$(CHECK_NETLIST_$(1)) $$(foreach block,$$(BLOCKS_$(1)),$$(CHECK_NETLIST_$$(block)))) \
 		$$(addprefix scan-shift-,$$(BLOCKS_$(1)))
 	@mkdir -p $(NETLIST_BUILD)/$(1)
 	@for file in $$(CHECK_NETLIST_$(1)) $$(foreach block,$$(BLOCKS_$(1)),$$(CHECK_NETLIST_$$(block))) $$(SCAN_REPORT_$(1)); do \
-		test -f $$$$file || { echo "scan shift of $(1): no $$$$file"; exit 1; }; done
+		test -f "$$$$file" || { echo "scan shift of $(1): no $$$$file"; exit 1; }; done
 	$(NETLIST_PYTHON) scripts/scan_chains.py --netlist $$(CHECK_NETLIST_$(1)) $$(foreach block,$$(BLOCKS_$(1)),$$(CHECK_NETLIST_$$(block))) \
 		--top $(1) --cells $$(NETLIST_CELLS) $$(if $$(SCAN_REPORT_$(1)),--report $$(SCAN_REPORT_$(1))) \
 		$$(if $$(EXTRA_CHAINS_$(1)),--extra-chain $$(EXTRA_CHAINS_$(1))) \
@@ -100,10 +108,10 @@ scan-shift-$(1): $(NETLIST_MODELS) $$(filter $(NETLIST_BUILD)/%/placed.v,$$(CHEC
 	@grep -q '^PASS scan shift' $(NETLIST_BUILD)/$(1)/scan.log || { tail -n 20 $(NETLIST_BUILD)/$(1)/scan.log; exit 1; }
 	@grep -h '^chain\|^PASS' $(NETLIST_BUILD)/$(1)/scan.log
 
-reset-sim-$(1): $(NETLIST_MODELS) $$(filter $(NETLIST_BUILD)/%/placed.v,$$(RESET_NETLIST_$(1)) $$(foreach block,$$(BLOCKS_$(1)),$$(RESET_NETLIST_$$(block))))
+reset-sim-$(1): $(NETLIST_MODELS) $$(filter $$(NETLIST_PLACED),$$(RESET_NETLIST_$(1)) $$(foreach block,$$(BLOCKS_$(1)),$$(RESET_NETLIST_$$(block))))
 	@mkdir -p $(NETLIST_BUILD)/$(1)
 	@for file in $$(RESET_NETLIST_$(1)) $$(foreach block,$$(BLOCKS_$(1)),$$(RESET_NETLIST_$$(block))); do \
-		test -f $$$$file || { echo "reset run of $(1): no $$$$file"; exit 1; }; done
+		test -f "$$$$file" || { echo "reset run of $(1): no $$$$file"; exit 1; }; done
 	$(NETLIST_PYTHON) scripts/netlist_bench.py reset --netlist $$(RESET_NETLIST_$(1)) --top $(1) --clock $$(FUNC_CLOCKS_$(1)) \
 		--reset $$(RESETS_$(1)) --reset-ns 40 --cycles 200 --controls $$(CONTROLS_$(1)) --out $(NETLIST_BUILD)/$(1)/reset_tb.sv
 	@printf '%s\n' $$(NETLIST_CELLS) $$(foreach block,$$(BLOCKS_$(1)),$$(RESET_NETLIST_$$(block))) $$(RESET_NETLIST_$(1)) \
@@ -115,14 +123,19 @@ reset-sim-$(1): $(NETLIST_MODELS) $$(filter $(NETLIST_BUILD)/%/placed.v,$$(RESET
 
 # The checker refuses paths through the build link and inputs in its own
 # folder, so it runs in the level's real folder with its inputs in equiv/.
-equiv-final-$(1): $$(filter $(NETLIST_BUILD)/%/placed.v,$$(EQUIV_NETLIST_$(1))) $(NETLIST_MODELS)
-	@test -f $$(EQUIV_NETLIST_$(1)) || { echo "equivalence of $(1): no netlist $$(EQUIV_NETLIST_$(1))"; exit 1; }
+equiv-final-$(1): $$(filter $$(NETLIST_PLACED),$$(EQUIV_NETLIST_$(1))) $(NETLIST_MODELS)
+	@test -f "$$(EQUIV_NETLIST_$(1))" || { echo "equivalence of $(1): no netlist $$(EQUIV_NETLIST_$(1))"; exit 1; }
 	@mkdir -p $(NETLIST_BUILD)/$(1)/equiv
 	gatesyn ref --top $(1) $$(addprefix --lib ,$$(NETLIST_LIBS)) $$(addprefix --blackbox ,$$(BLOCKS_$(1))) --remove-port scan_out \
 		--findings $(NETLIST_BUILD)/$(1)/equiv/ref_findings.txt -o $(NETLIST_BUILD)/$(1)/equiv/ref.v $$(RTL) \
 		> $(NETLIST_BUILD)/$(1)/equiv/ref.log 2>&1 || { tail -n 20 $(NETLIST_BUILD)/$(1)/equiv/ref.log; exit 1; }
+	$$(if $$(EQUIV_TIE_BLOCKS_$(1)),$(NETLIST_PYTHON) scripts/netlist_copy.py --text-only --netlist $(NETLIST_BUILD)/$(1)/equiv/ref.v \
+		--top $(1) --cells $$(NETLIST_CELLS) --tie-block-input $$(foreach item,$$(EQUIV_TIE_BLOCKS_$(1)),"$$(item)") \
+		--out $(NETLIST_BUILD)/$(1)/equiv/ref_tied.v && mv $(NETLIST_BUILD)/$(1)/equiv/ref_tied.v $(NETLIST_BUILD)/$(1)/equiv/ref.v)
 	$(NETLIST_PYTHON) scripts/netlist_copy.py --netlist $$(EQUIV_NETLIST_$(1)) --top $(1) --cells $$(NETLIST_CELLS) \
-		--drop-output scan_out scan_out_cfg --tie-input scan_in_cfg=0 --drop-empty-cells --out $(NETLIST_BUILD)/$(1)/equiv/netlist.v
+		--drop-output scan_out scan_out_cfg --tie-input scan_in_cfg=0 --drop-empty-cells \
+		$$(if $$(EQUIV_TIE_BLOCKS_$(1)),--tie-block-input $$(foreach item,$$(EQUIV_TIE_BLOCKS_$(1)),"$$(item)")) \
+		--out $(NETLIST_BUILD)/$(1)/equiv/netlist.v
 	$(NETLIST_PYTHON) tools/netlist_equiv_job.py --top $(1) --folder equiv --clock $$(EQUIV_CLOCKS_$(1)) \
 		--hints $$(EQUIV_HINTS_$(1)) --out $(NETLIST_BUILD)/$(1)/equiv/job.yaml
 	cd $$$$(realpath $(NETLIST_BUILD)/$(1)) && eqcheck --config equiv/job.yaml > equiv/equiv.log 2>&1 \
