@@ -35,7 +35,10 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 # repair
 # Repair leaves nets under case analysis alone, so the shift enable is freed
 # for it to get its buffer tree, and then held at 0 again as mode func has it.
+# Every port gets a buffer of its own, so that the top drives and loads one
+# known cell.
 unset_case_analysis [get_ports $scan_enable]
+buffer_ports -inputs -outputs
 repair_design
 set_case_analysis 0 [get_ports $scan_enable]
 detailed_placement
