@@ -1,8 +1,9 @@
 # gate-level checks of each level's last netlist: scan shift and reset in
 # poppy, and equivalence with the RTL in eqcheck
-# Each level's netlist comes from a variable, so the router's final netlist
-# takes over by name once it exists. Inputs are never rebuilt from here, and
-# a missing one fails the check.
+# Each level's netlist comes from a variable, by default the layout's final
+# netlist, which make builds first. Another one can be named on the command
+# line: the placed netlist build/netlist/LEVEL/placed.v, which is written
+# from the placed database, or a synthesized one.
 NETLIST_BUILD := build/netlist
 NETLIST_MODELS := $(addprefix $(NETLIST_BUILD)/models/asap7_cells_,R.v L.v SL.v)
 NETLIST_CELLS = $(NETLIST_MODELS) $(sort $(wildcard macros/*.sv))
@@ -13,13 +14,12 @@ NETLIST_FAULTS := tests/cases/netlist_faults.json
 NETLIST_LIBS = $(shell sed -n 's/^set ::longlife(\(cell\|sram\)_libs) {\(.*\)}/\2/p' build/views/longlife_SS.tcl)
 
 # netlists
-# The top's reset run takes the synthesized top until its final netlist exists.
-CHECK_NETLIST_set_engine ?= $(firstword $(wildcard build/pnr/set_engine/final.v) $(NETLIST_BUILD)/set_engine/placed.v)
-CHECK_NETLIST_pasiphae_acl ?= $(firstword $(wildcard build/pnr/pasiphae_acl/final.v) $(NETLIST_BUILD)/pasiphae_acl/placed.v)
+CHECK_NETLIST_set_engine ?= build/pnr/set_engine/final.v
+CHECK_NETLIST_pasiphae_acl ?= build/pnr/pasiphae_acl/final.v
 RESET_NETLIST_set_engine ?= $(CHECK_NETLIST_set_engine)
-RESET_NETLIST_pasiphae_acl ?= $(firstword $(wildcard build/pnr/pasiphae_acl/final.v) build/synth/pasiphae_acl/synth.v)
+RESET_NETLIST_pasiphae_acl ?= $(CHECK_NETLIST_pasiphae_acl)
 EQUIV_NETLIST_set_engine ?= $(CHECK_NETLIST_set_engine)
-EQUIV_NETLIST_pasiphae_acl ?= build/pnr/pasiphae_acl/final.v
+EQUIV_NETLIST_pasiphae_acl ?= $(CHECK_NETLIST_pasiphae_acl)
 EQUIV_HINTS_set_engine ?= build/synth/set_engine/stages
 EQUIV_HINTS_pasiphae_acl ?= build/synth/pasiphae_acl/stages
 PLACED_DB_set_engine := build/pnr/set_engine/place.odb
@@ -56,10 +56,7 @@ scan-shift: $(addprefix scan-shift-,$(LEVELS))
 reset-sim: $(addprefix reset-sim-,$(LEVELS))
 equiv-final: $(addprefix equiv-final-,$(LEVELS))
 
-# The top's netlists come later, so the test command runs the partition's
-# checks, the top's reset run on its synthesized netlist and the bad cases.
-check: scan-shift-set_engine reset-sim-set_engine reset-sim-pasiphae_acl equiv-final-set_engine \
-	scan-shift-bad reset-sim-bad equiv-final-bad
+check: netlist-checks
 signoff: netlist-checks
 
 # cell models
@@ -88,7 +85,7 @@ FORCE:
 define NETLIST_CHECKS
 .PHONY: scan-shift-$(1) reset-sim-$(1) equiv-final-$(1)
 
-scan-shift-$(1): $(NETLIST_MODELS) $$(filter $$(NETLIST_PLACED),$$(CHECK_NETLIST_$(1)) $$(foreach block,$$(BLOCKS_$(1)),$$(CHECK_NETLIST_$$(block)))) \
+scan-shift-$(1): $(NETLIST_MODELS) $$(CHECK_NETLIST_$(1)) $$(foreach block,$$(BLOCKS_$(1)),$$(CHECK_NETLIST_$$(block))) \
 		$$(addprefix scan-shift-,$$(BLOCKS_$(1)))
 	@mkdir -p $(NETLIST_BUILD)/$(1)
 	@for file in $$(CHECK_NETLIST_$(1)) $$(foreach block,$$(BLOCKS_$(1)),$$(CHECK_NETLIST_$$(block))) $$(SCAN_REPORT_$(1)); do \
@@ -108,7 +105,7 @@ scan-shift-$(1): $(NETLIST_MODELS) $$(filter $$(NETLIST_PLACED),$$(CHECK_NETLIST
 	@grep -q '^PASS scan shift' $(NETLIST_BUILD)/$(1)/scan.log || { tail -n 20 $(NETLIST_BUILD)/$(1)/scan.log; exit 1; }
 	@grep -h '^chain\|^PASS' $(NETLIST_BUILD)/$(1)/scan.log
 
-reset-sim-$(1): $(NETLIST_MODELS) $$(filter $$(NETLIST_PLACED),$$(RESET_NETLIST_$(1)) $$(foreach block,$$(BLOCKS_$(1)),$$(RESET_NETLIST_$$(block))))
+reset-sim-$(1): $(NETLIST_MODELS) $$(RESET_NETLIST_$(1)) $$(foreach block,$$(BLOCKS_$(1)),$$(RESET_NETLIST_$$(block)))
 	@mkdir -p $(NETLIST_BUILD)/$(1)
 	@for file in $$(RESET_NETLIST_$(1)) $$(foreach block,$$(BLOCKS_$(1)),$$(RESET_NETLIST_$$(block))); do \
 		test -f "$$$$file" || { echo "reset run of $(1): no $$$$file"; exit 1; }; done
@@ -123,7 +120,7 @@ reset-sim-$(1): $(NETLIST_MODELS) $$(filter $$(NETLIST_PLACED),$$(RESET_NETLIST_
 
 # The checker refuses paths through the build link and inputs in its own
 # folder, so it runs in the level's real folder with its inputs in equiv/.
-equiv-final-$(1): $$(filter $$(NETLIST_PLACED),$$(EQUIV_NETLIST_$(1))) $(NETLIST_MODELS)
+equiv-final-$(1): $$(EQUIV_NETLIST_$(1)) build/synth/$(1)/synth.v $(NETLIST_MODELS)
 	@test -f "$$(EQUIV_NETLIST_$(1))" || { echo "equivalence of $(1): no netlist $$(EQUIV_NETLIST_$(1))"; exit 1; }
 	@mkdir -p $(NETLIST_BUILD)/$(1)/equiv
 	gatesyn ref --top $(1) $$(addprefix --lib ,$$(NETLIST_LIBS)) $$(addprefix --blackbox ,$$(BLOCKS_$(1))) --remove-port scan_out \
