@@ -105,7 +105,17 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+set hold_area 0.0
+set hold_cells 0
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]]} {
+    incr hold_cells
+    set master [$inst getMaster]
+    set hold_area [expr {$hold_area + [$master getWidth] * [$master getHeight] / 1e6}]
+  }
+}
 set core_area [expr {[[$block getCoreArea] area] / 1e6}]
+puts $summary [format "hold buffers %d, %.1f um2, %.2f%% of cell area" $hold_cells $hold_area [expr {100.0 * $hold_area / $cell_area}]]
 puts $summary [format "cells %d, cell area %.1f um2, utilization %.2f%% (cells, taps and macros over the core)" \
   $cells $cell_area [expr {100.0 * $used_area / $core_area}]]
 close $summary
