@@ -7,7 +7,7 @@
 NETLIST_BUILD := build/netlist
 NETLIST_MODELS := $(addprefix $(NETLIST_BUILD)/models/asap7_cells_,R.v L.v SL.v)
 NETLIST_CELLS = $(NETLIST_MODELS) $(sort $(wildcard macros/*.sv))
-NETLIST_SIM := poppy sim -nospecify --threads 4
+NETLIST_SIM := timeout 1200 poppy sim -nospecify --threads 4
 NETLIST_PYTHON := PYTHONDONTWRITEBYTECODE=1 python3
 NETLIST_LAYOUT := laypnr -threads 4 -no_init -exit
 NETLIST_FAULTS := tests/cases/netlist_faults.json
