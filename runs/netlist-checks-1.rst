@@ -1,5 +1,5 @@
-Netlist checks on the routed partition and a trial top
-======================================================
+Netlist checks on the routed partition and top
+==============================================
 
 Three checks run on the last netlist of each level, as make targets of
 ``tools/netlist_checks.mk``:
@@ -21,15 +21,16 @@ Three checks run on the last netlist of each level, as make targets of
 Each check has a bad case (``scan-shift-bad``, ``reset-sim-bad``,
 ``equiv-final-bad``) on a faulty copy of the partition's netlist that
 ``scripts/netlist_copy.py`` makes from ``tests/cases/netlist_faults.json``.
-The runs below use the scripts of commit ``3415797`` and four threads. The
-times of the bad cases leave out the good run that each one starts with.
+The runs below use the scripts of commit ``3415797`` (the top's with the
+time-out of the next commit) and four threads. The times of the bad cases
+leave out the good run that each one starts with.
 
 Partition
 ---------
 
 The netlist is ``build/pnr/set_engine/final.v`` as the routing stage wrote it
-at 03:23: 52,343 cells besides 3,631 taps, 6,777 scan flops and ten macros. The chain
-report is the placement log (``scan: chain N has M flops``).
+at 03:23: 52,343 cells besides 3,631 taps, 6,777 scan flops and ten macros.
+The chain report is the placement log (``scan: chain N has M flops``).
 
 .. list-table::
    :header-rows: 1
@@ -100,61 +101,60 @@ further back.
 Top
 ---
 
-The top's own layout (``build/pnr/pasiphae_acl``) had no final netlist, and
-its placed database predates the scan stitching, so the three top targets
-fail on their default netlist::
-
-   scan shift of pasiphae_acl: no build/pnr/pasiphae_acl/final.v
-   equivalence of pasiphae_acl: no netlist build/pnr/pasiphae_acl/final.v
-
-To try the top's checks before that netlist exists, the RTL of commit
-``14d8aa1`` was synthesized into ``build/netlist/pasiphae_acl/synth`` (36,432
-cells), and placed with the stitching of the top's placement script into
-``build/netlist/pasiphae_acl/layout`` (placement 45 s). That layout used the
-working tree's top scripts at the time and is not a project run. Its chains
-hold 10,265 top flops, 10 synchronizer stages are left off, and the six
-partition instances are simulated from the partition's ``final.v``.
+The netlist is ``build/pnr/pasiphae_acl/final.v`` as the top's routing stage
+wrote it at 03:21, from the synthesis of 03:10: 82,241 cells besides 3,389
+taps, 10,807 scan flops and the six partition instances, which are simulated
+from the partition's ``final.v``. The chain report gives each core chain's
+own flops (``scan: scan_in[0] heads its chain with 1371 top flops``), so the
+expected length adds the three partition chains that follow.
 
 .. list-table::
    :header-rows: 1
 
-   * - Check and netlist
+   * - Check
      - Result
      - Time
-   * - Scan shift, trial placement
-     - 8 core chains of 6,353 to 6,359 flops (the top's 1,271 or 1,274 as
-       the chain report gives, then three partition chains) and the
-       ``cfg_clk`` chain of 85; 12,718 edges, 0 wrong bits
-     - 29 s
-   * - Reset, trial placement
-     - 5 control output bits known for 200 cycles
-     - 5.9 s
-   * - Equivalence, trial placement
-     - Equivalent, 6 boxes, with the partitions' ``scan_in`` pins tied to 0
-       in both designs
-     - 16.5 s
-   * - Reset, ``build/synth/pasiphae_acl/synth.v`` (synthesized on the
-       evening before)
-     - 5 control output bits known for 200 cycles
-     - 4.0 s
-   * - Equivalence, the top's old placed netlist
-     - Not equivalent: 998 points differ and 606 registers have no partner.
-       The synthesized netlist that it was placed from is not equivalent to
-       the RTL of ``14d8aa1`` either, so the difference is a stale input and
-       not a layout fault.
-     - 68 s
+   * - Chain trace
+     - 8 core chains of 6,390 to 6,457 flops (1,308 to 1,372 of the top's
+       own, as reported, then three partition chains each) and the
+       ``cfg_clk`` chain of 85, every scan flop on a chain
+     - 6.2 s
+   * - Scan shift
+     - 12,914 edges, 0 wrong bits and no early bit on any of the 9 chains
+     - 25.4 s with the partition's check and the trace
+   * - Reset
+     - 5 control output bits, all X at the start, all known for 200 cycles
+     - 5.5 s
+   * - Equivalence
+     - Equivalent, 6 boxes, two clocks with the control rule off
+     - 17.0 s
 
-The first equivalence run of the trial placement failed at the partitions'
+The first equivalence run of a stitched top failed at the partitions'
 ``scan_in`` pins: the RTL feeds them from the top's scan ports and the
 stitching from the top's last flop of each strip. With ``scan_en`` at 0 they
-reach only the SI pins of the partition's scan flops, so the check now ties
-them in both designs, and the partition's own check covers its inside.
+reach only the SI pins of the partition's scan flops, so the check ties them
+to 0 in both designs, and the partition's own check covers its inside. The
+top's ``scan_in_cfg`` and ``scan_out_cfg``, which only the layout has, are
+taken off the netlist copy as well.
+
+Before the top's final netlist existed, the checks were tried on a
+placement of the RTL of commit ``14d8aa1`` with the top's stitching, made in
+``build/netlist/pasiphae_acl/layout`` and not a project run. All three
+passed there (scan shift of 12,718 edges in 29 s, equivalence in 16.5 s). The
+reset run also passed on ``build/synth/pasiphae_acl/synth.v`` of the evening
+before, with the partition's ``final.v``, in 4.0 s. The top's placement of
+that evening, from that synthesis, was not equivalent to the RTL of
+``14d8aa1`` (998 points differ, 606 registers without a partner), and
+neither was the synthesized netlist itself, so the difference came from RTL
+changes after that synthesis and not from the layout.
 
 Not run yet
 -----------
 
-* All three checks on the top's ``final.v`` and on a top placement of the
-  project's own layout with its chains stitched.
 * Bad cases at the top level. Each check's bad case is on the partition.
 * Each reset alone, and resets from a random start state. Both runs here hold
   all resets together from an X start.
+* A full ``make check`` from a clean checkout. The runs here took the
+  layouts' netlists as they stood (``make -o`` on both ``final.v`` and both
+  synthesized netlists), because the working tree held newer edits that
+  would have rebuilt them.
