@@ -142,24 +142,36 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call NETLIST_CHECKS,$(level))))
 
-# bad cases, each a faulty copy of the partition's netlist that must fail
+# bad cases, each a faulty copy of a level's netlist that must fail
 NETLIST_BAD := $(NETLIST_BUILD)/set_engine/bad
 
-scan-shift-bad: scan-shift-set_engine
-	@mkdir -p $(NETLIST_BAD)
-	$(NETLIST_PYTHON) scripts/netlist_copy.py --netlist $(CHECK_NETLIST_set_engine) --top set_engine --cells $(NETLIST_CELLS) \
-		--faults $(NETLIST_FAULTS) --case scan --out $(NETLIST_BAD)/scan.v
-	@$(NETLIST_PYTHON) scripts/scan_chains.py --netlist $(NETLIST_BAD)/scan.v --top set_engine --cells $(NETLIST_CELLS) \
-		--report $(SCAN_REPORT_set_engine) --out $(NETLIST_BAD)/chains.json > $(NETLIST_BAD)/chains.log 2>&1; status=$$?; \
-	if [ $$status -ne 1 ]; then cat $(NETLIST_BAD)/chains.log; echo "the chain trace gave $$status on the bad copy, not 1"; exit 1; fi
-	$(NETLIST_PYTHON) scripts/netlist_bench.py scan --netlist $(NETLIST_BAD)/scan.v --top set_engine --clock $(SHIFT_CLOCKS_set_engine) \
-		--reset $(RESETS_set_engine) --chains $(NETLIST_BAD)/chains.json --out $(NETLIST_BAD)/scan_tb.sv
-	@printf '%s\n' $(NETLIST_CELLS) $(NETLIST_BAD)/scan.v $(NETLIST_BAD)/scan_tb.sv > $(NETLIST_BAD)/scan.f
-	@if $(NETLIST_SIM) -f $(NETLIST_BAD)/scan.f --top scan_shift_tb > $(NETLIST_BAD)/scan.log 2>&1 \
-		|| ! grep -q '^ERROR.*FAIL scan shift' $(NETLIST_BAD)/scan.log; then \
-		tail -n 20 $(NETLIST_BAD)/scan.log; echo "the scan shift did not reject the copy with swapped and cut chains"; exit 1; fi
-	@echo "the chain trace rejects the bad copy with $$(grep -c '^FAIL' $(NETLIST_BAD)/chains.log) faults"
-	@grep -h '^chain.*compared\|FAIL scan shift' $(NETLIST_BAD)/scan.log
+scan-shift-bad: $(addprefix scan-shift-bad-,$(LEVELS))
+
+# $(1) is the level.
+define NETLIST_SCAN_BAD
+.PHONY: scan-shift-bad-$(1)
+
+scan-shift-bad-$(1): scan-shift-$(1)
+	@mkdir -p $(NETLIST_BUILD)/$(1)/bad
+	$(NETLIST_PYTHON) scripts/netlist_copy.py --netlist $$(CHECK_NETLIST_$(1)) --top $(1) --cells $$(NETLIST_CELLS) \
+		--faults $(NETLIST_FAULTS) --case scan_$(1) --out $(NETLIST_BUILD)/$(1)/bad/scan.v
+	@$(NETLIST_PYTHON) scripts/scan_chains.py --netlist $(NETLIST_BUILD)/$(1)/bad/scan.v $$(foreach block,$$(BLOCKS_$(1)),$$(CHECK_NETLIST_$$(block))) \
+		--top $(1) --cells $$(NETLIST_CELLS) --report $$(SCAN_REPORT_$(1)) $$(if $$(EXTRA_CHAINS_$(1)),--extra-chain $$(EXTRA_CHAINS_$(1))) \
+		$$(if $$(BLOCKS_$(1)),--blocks $$(foreach block,$$(BLOCKS_$(1)),$$(block)=$(NETLIST_BUILD)/$$(block)/chains.json)) \
+		--out $(NETLIST_BUILD)/$(1)/bad/chains.json > $(NETLIST_BUILD)/$(1)/bad/chains.log 2>&1; status=$$$$?; \
+	if [ $$$$status -ne 1 ]; then cat $(NETLIST_BUILD)/$(1)/bad/chains.log; echo "the chain trace gave $$$$status on the bad copy, not 1"; exit 1; fi
+	$(NETLIST_PYTHON) scripts/netlist_bench.py scan --netlist $(NETLIST_BUILD)/$(1)/bad/scan.v --top $(1) --clock $$(SHIFT_CLOCKS_$(1)) \
+		--reset $$(RESETS_$(1)) --chains $(NETLIST_BUILD)/$(1)/bad/chains.json --out $(NETLIST_BUILD)/$(1)/bad/scan_tb.sv
+	@printf '%s\n' $$(NETLIST_CELLS) $$(foreach block,$$(BLOCKS_$(1)),$$(CHECK_NETLIST_$$(block))) $(NETLIST_BUILD)/$(1)/bad/scan.v \
+		$(NETLIST_BUILD)/$(1)/bad/scan_tb.sv > $(NETLIST_BUILD)/$(1)/bad/scan.f
+	@if $(NETLIST_SIM) -f $(NETLIST_BUILD)/$(1)/bad/scan.f --top scan_shift_tb > $(NETLIST_BUILD)/$(1)/bad/scan.log 2>&1 \
+		|| ! grep -q '^ERROR.*FAIL scan shift' $(NETLIST_BUILD)/$(1)/bad/scan.log; then \
+		tail -n 20 $(NETLIST_BUILD)/$(1)/bad/scan.log; echo "the scan shift of $(1) did not reject the copy with faulty chains"; exit 1; fi
+	@echo "the chain trace of $(1) rejects the bad copy with $$$$(grep -c '^FAIL' $(NETLIST_BUILD)/$(1)/bad/chains.log) faults"
+	@grep -h '^chain.*[1-9][0-9]* wrong\|^chain.*[1-9][0-9]* known too early\|FAIL scan shift' $(NETLIST_BUILD)/$(1)/bad/scan.log
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call NETLIST_SCAN_BAD,$(level))))
 
 reset-sim-bad: reset-sim-set_engine
 	@mkdir -p $(NETLIST_BAD)
