@@ -20,7 +20,9 @@ Three checks run on the last netlist of each level, as make targets of
 
 Each check has a bad case (``scan-shift-bad``, ``reset-sim-bad``,
 ``equiv-final-bad``) on a faulty copy of the partition's netlist that
-``scripts/netlist_copy.py`` makes from ``tests/cases/netlist_faults.json``.
+``scripts/netlist_copy.py`` makes from ``tests/cases/netlist_faults.json``,
+and the scan shift has one on the top's netlist too. ``make netlist-checks``
+ran all of them in 3 min 51 s.
 The runs below use the scripts of commit ``3415797`` (the top's with the
 time-out of the next commit) and four threads. The times of the bad cases
 leave out the good run that each one starts with.
@@ -86,6 +88,13 @@ Bad cases
      - ``cmd_done``, ``read_valid``, ``scrub_done``, ``event_corrected[2]``
        and ``event_fatal[2]`` stay X from the first cycle after the reset.
      - 4 s
+   * - Scan, top
+     - Chain 5: the top flops at positions 200 and 1,000 take each other's
+       scan input. Chain 3: the top flop at position 40 has no scan input.
+     - The trace gives 4 faults (chain 3 of 40 flops, chain 5 of 5,591
+       against 6,391, 2,132 flops on no chain). The shift fails chain 3 with
+       every bit wrong, and chain 5 with 3,124 wrong bits and 800 early ones.
+     - 39 s
    * - Equivalence
      - The AND2 ahead of ``cmd_done``'s register becomes an OR2.
      - Not equivalent (exit 1).
@@ -151,7 +160,7 @@ changes after that synthesis and not from the layout.
 Not run yet
 -----------
 
-* Bad cases at the top level. Each check's bad case is on the partition.
+* Bad cases of the reset run and the equivalence check at the top level.
 * Each reset alone, and resets from a random start state. Both runs here hold
   all resets together from an X start.
 * A full ``make check`` from a clean checkout. The runs here took the
