@@ -94,7 +94,7 @@ Bad cases
      - The trace gives 4 faults (chain 3 of 40 flops, chain 5 of 5,591
        against 6,391, 2,132 flops on no chain). The shift fails chain 3 with
        every bit wrong, and chain 5 with 3,124 wrong bits and 800 early ones.
-     - 39 s
+     - 23 s
    * - Equivalence
      - The AND2 ahead of ``cmd_done``'s register becomes an OR2.
      - Not equivalent (exit 1).
