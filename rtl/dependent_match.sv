@@ -6,12 +6,12 @@ module dependent_match #(
 
   input  logic [104*LANES-1:0]  key_tuple,
 
-  input  logic                  write_enable,
-  input  logic [3:0]            write_entry,
-  input  logic [3:0]            write_word,
-  input  logic [31:0]           write_data,
-  input  logic                  write_data_parity,
-  input  logic                  write_flip,
+  input  logic                  write_request,
+  input  logic [3:0]            write_request_entry,
+  input  logic [3:0]            write_request_word,
+  input  logic [31:0]           write_request_data,
+  input  logic                  write_request_parity,
+  input  logic                  write_request_flip,
 
   input  logic [3:0]            read_entry,
   input  logic [3:0]            read_word,
@@ -49,6 +49,29 @@ module dependent_match #(
   logic         parity_error;
 
   // entry writes
+  // The update engine stands beside the array, and a write is registered
+  // once more inside it, so that the field parity below has a cycle of its
+  // own across the array.
+  logic        write_enable;
+  logic [3:0]  write_entry;
+  logic [3:0]  write_word;
+  logic [31:0] write_data;
+  logic        write_data_parity;
+  logic        write_flip;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      write_enable <= 1'b0;
+    end else begin
+      write_enable <= write_request;
+    end
+    write_entry <= write_request_entry;
+    write_word <= write_request_word;
+    write_data <= write_request_data;
+    write_data_parity <= write_request_parity;
+    write_flip <= write_request_flip;
+  end
+
   // write_data_parity covers the bits that the word stores (bits 7:0 for
   // words 3 and 7).
   logic [3:0]   written_value_parity;

@@ -290,23 +290,23 @@ module pasiphae_acl #(
   dependent_match #(
     .LANES (LANES)
   ) u_dependent_match (
-    .core_clk          (core_clk),
-    .rst_n             (core_reset_n),
-    .key_tuple         (ingress_tuple),
-    .write_enable      (dependent_write),
-    .write_entry       (dependent_write_entry),
-    .write_word        (dependent_write_word),
-    .write_data        (dependent_write_data),
-    .write_data_parity (dependent_write_parity),
-    .write_flip        (dependent_flip),
-    .read_entry        (access_addr[7:4]),
-    .read_word         (access_addr[3:0]),
-    .read_data         (dependent_rdata),
-    .result_error      (dependent_error),
-    .result_hit        (dependent_hit),
-    .result_priority   (dependent_priority),
-    .result_entry      (dependent_entry),
-    .result_action     (dependent_action)
+    .core_clk             (core_clk),
+    .rst_n                (core_reset_n),
+    .key_tuple            (ingress_tuple),
+    .write_request        (dependent_write),
+    .write_request_entry  (dependent_write_entry),
+    .write_request_word   (dependent_write_word),
+    .write_request_data   (dependent_write_data),
+    .write_request_parity (dependent_write_parity),
+    .write_request_flip   (dependent_flip),
+    .read_entry           (access_addr[7:4]),
+    .read_word            (access_addr[3:0]),
+    .read_data            (dependent_rdata),
+    .result_error         (dependent_error),
+    .result_hit           (dependent_hit),
+    .result_priority      (dependent_priority),
+    .result_entry         (dependent_entry),
+    .result_action        (dependent_action)
   );
 
   always_ff @(posedge core_clk) begin
