@@ -100,15 +100,13 @@ foreach net $trunk_nets {
 set_net_routing -layers [join $trunk_layers -] [get_nets [lmap net $trunk_nets {$net getName}]]
 
 # SRAM clocks
-# Each macro gets a buffer of its own, fed from the ungated trunk net whose
-# arrival puts the macro the planned lead ahead of the mean register arrival
-# at SS, two macros at most to a net and only on nets with slew to spare
-# for the new load. One buffer stands at the trunk's
-# nearest pin, so that the trunk carries only its input, and drives a wire on
-# M5 and M6 under the trunk rule, with a repeater every 40 um at most, to a
-# last buffer at the macro's pin, which alone drives the macro's 25 fF pin. The lead covers the
-# macros' 50 ps hold at FF without hold buffers and is given to the read
-# paths.
+# Each macro is fed from the ungated trunk net whose arrival puts it the
+# planned lead ahead of the mean register arrival at SS, two macros at most
+# to a net and only on nets with slew to spare for the new load. A buffer at
+# the trunk's nearest pin drives M5 and M6 under the trunk rule, with a
+# repeater every 40 um at most, to a last buffer beside the macro, which
+# alone drives the macro's 25 fF clock pin. The lead is meant to cover the
+# macros' 50 ps hold at FF without hold buffers, and the read paths gain it.
 set ::clock_tree_built 1
 set register_mean [mean_clock_arrival $clock_port]
 set sram_buffers {}
@@ -241,7 +239,7 @@ foreach inst [$block getInsts] {
 }
 puts $report [format "after repair: setup WNS %.1f ps TNS %.1f ps at SS, hold WNS %.1f ps at FF" \
   [worst_slack -max -scene SS] [total_negative_slack -max -scene SS] [worst_slack -min -scene FF]]
-puts $report [format "hold and SS: hold WNS %.1f ps at SS, setup WNS %.1f ps at FF" \
+puts $report [format "other checks: hold WNS %.1f ps at SS, setup WNS %.1f ps at FF" \
   [worst_slack -min -scene SS] [worst_slack -max -scene FF]]
 puts $report [format "hold cells %d, %.1f um2, %.2f%% of cell area %.1f um2" \
   $hold_cells $hold_area [expr {100.0 * $hold_area / $cell_area}] $cell_area]
