@@ -26,9 +26,9 @@ module dependent_match #(
 
   localparam int ENTRIES = 16;
 
-  // the match waits until edge 7, so the select ends at edge 11 in time for
-  // the column-0 merge
-  localparam int MATCH_DELAY = 7;
+  // the match waits until edge 5, so the select, with a register after each
+  // of its first two levels, ends at edge 11 in time for the column-0 merge
+  localparam int MATCH_DELAY = 5;
   localparam int PIECES = 8;
 
   logic [103:0] entry_value [ENTRIES];
@@ -72,20 +72,6 @@ module dependent_match #(
     write_flip <= write_request_flip;
   end
 
-  // write_data_parity covers the bits that the word stores (bits 7:0 for
-  // words 3 and 7).
-  logic [3:0]   written_value_parity;
-  logic [3:0]   written_mask_parity;
-
-  // Field parity is rebuilt from the stored parities of the other words of the
-  // field. These lag the entries by one cycle, which is far shorter than the
-  // spacing of two register accesses.
-  always_comb begin
-    written_value_parity = value_word_parity[write_entry];
-    written_value_parity[write_word[1:0]] = write_data_parity;
-    written_mask_parity = mask_word_parity[write_entry];
-    written_mask_parity[write_word[1:0]] = write_data_parity;
-  end
 
   // Each entry has its own registers and write decode. A write through a
   // variable entry index and a variable word slice was lost by one reading
@@ -102,8 +88,22 @@ module dependent_match #(
     logic         action_parity;
     logic         valid_parity;
     logic         selected;
+    logic [3:0]   written_value_parity;
+    logic [3:0]   written_mask_parity;
 
     assign selected = write_enable && write_entry == 4'(e);
+
+    // Field parity is rebuilt from the entry's stored parities of the other
+    // words of the field, with write_data_parity for the word written, which
+    // covers the bits that the word stores (bits 7:0 for words 3 and 7). The
+    // stored parities lag the entry by one cycle, which is far shorter than
+    // the spacing of two register accesses.
+    always_comb begin
+      written_value_parity = value_word_parity[e];
+      written_value_parity[write_word[1:0]] = write_data_parity;
+      written_mask_parity = mask_word_parity[e];
+      written_mask_parity[write_word[1:0]] = write_data_parity;
+    end
 
     always_ff @(posedge core_clk) begin
       if (!rst_n) begin
@@ -161,9 +161,10 @@ module dependent_match #(
   end
 
   // entry read, over two cycles
-  // The word is picked next to each pair of entries in the first cycle and
-  // the pair in the second, so the wire to the update engine starts from a
-  // register.
+  // The address is registered inside the array in the first cycle and the
+  // word is picked next to each pair of entries in the second. The pair is
+  // selected on the way to the update engine beside the array, whose read
+  // data register takes it.
   logic [31:0] read_pair [8];
   logic [2:0]  read_pair_select;
 
@@ -178,16 +179,22 @@ module dependent_match #(
     endcase
   endfunction
 
+  logic [3:0] read_entry_held;
+  logic [3:0] read_word_held;
+
   always_ff @(posedge core_clk) begin
-    for (int pair = 0; pair < 8; pair++) begin
-      read_pair[pair] <= entry_word({3'(pair), read_entry[0]}, read_word);
-    end
-    read_pair_select <= read_entry[3:1];
+    read_entry_held <= read_entry;
+    read_word_held <= read_word;
   end
 
   always_ff @(posedge core_clk) begin
-    read_data <= read_pair[read_pair_select];
+    for (int pair = 0; pair < 8; pair++) begin
+      read_pair[pair] <= entry_word({3'(pair), read_entry_held[0]}, read_word_held);
+    end
+    read_pair_select <= read_entry_held[3:1];
   end
+
+  assign read_data = read_pair[read_pair_select];
 
   // parity check
   logic [ENTRIES-1:0] entry_parity_error;
@@ -250,10 +257,20 @@ module dependent_match #(
     logic               eight_entry [8];
     logic [3:0]         eight_action [8];
 
+    logic [7:0]         eight_held_match;
+    logic [11:0]        eight_held_priority [8];
+    logic               eight_held_entry [8];
+    logic [3:0]         eight_held_action [8];
+
     logic [3:0]         four_match;
     logic [11:0]        four_priority [4];
     logic [1:0]         four_entry [4];
     logic [3:0]         four_action [4];
+
+    logic [3:0]         four_held_match;
+    logic [11:0]        four_held_priority [4];
+    logic [1:0]         four_held_entry [4];
+    logic [3:0]         four_held_action [4];
 
     logic [1:0]         two_match;
     logic [11:0]        two_priority [2];
@@ -319,34 +336,50 @@ module dependent_match #(
       end
     end
 
+    // The first two levels gather candidates from all over the array, so
+    // each is registered once more before the next compare.
+    always_ff @(posedge core_clk) begin
+      eight_held_match <= eight_match;
+      eight_held_priority <= eight_priority;
+      eight_held_entry <= eight_entry;
+      eight_held_action <= eight_action;
+    end
+
     always_ff @(posedge core_clk) begin
       for (int pair = 0; pair < 4; pair++) begin
-        if (left_wins(eight_match[2*pair], eight_priority[2*pair], eight_match[2*pair+1], eight_priority[2*pair+1])) begin
+        if (left_wins(eight_held_match[2*pair], eight_held_priority[2*pair], eight_held_match[2*pair+1], eight_held_priority[2*pair+1])) begin
           four_match[pair] <= 1'b1;
-          four_priority[pair] <= eight_priority[2*pair];
-          four_entry[pair] <= {1'b0, eight_entry[2*pair]};
-          four_action[pair] <= eight_action[2*pair];
+          four_priority[pair] <= eight_held_priority[2*pair];
+          four_entry[pair] <= {1'b0, eight_held_entry[2*pair]};
+          four_action[pair] <= eight_held_action[2*pair];
         end else begin
-          four_match[pair] <= eight_match[2*pair+1];
-          four_priority[pair] <= eight_priority[2*pair+1];
-          four_entry[pair] <= {1'b1, eight_entry[2*pair+1]};
-          four_action[pair] <= eight_action[2*pair+1];
+          four_match[pair] <= eight_held_match[2*pair+1];
+          four_priority[pair] <= eight_held_priority[2*pair+1];
+          four_entry[pair] <= {1'b1, eight_held_entry[2*pair+1]};
+          four_action[pair] <= eight_held_action[2*pair+1];
         end
       end
     end
 
     always_ff @(posedge core_clk) begin
+      four_held_match <= four_match;
+      four_held_priority <= four_priority;
+      four_held_entry <= four_entry;
+      four_held_action <= four_action;
+    end
+
+    always_ff @(posedge core_clk) begin
       for (int pair = 0; pair < 2; pair++) begin
-        if (left_wins(four_match[2*pair], four_priority[2*pair], four_match[2*pair+1], four_priority[2*pair+1])) begin
+        if (left_wins(four_held_match[2*pair], four_held_priority[2*pair], four_held_match[2*pair+1], four_held_priority[2*pair+1])) begin
           two_match[pair] <= 1'b1;
-          two_priority[pair] <= four_priority[2*pair];
-          two_entry[pair] <= {1'b0, four_entry[2*pair]};
-          two_action[pair] <= four_action[2*pair];
+          two_priority[pair] <= four_held_priority[2*pair];
+          two_entry[pair] <= {1'b0, four_held_entry[2*pair]};
+          two_action[pair] <= four_held_action[2*pair];
         end else begin
-          two_match[pair] <= four_match[2*pair+1];
-          two_priority[pair] <= four_priority[2*pair+1];
-          two_entry[pair] <= {1'b1, four_entry[2*pair+1]};
-          two_action[pair] <= four_action[2*pair+1];
+          two_match[pair] <= four_held_match[2*pair+1];
+          two_priority[pair] <= four_held_priority[2*pair+1];
+          two_entry[pair] <= {1'b1, four_held_entry[2*pair+1]};
+          two_action[pair] <= four_held_action[2*pair+1];
         end
       end
     end
