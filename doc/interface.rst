@@ -264,8 +264,8 @@ lower entry number.
 A parity error in any field of any entry, valid or not, matching or not,
 makes the dependent array give an error candidate for every lookup while the
 error stays. The match reads the value, mask and valid bit three edges after
-the key, and the priority, action and error state eight or nine edges after
-it. A lookup whose key arrives in the nine core cycles before a ``DEP`` write
+the key, the priority and action six edges after it, and the error state
+eight or nine edges after it. A lookup whose key arrives in the nine core cycles before a ``DEP`` write
 reaches the entry may therefore see each of these before or after the write,
 a key that arrives later sees only the new entry, and a write never gives an
 error that neither state has.

@@ -74,11 +74,14 @@ column, so the local best of column *c* is held for *c* cycles and meets the
 running best on the edge of its merge. One key bus and one result bus per
 lane cross each cut of the spine.
 
-The dependent array stands about 200 um east of the input registers. The key
-takes a register of its own on the way at edge 1 and is copied again beside
-the array at edge 2, once for each group of four entries. The match compares
-13-bit slices of every entry at edge 3, joins them at edge 4 and selects the
-highest priority over edges 8 to 11. The tag and valid travel in a delay line
+The dependent array stands between columns 0 and 1, about 140 to 290 um east
+of the input registers. The key takes a register of its own on the way at
+edge 1 and is copied again beside the array at edge 2, once for each group of
+four entries. The match compares 13-bit slices of every entry at edge 3 and
+joins them at edge 4. The highest priority is selected from edge 6 to edge
+11, with a register after each of the first two levels, because those levels
+gather candidates from the whole array. Entry writes and the read address
+from the update engine are registered once more inside the array. The tag and valid travel in a delay line
 whose last three stages are column registers, and the default and error
 actions reach the output registers through one register per column.
 
