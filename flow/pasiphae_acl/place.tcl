@@ -36,10 +36,6 @@ foreach inst [$block getInsts] {
   }
 }
 set die_high_x [[$block getDieArea] xMax]
-proc column_center {column} {
-  return [expr {([dict get $::column_low $column] + [dict get $::column_high $column]) / 2}]
-}
-set west_channel [expr {([dict get $column_high 0] + [dict get $column_low 1]) / 2}]
 
 # span of the partition's key pins, over which columns 1 and 2 place their
 # key registers
@@ -71,19 +67,32 @@ set band [expr {round(($spine_high - $spine_low) * 0.35)}]
 set band_rows [expr {2 * $band / double($dbu) - 2.16}]
 
 # units and where their windows go: at the west or east edge, centred on a
-# place, ending at a place, or just east of another window. The update engine
-# ends above the west channel, where the register port comes in, and column
-# 0's registers follow it, because the command bus starts in the engine and
-# runs east. The dependent match has no window: fenced, it drew four times
-# the repair buffers and crowded the routes past what the spine holds, so it
-# sits where its wires pull it, around the update engine.
+# place, ending at a place, just east of another window, or filling the
+# space between two windows. Each column's
+# registers and merge stand over the key and result pins of its partitions,
+# so that the wires into and out of the partitions stay short. The update
+# engine and then the dependent array, which the engine writes, stand
+# between columns 0 and 1. Both take the whole height of
+# the spine but for a strip along each row of partitions, which stays free
+# for the wires into the partition pins.
+# The core reset synchronizer stays free, so that it stands between the
+# registers at both ends of the spine that it resets. A column's registers
+# are the arrays indexed by column, and the ends of its sets' command and
+# done lines next to the partitions; the event registers are bit vectors
+# over all sets and stay free.
+set column_pattern {^(column_(key_valid|key_tuple|valid|tag|cmd_[a-z_]+|config_[a-z_]+|read_[a-z_]+|scrub_[a-z_]+|rst_n|default_action|error_action)\[%1$d\]|gen_merge\[%1$d\]\.|gen_set_link\[(%1$d|%2$d)\]\.((cmd_valid|config_write)_line\[%1$d\]|(cmd_done|scrub_done)_line\[0\]))}
 set units [list \
   ingress {^ingress_} {edge 0} \
-  output {^(result_|output_)} [list edge $die_high_x] \
-  update {^(u_update_engine|u_register_bridge|u_core_reset_sync|u_cfg_reset_sync|core_reset_n)} [list to [dict get $column_high 0]] \
-  column_0 {^(column_[a-z_]+\[0\]|gen_merge\[0\]\.)} {after update} \
-  column_1 {^(column_[a-z_]+\[1\]|gen_merge\[1\]\.)} [list centre [column_center 1]] \
-  column_2 {^(column_[a-z_]+\[2\]|gen_merge\[2\]\.)} [list centre [column_center 2]]]
+  column_0 [format $column_pattern 0 3] {centre 0} \
+  column_1 [format $column_pattern 1 4] {centre 1} \
+  column_2 [format $column_pattern 2 5] {centre 2} \
+  update {^(u_update_engine|u_register_bridge|u_cfg_reset_sync|core_reset_n)} {after column_0} \
+  dependent {^u_dependent_match\.} {between update column_1} \
+  output {^(result_|output_)} [list edge $die_high_x]]
+set tall_units [list update dependent]
+set tall_low [expr {$spine_low + round($pin_strip * $dbu)}]
+set tall_high [expr {$spine_high - round($pin_strip * $dbu)}]
+set tall_rows [expr {($tall_high - $tall_low) / double($dbu) - 2.16}]
 
 proc data_pins {insts} {
   set pins {}
@@ -220,15 +229,45 @@ foreach {name pattern place} $units {
   }
 }
 
+# The inverter that gives a register its true output would stand between
+# the register's near and far loads, so it joins the register's window,
+# next to the partition pins of a column.
+set assigned [dict create]
+foreach {name pattern place} $units {
+  foreach inst $cells($name) {
+    dict set assigned $inst 1
+  }
+}
+foreach {name pattern place} $units {
+  foreach register [dict get $unit_registers $name] {
+    foreach iterm [$register getITerms] {
+      if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        set inst [$load getInst]
+        if {[$load isInputSignal] && [string match INV* [[$inst getMaster] getName]] && ![dict exists $assigned $inst]} {
+          lappend cells($name) $inst
+          dict set assigned $inst 1
+        }
+      }
+    }
+  }
+}
+
 # windows, in the order listed
 foreach {name pattern place} $units {
   lassign $place rule first
   set area [cell_area $cells($name)]
-  set width [expr {max($least_window, $area / $unit_fill / $band_rows) * $dbu}]
-  # a column's window spans its partitions' key pins
-  if {$rule eq "centre" && [string match column_* $name]} {
-    set width [expr {max($width, $key_high - $key_low)}]
-    set first [expr {[dict get $column_low [string index $name end]] + ($key_low + $key_high) / 2}]
+  if {$name in $tall_units} {
+    set width [expr {max($least_window, $area / $tall_fill / $tall_rows) * $dbu}]
+  } else {
+    set width [expr {max($least_window, $area / $unit_fill / $band_rows) * $dbu}]
+  }
+  # a column's window is centred on its partitions' key pins
+  if {$rule eq "centre"} {
+    set width [expr {max($width, $column_window * $dbu)}]
+    set first [expr {[dict get $column_low $first] + ($key_low + $key_high) / 2}]
   }
   switch $rule {
     edge {
@@ -243,6 +282,14 @@ foreach {name pattern place} $units {
     after {
       set low [lindex $window($first) 1]
     }
+    between {
+      set low [lindex $window($first) 1]
+      set width [expr {[lindex $window([lindex $place 2]) 0] - $low}]
+      set fill [expr {$area / ($width / double($dbu)) / $tall_rows}]
+      if {$fill > $tall_fill_limit} {
+        error [format "window %s would be %.0f%% full, over the %.0f%% limit" $name [expr {100 * $fill}] [expr {100 * $tall_fill_limit}]]
+      }
+    }
   }
   set high [expr {$low + $width}]
   foreach {other span} [array get window] {
@@ -251,7 +298,11 @@ foreach {name pattern place} $units {
     }
   }
   set window($name) [list $low $high]
-  fence $name $cells($name) [band_boxes $low $high]
+  if {$name in $tall_units} {
+    fence $name $cells($name) [list [list $low $tall_low $high $tall_high]]
+  } else {
+    fence $name $cells($name) [band_boxes $low $high]
+  }
   puts [format "region %s: %d cells, %.0f um2, from %.1f to %.1f um" $name \
     [llength $cells($name)] $area [expr {$low / double($dbu)}] [expr {$high / double($dbu)}]]
 }
@@ -279,6 +330,17 @@ repair_timing -setup
 adopt_buffers
 detailed_placement
 check_placement -verbose
+
+# The windows have done their work once the cells are placed. Later repairs
+# put buffers on wires that cross them, which the legalizer would push out
+# of a window and away from their wire, so the windows are dropped here.
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  if {$region ne "NULL"} {
+    odb::dbRegion_destroy $region
+  }
+}
 
 # reports
 estimate_parasitics -placement

@@ -40,3 +40,19 @@ set trunk_layers {M6 M7}
 set trunk_rule clock_trunk
 set hold_margin 8
 set setup_margin 5
+
+# placement
+# The fill of the update engine's window, the most that the dependent
+# array's window may have, the strip along each row of partitions that they
+# leave free, and the least width of a column's window over its partition
+# pins.
+set tall_fill 0.6
+set tall_fill_limit 0.7
+set pin_strip [expr {[info exists ::env(PIN_STRIP)] ? $::env(PIN_STRIP) : 6.0}]
+set column_window 40.0
+
+# partition clock pins, hung on the built tree
+set partition_clock_buffer BUFx12f_ASAP7_75t_SL
+set partition_clock_segment 50.0
+set register_delay_step 20.0
+set register_delay_limit 12
