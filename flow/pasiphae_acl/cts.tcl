@@ -16,12 +16,28 @@ set report_dir $result_dir/reports
 file mkdir $report_dir
 set block [ord::get_db_block]
 
+# partition clock pins off the tree
+# The tree builder balances a partition's pin by an insertion delay between
+# the early and the late one of its view, which left the partition's
+# registers about 110 ps behind the top's at SS. The pins are hung on the
+# built tree instead, each where its late insertion delay lands the
+# partition's registers on the mean arrival of the top's registers.
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "set_engine"} {
+    set clock_pin [$inst findITerm core_clk]
+    if {[$clock_pin getNet] eq "NULL" || [[$clock_pin getNet] getName] ne "core_clk"} {
+      error "[$inst getName] is not clocked by core_clk"
+    }
+    $clock_pin disconnect
+    lappend partitions $inst
+  }
+}
+puts "cts: [llength $partitions] partition clock pins taken off core_clk"
+
 # trees
-# The partitions' clock pins are sinks whose insertion delay comes from
-# their timing views, so the top's registers are balanced against the
-# partitions' own registers. The non-default rules go on by hand below,
-# because the tree builder's own rule on the root nets stops the repairs
-# after it.
+# The non-default rules go on by hand below, because the tree builder's own
+# rule on the root nets stops the repairs after it.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew -apply_ndr none
 set_propagated_clock [all_clocks]
@@ -38,6 +54,127 @@ foreach port $clock_ports {
   incr trunk_count [llength $trunk_nets]
   puts "cts: $port has [llength $trunk_nets] trunk nets and [llength $leaf_nets] leaf nets"
 }
+
+# partition clocks
+# The late insertion delay is the view's max_clock_tree_path at a sharp edge.
+proc partition_insertion {lib} {
+  set text [read [set file [open $lib]]]
+  close $file
+  if {![regexp {max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([^"]+)"\)} $text -> values]} {
+    error "no max_clock_tree_path in $lib"
+  }
+  return [lindex [split $values ,] 3]
+}
+set ::clock_tree_built 1
+estimate_parasitics -placement
+set register_mean [mean_clock_arrival core_clk]
+set insertion [expr {$partition_lib eq "" ? 0.0 : [partition_insertion $partition_lib]}]
+set target [expr {$register_mean - $insertion}]
+
+# Each partition gets a chain of buffers of its own from the root buffer's
+# output, along the spine and then across to its pin, a buffer every
+# partition_clock_segment um on the trunk layers. The root is the earliest
+# point of the tree, so the chains land the partitions' registers as near
+# the target as the distance allows.
+set port_net [[$block findBTerm core_clk] getNet]
+set root_buffer {}
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    set root_buffer [$iterm getInst]
+  }
+}
+if {$root_buffer eq {}} {
+  error "core_clk drives no root buffer"
+}
+set root_net {}
+foreach iterm [$root_buffer getITerms] {
+  if {[$iterm getIoType] eq "OUTPUT"} {
+    set root_net [$iterm getNet]
+  }
+}
+set box [$root_buffer getBBox]
+set root_x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+set root_y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+set partition_buffers {}
+set partition_nets {}
+foreach inst $partitions {
+  set clock_pin [$inst findITerm core_clk]
+  set box [$clock_pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+  set run_x [expr {abs($pin_x - $root_x)}]
+  set run_y [expr {abs($pin_y - $root_y)}]
+  set distance [expr {$run_x + $run_y}]
+  set stages [expr {max(1, int(ceil($distance / $partition_clock_segment)))}]
+  $clock_pin connect $root_net
+  set loads [list "[$inst getName]/core_clk"]
+  for {set stage $stages} {$stage >= 1} {incr stage -1} {
+    set along [expr {$distance * ($stage - 1) / $stages}]
+    if {$along <= $run_x} {
+      set x [expr {$root_x + ($pin_x > $root_x ? $along : -$along)}]
+      set y $root_y
+    } else {
+      set x $pin_x
+      set y [expr {$root_y + ($pin_y > $root_y ? 1 : -1) * ($along - $run_x)}]
+    }
+    set name "[$inst getName]_clock_$stage"
+    set buffer [insert_buffer -buffer_cell $partition_clock_buffer -load_pins $loads \
+      -location [list $x $y] -buffer_name $name -net_name $name]
+    lappend partition_buffers $buffer
+    set buffer_name [get_full_name $buffer]
+    lappend partition_nets [get_full_name [get_nets -of_objects [get_pins $buffer_name/Y]]]
+    set loads [list "$buffer_name/A"]
+  }
+  puts [format "cts: %s clock over %d buffers and %.1f um from the root" [$inst getName] $stages $distance]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# register tree delay
+# The chains cannot reach the partitions as early as the target, so the
+# top's register tree is delayed instead, by buffers between the root and
+# the tree, until the top's registers meet the partitions' mean.
+proc partition_mean {partitions insertion} {
+  set sum 0.0
+  foreach inst $partitions {
+    set sum [expr {$sum + [get_property [get_pins "[$inst getName]/core_clk"] arrival_max_rise] + $insertion}]
+  }
+  return [expr {$sum / [llength $partitions]}]
+}
+set chain_heads {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal] && [[$iterm getInst] getName] in [lmap buffer $partition_buffers {get_full_name $buffer}]} {
+    lappend chain_heads [$iterm getInst]
+  }
+}
+set lag [expr {[partition_mean $partitions $insertion] - $register_mean}]
+set delay_buffers 0
+while {$lag > $register_delay_step / 2 && $delay_buffers < $register_delay_limit} {
+  set loads {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ni $chain_heads} {
+      lappend loads [$iterm getName]
+    }
+  }
+  set buffer [insert_buffer -buffer_cell $partition_clock_buffer -load_pins $loads \
+    -location [list $root_x $root_y] -buffer_name register_clock_delay -net_name register_clock_delay]
+  lappend partition_buffers $buffer
+  lappend partition_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]]
+  incr delay_buffers
+  detailed_placement
+  estimate_parasitics -placement
+  set register_mean [mean_clock_arrival core_clk]
+  set lag [expr {[partition_mean $partitions $insertion] - $register_mean}]
+}
+puts [format "cts: %d delay buffers ahead of the register tree, top registers %.1f ps, partitions' registers %.1f ps" \
+  $delay_buffers $register_mean [partition_mean $partitions $insertion]]
+foreach inst $partitions {
+  puts [format "cts: %s clock pin arrival %.1f ps, registers inside about %.1f ps" [$inst getName] \
+    [get_property [get_pins "[$inst getName]/core_clk"] arrival_max_rise] \
+    [expr {[get_property [get_pins "[$inst getName]/core_clk"] arrival_max_rise] + $insertion}]]
+}
+set_dont_touch $partition_buffers
+rule_trunk_nets [lmap name $partition_nets {[ord::get_db_block] findNet $name}] $trunk_rule $trunk_layers
 
 # both corners, with port delays that follow the tree
 read_top_scenes
