@@ -133,10 +133,12 @@ proc thread_chain {block first_net order label} {
   return $previous
 }
 
-# Splits the top's core_clk flops into a north and a south half of the spine
-# and each half into strips of equal count, west to east. Each strip heads
-# the chain whose partition pin lies in the same west-to-east order, between
-# the chain's port and the first partition of its row.
+# Splits the top's core_clk flops into a north and a south half of the spine,
+# each half into the stretches of its three partitions, and each stretch into
+# strips of equal count, west to east. A strip is threaded into its chain
+# beside the partition of its stretch, where the chain's pin on that
+# partition lies in the same west-to-east order, so that no link of a chain
+# runs further than about one column.
 proc stitch_scan_chains {} {
   set block [ord::get_db_block]
   set core_flops [clock_scan_flops core_clk]
@@ -151,56 +153,80 @@ proc stitch_scan_chains {} {
     error "scan flops: [llength $core_flops] on core_clk and [llength $cfg_flops] on cfg_clk, of $all_flops"
   }
 
-  # the row's first partition and its chain inputs
+  # the partitions of each row, west to east, and where their stretches begin
   set half_chains [expr {$::scan_core_chains / 2}]
-  set heads {}
-  foreach half {north south} first_set {0 3} {
-    set partition [$block findInst "u_set_$first_set"]
+  set rows [dict create north {0 1 2} south {3 4 5}]
+  set stretch_low {}
+  foreach set_number {0 1 2} {
+    set partition [$block findInst "u_set_$set_number"]
     if {$partition eq "NULL"} {
-      error "no partition u_set_$first_set"
+      error "no partition u_set_$set_number"
     }
-    set pins {}
-    for {set chain 0} {$chain < $half_chains} {incr chain} {
-      set iterm [$partition findITerm "$::scan_in_port\[$chain\]"]
-      if {$iterm eq "NULL"} {
-        error "u_set_$first_set has no pin $::scan_in_port\[$chain\]"
-      }
-      set box [$iterm getBBox]
-      lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] $iterm]
-    }
-    dict set heads $half [lsort -real -index 0 $pins]
-    set row_y($half) [expr {([[$partition getBBox] yMin] + [[$partition getBBox] yMax]) / 2000.0}]
+    lappend stretch_low [expr {[[$partition getBBox] xMin] / 1000.0}]
   }
-  set middle [expr {($row_y(north) + $row_y(south)) / 2}]
+  set north_y [expr {[[[$block findInst u_set_0] getBBox] yMin] / 1000.0}]
+  set south_y [expr {[[[$block findInst u_set_3] getBBox] yMax] / 1000.0}]
+  set middle [expr {($north_y + $south_y) / 2}]
 
-  set halves [dict create north {} south {}]
+  set groups [dict create]
   foreach inst $core_flops {
     lassign [centre $inst] x y
-    dict lappend halves [expr {$y >= $middle ? "north" : "south"}] [list $x $inst]
+    set half [expr {$y >= $middle ? "north" : "south"}]
+    set stretch 0
+    for {set index 1} {$index < [llength $stretch_low]} {incr index} {
+      if {$x >= [lindex $stretch_low $index]} {
+        set stretch $index
+      }
+    }
+    dict lappend groups "$half $stretch" [list $x $inst]
   }
 
-  foreach half {north south} {
-    set points [lsort -real -index 0 [dict get $halves $half]]
-    set total [llength $points]
-    set strip 0
-    foreach head [dict get $heads $half] {
-      set iterm [lindex $head 1]
-      set first [expr {$strip * $total / $half_chains}]
-      set last [expr {($strip + 1) * $total / $half_chains - 1}]
-      set members [lmap point [lrange $points $first $last] {lindex $point 1}]
-      set order [serpentine $members $::scan_band_height]
-      incr strip
-
-      # port, strip, then the partition's chain input
-      set port_net [$iterm getNet]
-      if {$port_net eq "NULL" || [llength [$port_net getBTerms]] != 1} {
-        error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] is not driven straight from a port"
+  dict for {half members} $rows {
+    foreach set_number $members stretch {0 1 2} {
+      # the last partition of a row takes its strips after it, so that a top
+      # flop and not the partition drives the chain's output port
+      set partition [$block findInst "u_set_$set_number"]
+      set port_name [expr {$stretch == 2 ? $::scan_out_port : $::scan_in_port}]
+      set pins {}
+      for {set chain 0} {$chain < $half_chains} {incr chain} {
+        set iterm [$partition findITerm "$port_name\[$chain\]"]
+        if {$iterm eq "NULL"} {
+          error "u_set_$set_number has no pin $port_name\[$chain\]"
+        }
+        set box [$iterm getBBox]
+        lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] $iterm]
       }
-      set port [[lindex [$port_net getBTerms] 0] getName]
-      $iterm disconnect
-      set last_net [thread_chain $block $port_net $order $strip$half]
-      $iterm connect $last_net
-      puts "scan: $port heads its chain with [llength $order] top flops"
+      set pins [lsort -real -index 0 $pins]
+      set points [expr {[dict exists $groups "$half $stretch"] ? [lsort -real -index 0 [dict get $groups "$half $stretch"]] : {}}]
+      set total [llength $points]
+      set strip 0
+      foreach pin $pins {
+        set iterm [lindex $pin 1]
+        set first [expr {$strip * $total / $half_chains}]
+        set last [expr {($strip + 1) * $total / $half_chains - 1}]
+        set order [serpentine [lmap point [lrange $points $first $last] {lindex $point 1}] $::scan_band_height]
+        incr strip
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+          error "u_set_$set_number/[[$iterm getMTerm] getName] is not connected"
+        }
+
+        if {$stretch == 2} {
+          # partition, strip, then the chain's output port
+          if {[llength [$net getBTerms]] != 1} {
+            error "u_set_$set_number/[[$iterm getMTerm] getName] does not drive a port alone"
+          }
+          set port [lindex [$net getBTerms] 0]
+          $port disconnect
+          $port connect [thread_chain $block $net $order "${set_number}_$strip"]
+          puts "scan: [llength $order] top flops after u_set_$set_number/[[$iterm getMTerm] getName]"
+        } else {
+          # what fed the partition's chain input now feeds the strip
+          $iterm disconnect
+          $iterm connect [thread_chain $block $net $order "${set_number}_$strip"]
+          puts "scan: [llength $order] top flops ahead of u_set_$set_number/[[$iterm getMTerm] getName]"
+        }
+      }
     }
   }
 
