@@ -1,6 +1,6 @@
 source flow/pasiphae_acl/read_design.tcl
 source flow/pasiphae_acl/read_scenes.tcl
-read_db $result_dir/routed.odb
+read_db $result_dir/eco.odb
 read_top_scenes
 set report_dir $result_dir/reports
 file mkdir $report_dir

@@ -11,7 +11,15 @@ file mkdir $report_dir
 # detailed route
 detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $report_dir/route_antennas.rpt
-set violations [detailed_route -check_only -output_drc $report_dir/route_check.rpt]
+detailed_route -check_only -output_drc $report_dir/route_check.rpt
+set violations 0
+set report [open $report_dir/route_check.rpt]
+while {[gets $report line] >= 0} {
+  if {[string match "violation type:*" $line]} {
+    incr violations
+  }
+}
+close $report
 set opens [check_wiring]
 
 write_db $result_dir/routed.odb

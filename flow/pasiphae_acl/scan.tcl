@@ -181,6 +181,7 @@ proc stitch_scan_chains {} {
     dict lappend groups "$half $stretch" [list $x $inst]
   }
 
+  set own [dict create]
   dict for {half members} $rows {
     foreach set_number $members stretch {0 1 2} {
       # the last partition of a row takes its strips after it, so that a top
@@ -206,6 +207,8 @@ proc stitch_scan_chains {} {
         set last [expr {($strip + 1) * $total / $half_chains - 1}]
         set order [serpentine [lmap point [lrange $points $first $last] {lindex $point 1}] $::scan_band_height]
         incr strip
+        regexp {\[(\d+)\]$} [[$iterm getMTerm] getName] -> chain
+        dict incr own "$half $chain" [llength $order]
         set net [$iterm getNet]
         if {$net eq "NULL"} {
           error "u_set_$set_number/[[$iterm getMTerm] getName] is not connected"
@@ -228,6 +231,13 @@ proc stitch_scan_chains {} {
         }
       }
     }
+  }
+
+  # each chain's port and its own flops, as the scan shift check reads them
+  dict for {key count} $own {
+    lassign $key half chain
+    set port "$::scan_in_port\[[expr {$half eq "north" ? $chain : $chain + $half_chains}]\]"
+    puts "scan: $port heads its chain with $count top flops"
   }
 
   # cfg_clk chain
