@@ -16,7 +16,7 @@ TOP_SETTINGS := flow/pasiphae_acl/settings.tcl flow/pasiphae_acl/read_design.tcl
 	flow/pasiphae_acl/read_scenes.tcl $(wildcard flow/common/*.tcl)
 
 .PHONY: layout-pasiphae_acl floorplan-pasiphae_acl pdn-pasiphae_acl place-pasiphae_acl \
-	cts-pasiphae_acl groute-pasiphae_acl route-pasiphae_acl final-pasiphae_acl gds-pasiphae_acl \
+	cts-pasiphae_acl groute-pasiphae_acl route-pasiphae_acl eco-pasiphae_acl final-pasiphae_acl gds-pasiphae_acl \
 	ir-pasiphae_acl picture-pasiphae_acl early-layout-pasiphae_acl \
 	check-floorplan-pasiphae_acl check-floorplan-pasiphae_acl-bad
 
@@ -28,6 +28,7 @@ place-pasiphae_acl: $(TOP_PNR)/placed.odb
 cts-pasiphae_acl: $(TOP_PNR)/cts.odb
 groute-pasiphae_acl: $(TOP_PNR)/grouted.odb
 route-pasiphae_acl: $(TOP_PNR)/routed.odb
+eco-pasiphae_acl: $(TOP_PNR)/eco.odb
 final-pasiphae_acl: $(TOP_PNR)/final.v
 gds-pasiphae_acl: $(TOP_PNR)/pasiphae_acl.gds
 ir-pasiphae_acl: $(TOP_PNR)/reports/ir_VDD.csv
@@ -67,8 +68,13 @@ $(TOP_PNR)/routed.odb: $(TOP_PNR)/grouted.odb $(TOP_SETTINGS) flow/pasiphae_acl/
 	$(TOP_ENV) $(TOP_ROUTE) flow/pasiphae_acl/route.tcl > $(@D)/route.log 2>&1 || { tail -n 30 $(@D)/route.log; exit 1; }
 	@grep -h "^route:" $(@D)/route.log
 
+# repair rounds on the extracted routes
+$(TOP_PNR)/eco.odb: $(TOP_PNR)/routed.odb $(TOP_SETTINGS) flow/pasiphae_acl/eco.tcl
+	$(TOP_ENV) $(TOP_ROUTE) flow/pasiphae_acl/eco.tcl > $(@D)/eco.log 2>&1 || { tail -n 30 $(@D)/eco.log; exit 1; }
+	@cat $(@D)/reports/eco_summary.rpt
+
 # parasitics, final timing and netlist
-$(TOP_PNR)/final.v: $(TOP_PNR)/routed.odb $(TOP_SETTINGS) flow/pasiphae_acl/final.tcl
+$(TOP_PNR)/final.v: $(TOP_PNR)/eco.odb $(TOP_SETTINGS) flow/pasiphae_acl/final.tcl
 	$(TOP_ENV) $(TOP_LAYOUT) flow/pasiphae_acl/final.tcl > $(@D)/final.log 2>&1 || { tail -n 30 $(@D)/final.log; exit 1; }
 	@cat $(@D)/reports/final_summary.rpt
 
@@ -76,6 +82,7 @@ $(TOP_PNR)/floorplan.def: $(TOP_PNR)/floorplan.odb ;
 $(TOP_PNR)/placed.def: $(TOP_PNR)/placed.odb ;
 $(TOP_PNR)/grouted.def: $(TOP_PNR)/grouted.odb ;
 $(TOP_PNR)/routed.def: $(TOP_PNR)/routed.odb ;
+$(TOP_PNR)/eco.def: $(TOP_PNR)/eco.odb ;
 $(TOP_PNR)/final.def: $(TOP_PNR)/final.v ;
 $(TOP_PNR)/final.odb: $(TOP_PNR)/final.v ;
 $(TOP_PNR)/power_sources.toml: $(TOP_PNR)/pdn.odb ;
