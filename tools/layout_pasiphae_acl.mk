@@ -88,12 +88,14 @@ $(TOP_PNR)/final.odb: $(TOP_PNR)/final.v ;
 $(TOP_PNR)/power_sources.toml: $(TOP_PNR)/pdn.odb ;
 
 # GDS, by KLayout from the DEF, the kit's cell layouts and the partition's GDS
+# KLayout takes a relative LEF path from the DEF's folder, so the
+# partition's files are given whole.
 TOP_KIT := $(FLOW_HOME)/platforms/asap7
 TOP_LEFS := $(TOP_KIT)/lef/asap7_tech_1x_201209.lef \
 	$(foreach flavour,R L SL,$(TOP_KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
-	$(TOP_KIT)/lef/fakeram_256x128.lef $(TOP_KIT)/lef/fakeram7_64x256.lef $(TOP_PARTITION_LEF)
+	$(TOP_KIT)/lef/fakeram_256x128.lef $(TOP_KIT)/lef/fakeram7_64x256.lef $(abspath $(TOP_PARTITION_LEF))
 TOP_GDS := $(foreach flavour,R L SL,$(TOP_KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
-	build/pnr/set_engine/set_engine.gds
+	$(abspath build/pnr/set_engine/set_engine.gds)
 $(TOP_PNR)/pasiphae_acl.gds: $(TOP_PNR)/final.def build/pnr/set_engine/set_engine.gds flow/common/stream_gds.py
 	klayout -zz -r flow/common/stream_gds.py -rd def_file=$< -rd lef_files="$(TOP_LEFS)" \
 		-rd gds_files="$(TOP_GDS)" -rd tech=$(TOP_KIT)/KLayout/asap7.lyt \
