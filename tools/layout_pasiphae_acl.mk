@@ -84,6 +84,8 @@ $(TOP_PNR)/grouted.def: $(TOP_PNR)/grouted.odb ;
 $(TOP_PNR)/routed.def: $(TOP_PNR)/routed.odb ;
 $(TOP_PNR)/eco.def: $(TOP_PNR)/eco.odb ;
 $(TOP_PNR)/final.def: $(TOP_PNR)/final.v ;
+TOP_SPEF := $(foreach corner,SS TT FF,$(TOP_PNR)/pasiphae_acl.$(corner).spef)
+$(TOP_SPEF): $(TOP_PNR)/final.v ;
 $(TOP_PNR)/final.odb: $(TOP_PNR)/final.v ;
 $(TOP_PNR)/power_sources.toml: $(TOP_PNR)/pdn.odb ;
 

@@ -1,7 +1,6 @@
 # flat timing across the hierarchy: the top's final netlist with the six
 # partition copies and their parasitics, one laypnr session a corner
-# The routed levels write final.v and final_CORNER.spef, with the slow RC at
-# SS and the fast one at FF.
+# The routed levels write final.v and LEVEL.CORNER.spef.
 FLAT_BUILD := build/targets/flat
 FLAT_RUN := laypnr -threads 4 -no_init -exit scripts/flat_timing.tcl
 FLAT_INPUTS := scripts/flat_timing.tcl constraints/pasiphae_acl.func.sdc constraints/longlife.sdc $(VIEWS_SETTINGS)
@@ -14,11 +13,11 @@ flat-timing: $(FLAT_BUILD)/SS/summary.rpt $(FLAT_BUILD)/FF/summary.rpt
 	@if grep -h "WNS -" $^; then echo "flat timing has negative slack"; exit 1; fi
 
 $(FLAT_BUILD)/%/summary.rpt: build/pnr/pasiphae_acl/final.v build/pnr/set_engine/final.v \
-		build/pnr/pasiphae_acl/final_%.spef build/pnr/set_engine/final_%.spef $(FLAT_INPUTS)
+		build/pnr/pasiphae_acl/pasiphae_acl.%.spef build/pnr/set_engine/set_engine.%.spef $(FLAT_INPUTS)
 	@mkdir -p $(@D)
 	FLAT_CORNER=$* FLAT_OUT=$(@D) FLAT_TOP_NETLIST=build/pnr/pasiphae_acl/final.v \
 		FLAT_PARTITION_NETLIST=build/pnr/set_engine/final.v \
-		FLAT_PARASITICS="build/pnr/pasiphae_acl/final_$*.spef build/pnr/set_engine/final_$*.spef" \
+		FLAT_PARASITICS="build/pnr/pasiphae_acl/pasiphae_acl.$*.spef build/pnr/set_engine/set_engine.$*.spef" \
 		$(FLAT_RUN) > $(@D)/flat.log 2>&1 || { tail -n 30 $(@D)/flat.log; exit 1; }
 	@cat $@
 
