@@ -253,6 +253,15 @@
     pool_rule_keys(images[s], leaf, keys.size() / 5 + 4);
   endtask
 
+  // the corrected row met on one lane alone, so the status names that lane's own event
+  task automatic lane_alone(int lane, string what);
+    clear_error_registers();
+    lane_load[1 - lane] = 0;
+    burst(60);
+    lane_load[1 - lane] = -1;
+    check_errors(what, 1'b1, 1'b0);
+  endtask
+
   // every kind of upset and parity error, in every set
   task automatic test_errors();
     int leaf;
@@ -279,6 +288,7 @@
       write_row(s, 1'b0, leaf, images[s].leaf_payload(leaf), position, -1);
       burst(100);
       check_errors("single upset in a rule row", 1'b1, 1'b0);
+      lane_alone(1 - s % 2, "single upset in a rule row, one lane");
       read_row(s, 1'b0, leaf, s % 2, bits);
       write_row(s, 1'b0, leaf, images[s].leaf_payload(leaf), -1, -1);
 
@@ -291,6 +301,7 @@
       write_row(s, 1'b1, row, images[s].row_payload(row), position, s % 2 == 0 ? position + 1 : other_codeword(position));
       burst(100);
       check_errors("upsets in two codewords of a tree row", 1'b1, 1'b0);
+      lane_alone(s % 2, "upsets in two codewords of a tree row, one lane");
       read_row(s, 1'b1, row, 1 - s % 2, bits);
       write_row(s, 1'b1, row, images[s].row_payload(row), -1, -1);
 
@@ -466,9 +477,14 @@
     write_reg(REG_SCRUB_CONTROL, 32'h0001_0001);
     wait_core(1500);
     expect_reg(REG_SCRUB_PASSES, 32'h0, "scrub under full traffic");
+    write_reg(REG_SCRUB_CONTROL, 32'h0);
     drain();
 
+    // the last row of every pass, upset only now so that no lookup meets it before scrub does
+    for (int s = 0; s < 6; s++) write_row(s, 1'b0, 511, images[s].leaf_payload(511), random.below(256), -1);
+
     phase("with idle lanes a pass completes, and corrected rows are written back");
+    write_reg(REG_SCRUB_CONTROL, 32'h0001_0001);
     polls = 0;
     passes = 0;
     while (passes == 0 && polls < 100) begin
@@ -486,7 +502,7 @@
     read_reg(REG_FATAL_COUNT, fatal);
     read_reg(REG_CORRECTED_STATUS, corrected_word);
     read_reg(REG_FATAL_STATUS, fatal_word);
-    if (corrected != 24) fail($sformatf("scrub corrected count %0d, expected 24", corrected));
+    if (corrected != 36) fail($sformatf("scrub corrected count %0d, expected 36", corrected));
     if (fatal < 12 * passes || fatal > 12 * passes + 12) fail($sformatf("scrub fatal count %0d after %0d passes", fatal, passes));
     if ((corrected_word & ~32'h0001_0000) != status_word(0, TABLE_TREE, 0, tree_row[0])) begin
       fail($sformatf("scrub corrected status %h, expected tree row %0d of set 0", corrected_word, tree_row[0]));
@@ -534,6 +550,8 @@
 
   // a partly filled set, an empty one, ties in the dependent array and in the merge, the default action
   task automatic test_padding();
+    bit [103:0] entry_values[16];
+    bit [103:0] entry_masks[16];
     bit [103:0] tie_key;
     bit [103:0] set_tie_key;
     bit [103:0] mask;
@@ -611,16 +629,22 @@
     phase("every dependent entry, each matched by its own keys on both lanes");
     required.delete();
     for (int e = 0; e < 16; e++) begin
-      bit [103:0] value;
-      bit [103:0] entry_mask;
-      value = random_key(random);
-      entry_mask = {random.next32(), random.next32(), random.next32(), 8'hFF} | {32'hFFFF_FFFF, 72'h0};
-      value[103:72] = 32'hA000_0000 + 32'(e);
-      write_dependent(e, value, entry_mask, 12'hF00 + 12'(e), 4'(e), 1'b1);
-      require(value, 1'b1, 3072 + e, 4'(e));
-      require(value ^ ~entry_mask, 1'b1, 3072 + e, 4'(e));
+      entry_values[e] = random_key(random);
+      entry_masks[e] = {random.next32(), random.next32(), random.next32(), 8'hFF} | {32'hFFFF_FFFF, 72'h0};
+      entry_values[e][103:72] = 32'hA000_0000 + 32'(e);
+      write_dependent(e, entry_values[e], entry_masks[e], 12'hF00 + 12'(e), 4'(e), 1'b1);
+      require(entry_values[e], 1'b1, 3072 + e, 4'(e));
+      require(entry_values[e] ^ ~entry_masks[e], 1'b1, 3072 + e, 4'(e));
     end
     burst(200);
+
+    // the action parity flips in every entry, so a parity left from the old action would fail it
+    required.delete();
+    for (int e = 0; e < 16; e++) begin
+      write_dependent(e, entry_values[e], entry_masks[e], 12'hF00 + 12'(e), 4'(e) ^ 4'h8, 1'b1);
+      require(entry_values[e], 1'b1, 3072 + e, 4'(e) ^ 4'h8);
+    end
+    burst(100);
 
     // a value or mask word written again after the priority word changes no other field's parity
     for (int e = 0; e < 16; e++) write_reg(REG_DEP + 16'(16 * e + 4 + e % 3), model.reg_dep[e][4 + e % 3]);
