@@ -95,6 +95,21 @@ foreach iterm [$root_buffer getITerms] {
 set box [$root_buffer getBBox]
 set root_x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
 set root_y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+# Each chain runs from the root to the middle of the spine, along it and
+# across to the pin, so that its buffers stand on rows of the spine or the
+# channel and never over a partition.
+set spine_middle [expr {([[[$block findInst u_set_0] getBBox] yMin] + [[[$block findInst u_set_3] getBBox] yMax]) / 2000.0}]
+proc point_along {legs along} {
+  foreach leg $legs {
+    lassign $leg x1 y1 x2 y2
+    set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    if {$along <= $length || $leg eq [lindex $legs end]} {
+      set share [expr {$length > 0 ? min(1.0, $along / $length) : 0.0}]
+      return [list [expr {$x1 + ($x2 - $x1) * $share}] [expr {$y1 + ($y2 - $y1) * $share}]]
+    }
+    set along [expr {$along - $length}]
+  }
+}
 set partition_buffers {}
 set partition_nets {}
 foreach inst $partitions {
@@ -102,21 +117,16 @@ foreach inst $partitions {
   set box [$clock_pin getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
-  set run_x [expr {abs($pin_x - $root_x)}]
-  set run_y [expr {abs($pin_y - $root_y)}]
-  set distance [expr {$run_x + $run_y}]
+  set legs [list \
+    [list $root_x $root_y $root_x $spine_middle] \
+    [list $root_x $spine_middle $pin_x $spine_middle] \
+    [list $pin_x $spine_middle $pin_x $pin_y]]
+  set distance [expr {abs($spine_middle - $root_y) + abs($pin_x - $root_x) + abs($pin_y - $spine_middle)}]
   set stages [expr {max(1, int(ceil($distance / $partition_clock_segment)))}]
   $clock_pin connect $root_net
   set loads [list "[$inst getName]/core_clk"]
   for {set stage $stages} {$stage >= 1} {incr stage -1} {
-    set along [expr {$distance * ($stage - 1) / $stages}]
-    if {$along <= $run_x} {
-      set x [expr {$root_x + ($pin_x > $root_x ? $along : -$along)}]
-      set y $root_y
-    } else {
-      set x $pin_x
-      set y [expr {$root_y + ($pin_y > $root_y ? 1 : -1) * ($along - $run_x)}]
-    }
+    lassign [point_along $legs [expr {$distance * ($stage - 1) / $stages}]] x y
     set name "[$inst getName]_clock_$stage"
     set buffer [insert_buffer -buffer_cell $partition_clock_buffer -load_pins $loads \
       -location [list $x $y] -buffer_name $name -net_name $name]

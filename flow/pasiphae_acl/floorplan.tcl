@@ -76,11 +76,12 @@ foreach name $partitions {
 }
 
 # rows and taps
-# Rows are cut 1.08 um short of each partition. Row pieces under 14 um are
-# dropped, so the channels hold no cells and stay free for the register port,
-# the clock and the reset on their way to the spine.
+# Rows are cut 1.08 um short of each partition, which leaves rows of about
+# 7.9 um in the channels. They are kept, with a tap at each end, because the
+# register port, the clocks and the resets come up the west channel, about
+# 147 um from the south edge to the spine, and need buffers on the way.
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
-  -halo_width_x 1.08 -halo_width_y 1.08 -row_min_width 14
+  -halo_width_x 1.08 -halo_width_y 1.08 -row_min_width 5
 
 # ports
 add_cfg_scan_ports
