@@ -180,3 +180,23 @@ without taps and macros.
      - not routed
      - 9,341
      - ``pasiphae_acl-place-2.rst``
+   * - place 7
+     - ``set_engine``
+     - placement
+     - +21.5
+     - 0
+     - not timed
+     - 0
+     - not routed
+     - 6,447
+     - ``set_engine-route-1.rst``
+   * - route 1
+     - ``set_engine``
+     - sign-off
+     - +26.0
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 6,785
+     - ``set_engine-route-1.rst``
