@@ -124,6 +124,12 @@ Ports
      - 8
      -
      - Scan chains, shifted on ``core_clk`` in mode ``shift``
+   * - ``scan_in_cfg``, ``scan_out_cfg``
+     - in, out
+     - 1
+     -
+     - Scan chain of the ``cfg_clk`` flops, shifted on ``cfg_clk`` in mode
+       ``shift``; added by the layout, not in the RTL
 
 All core-domain inputs are sampled on the rising edge of ``core_clk`` and all
 core-domain outputs change only after it. The register port inputs are sampled

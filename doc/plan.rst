@@ -385,3 +385,66 @@ macro, two macros at most to a net, so the achieved figure varies from macro
 to macro. In the routed partition it is 1.5 to 69.7 ps at SS and −1.4 to
 43.7 ps at FF. Inputs of the macros whose lead came out short are covered by
 hold buffers, which the hold repair adds with an 8 ps margin.
+
+At the top, ``core_clk`` and ``cfg_clk`` come up the west channel from the
+south edge, buffered on the channel's rows, and each gets a tree with its
+trunks on M6 and M7 at twice the width and spacing. The partitions' clock
+pins are not sinks of the ``core_clk`` tree. The tree builder balanced each
+partition by an insertion delay between the early and the late one of its
+timing view, which left the partitions' registers about 110 ps behind the
+top's at SS. Each partition is fed instead by a chain of buffers of its own
+from the root's output, a buffer every 50 um along the middle of the spine,
+and the top's register tree is delayed behind the root by as many buffers as
+bring the mean arrival of its registers to that of the partitions' registers
+(the pin arrival plus the view's late insertion delay of about 225 ps at
+SS).
+
+.. list-table:: Top clock arrival at SS (``pasiphae_acl-route-1``)
+   :header-rows: 1
+
+   * - Sinks
+     - Arrival (ps)
+   * - Top registers, mean
+     - 429
+   * - Partition clock pins, by column
+     - 145 to 254
+   * - Partition registers, pin plus insertion delay, mean
+     - 438
+
+Scan
+----
+
+Every flop but the stages of the synchronizers and reset synchronizers is a
+scan flop. The partition has four chains on ``core_clk``, which the top
+strings through the three partitions of each row, so the top's ports
+``scan_in[7:0]`` and ``scan_out[7:0]`` carry eight ``core_clk`` chains. The
+top's own ``core_clk`` flops are threaded into these chains beside each
+partition: into the stretch of spine ahead of a partition's chain input, and
+after the last partition of a row, so that a top flop drives every chain
+output and no link runs further than about one column. The ``cfg_clk`` flops
+of the register bridge form a ninth chain on ports of their own,
+``scan_in_cfg`` and ``scan_out_cfg``, which the layout adds. The ASAP7 scan
+flop has only an inverted output, so a chain inverts once for each of its
+flops.
+
+.. list-table:: Chains (``pasiphae_acl-route-1``)
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+     - Shift time at 100 MHz
+   * - 8, through three partitions
+     - ``core_clk``
+     - about 6,500 (3 x 1,694 in the partitions, about 1,400 in the top)
+     - 65 us
+   * - 1
+     - ``cfg_clk``
+     - 85
+     - 0.9 us
+
+The chain count is set by the partition's four chains and the two rows of
+partitions, which keeps the top's port count at 18. At the 10 ns shift clock
+of mode ``shift`` a load and unload of the longest chain takes 65 us, so a
+test of 1,000 patterns shifts for about 65 ms. Shift paths are timed in mode
+``shift`` and get their hold repair with the enable left free in the layout.

@@ -12,13 +12,23 @@ FIGURES = {
         r"^setup at SS: WNS (-?[0-9.]+) ps",
         "slack",
     ),
-    "pasiphae_acl_placed_setup": (
-        "build/pnr/pasiphae_acl/reports/place_timing.rpt",
-        r"^wns max (-?[0-9.]+)",
+    "set_engine_final_setup": (
+        "build/pnr/set_engine/reports/final_summary.rpt",
+        r"^setup at SS: WNS (-?[0-9.]+) ps",
         "slack",
     ),
-    "pasiphae_acl_grouted_setup": (
-        "build/pnr/pasiphae_acl/reports/groute_timing.rpt",
+    "set_engine_final_hold": (
+        "build/pnr/set_engine/reports/final_summary.rpt",
+        r"^hold at FF: WNS (-?[0-9.]+) ps",
+        "slack",
+    ),
+    "set_engine_router_violations": (
+        "build/pnr/set_engine/route.log",
+        r"^route: ([0-9]+) router violations",
+        "count",
+    ),
+    "pasiphae_acl_placed_setup": (
+        "build/pnr/pasiphae_acl/reports/place_timing.rpt",
         r"^wns max (-?[0-9.]+)",
         "slack",
     ),
@@ -26,6 +36,26 @@ FIGURES = {
         "build/pnr/pasiphae_acl/groute.log",
         r"^groute: ([0-9]+) congested places",
         "count",
+    ),
+    "pasiphae_acl_router_violations": (
+        "build/pnr/pasiphae_acl/eco.log",
+        r"^eco: ([0-9]+) router violations",
+        "count",
+    ),
+    "pasiphae_acl_wiring_faults": (
+        "build/pnr/pasiphae_acl/eco.log",
+        r"^eco: [0-9]+ router violations, ([0-9]+) wiring faults",
+        "count",
+    ),
+    "pasiphae_acl_final_setup": (
+        "build/pnr/pasiphae_acl/reports/final_summary.rpt",
+        r"^setup at SS: WNS (-?[0-9.]+) ps",
+        "slack",
+    ),
+    "pasiphae_acl_final_hold": (
+        "build/pnr/pasiphae_acl/reports/final_summary.rpt",
+        r"^hold at FF: WNS (-?[0-9.]+) ps",
+        "slack",
     ),
 }
 

@@ -3,6 +3,9 @@ design = "design.json"
 
 [files]
 synth = "build/synth/pasiphae_acl/synth.v"
+# the router's database is not readable by sign-off's tools, so the DEF stands for it
+def = "build/pnr/pasiphae_acl/final.def"
+gds = "build/pnr/pasiphae_acl/pasiphae_acl.gds"
 
 # drivers and loads at every port, and the scan ports' budgets
 [[timing.port]]
