@@ -7,6 +7,15 @@ set_clock_uncertainty -hold 8 [get_clocks {core_clk cfg_clk}]
 # long-life views
 source constraints/longlife.sdc
 
+# register bridge crossing
+# The bridge's synchronizer stages are on no chain, and what they capture while
+# shifting is never observed, so the crossings keep the bound of mode func.
+set_max_delay -ignore_clock_latency 689.6 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency 689.6 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+# The tester's clocks are in phase, but hold between them still means nothing to a synchronizer.
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+
 # asynchronous resets
 # Both resets assert at any time and are released through reset synchronizers, so the raw nets are
 # bounded by one core period to reach every synchronizer in the same cycle.
