@@ -226,9 +226,15 @@ A second whole run with ``--record`` wrote the partition's 15 main figures to
 91.0 mW), so that later runs are held to them. In that run the random bench
 run with seed 1 failed on a register read at the top (``read of 000a
 returned 820001fc, expected 0 or 820101fc``), and with it ``bench``,
-``coverage`` and ``gatesim``. The bench and the top's RTL changed between
-the two runs, and the same run had passed in the first, so the failure is
-not one of this layout. It stays open with the bench.
+``coverage`` and ``gatesim``. The bench and the top's RTL changed while
+that run went on, and the same run had passed in the first. Reruns on the
+tree as committed afterwards passed all three:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 94 s
+   PASS  coverage     4 of 4 items passed, 301 s
+   PASS  gatesim      24 of 24 items passed, 569 s
 
 Not checked
 -----------
