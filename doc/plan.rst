@@ -348,14 +348,14 @@ at twice the width and spacing. The nine clock gates are sized up to
 
 The SRAM clock pins are not sinks of that tree. Each macro is fed by a short
 chain of buffers from a trunk net whose arrival puts its clock pin a planned
-lead ahead of the mean register arrival. A register launches the address,
+advance ahead of the mean register arrival. A register launches the address,
 write enable and write data straight into the macro, so the macro's hold of
-50 ps is met only if its clock comes early enough. The lead is derived at FF,
+50 ps is met only if its clock comes early enough. The advance is derived at FF,
 where hold is checked, and set in the tree at SS, where the tree's delay is
 about 1.6 times that at FF (mean register arrival 227 ps at SS, 142 ps at
 FF).
 
-.. list-table:: SRAM clock lead
+.. list-table:: SRAM clock advance
    :header-rows: 1
 
    * - Term
@@ -368,23 +368,23 @@ FF).
      - 10
    * - Less the fastest launch: scan flop clock to output at FF, early derate
      - −30
-   * - Lead needed at FF
+   * - Advance needed at FF
      - 38
-   * - Lead set at SS (38 × 1.6)
+   * - Advance set at SS (38 × 1.6)
      - 60
 
-The lead costs no path its margin. A read launched at the macro's early
-clock has 218 × 1.177 = 257 ps of clock to output at SS and gains the lead
+The advance costs no path its margin. A read launched at the macro's early
+clock has 218 × 1.177 = 257 ps of clock to output at SS and gains the advance
 on its way to the syndrome registers, which had 19 ps of slack with ideal
 clocks at placement. On the input side the register's clock to output (about
 90 ps at SS), the macro's 50 ps setup and the 20 ps uncertainty leave over
 500 ps of the period.
 
-The lead is realized from the trunk nets that lie within 160 um of each
+The advance is realized from the trunk nets that lie within 160 um of each
 macro, two macros at most to a net, so the achieved figure varies from macro
-to macro. In the routed partition it is 1.5 to 69.7 ps at SS and −1.4 to
-43.7 ps at FF. Inputs of the macros whose lead came out short are covered by
-hold buffers, which the hold repair adds with an 8 ps margin.
+to macro. In the routed partition it is −8.2 to 93.0 ps at SS and −5.5 to
+57.6 ps at FF. Inputs of the macros whose advance came out short are covered
+by hold buffers, which the hold repair adds with an 8 ps margin.
 
 At the top, ``core_clk`` and ``cfg_clk`` come up the west channel from the
 south edge, buffered on the channel's rows, and each gets a tree with its
