@@ -18,7 +18,7 @@ set block [ord::get_db_block]
 # SRAM clock pins off the tree
 # The tree builder would put the macros on a tree of their own, balanced to
 # their pins. They are hung on the register tree after it is built instead,
-# at a planned lead.
+# at a planned advance.
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -101,11 +101,11 @@ set_net_routing -layers [join $trunk_layers -] [get_nets [lmap net $trunk_nets {
 
 # SRAM clocks
 # Each macro is fed from the ungated trunk net whose arrival puts it the
-# planned lead ahead of the mean register arrival at SS, two macros at most
+# planned advance ahead of the mean register arrival at SS, two macros at most
 # to a net and only on nets with slew to spare for the new load. A buffer at
 # the trunk's nearest pin drives M5 and M6 under the trunk rule, with a
 # repeater every 40 um at most, to a last buffer beside the macro, which
-# alone drives the macro's 25 fF clock pin. The lead is meant to cover the
+# alone drives the macro's 25 fF clock pin. The advance is meant to cover the
 # macros' 50 ps hold at FF without hold buffers, and the read paths gain it.
 set ::clock_tree_built 1
 set register_mean [mean_clock_arrival $clock_port]
@@ -117,7 +117,7 @@ foreach inst $srams {
   lassign [$clock_pin getAvgXY] found pin_x pin_y
   set pin_x [expr {$pin_x / 1000.0}]
   set pin_y [expr {$pin_y / 1000.0}]
-  set target [expr {$register_mean - $sram_clock_lead}]
+  set target [expr {$register_mean - $sram_clock_advance}]
   set best {}
   foreach net $trunk_nets {
     set driver [$net getFirstOutput]
@@ -188,16 +188,16 @@ estimate_parasitics -placement
 set report [open $report_dir/cts_summary.rpt w]
 foreach corner {SS FF} {
   set mean [mean_clock_arrival $clock_port $corner]
-  set leads {}
+  set advances {}
   foreach inst $srams {
     with_output_to_variable text {report_arrival -scene $corner -digits 3 [get_pins "[$inst getName]/clk"]}
     if {![regexp {\(core_clk \^\) r ([0-9.-]+):([0-9.-]+)} $text -> early late]} {
       error "no arrival at [$inst getName]/clk in $corner"
     }
-    lappend leads [expr {$mean - ($early + $late) / 2}]
+    lappend advances [expr {$mean - ($early + $late) / 2}]
   }
-  puts $report [format "%s: mean register clock arrival %.1f ps, SRAM lead %.1f to %.1f ps" \
-    $corner $mean [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+  puts $report [format "%s: mean register clock arrival %.1f ps, SRAM advance %.1f to %.1f ps" \
+    $corner $mean [tcl::mathfunc::min {*}$advances] [tcl::mathfunc::max {*}$advances]]
 }
 puts $report [format "before repair: setup WNS %.1f ps, hold WNS %.1f ps" [worst_slack -max] [worst_slack -min]]
 

@@ -33,16 +33,16 @@ puts $summary [format "hold at SS: WNS %.1f ps; setup at FF: WNS %.1f ps" [worst
 set srams [get_cells -of_objects [get_pins -of_objects [get_nets -hierarchical sram_clock_*] -filter "name == clk"]]
 foreach corner {SS FF} {
   set mean [mean_clock_arrival $clock_port $corner]
-  set leads {}
+  set advances {}
   foreach sram $srams {
     with_output_to_variable text {report_arrival -scene $corner -digits 3 [get_pins -of_objects $sram -filter "name == clk"]}
     if {![regexp {\(core_clk \^\) r ([0-9.-]+):([0-9.-]+)} $text -> early late]} {
       error "no clock arrival at [get_full_name $sram] in $corner"
     }
-    lappend leads [expr {$mean - ($early + $late) / 2}]
+    lappend advances [expr {$mean - ($early + $late) / 2}]
   }
-  puts $summary [format "mean register clock arrival at %s: %.1f ps, SRAM lead %.1f to %.1f ps" \
-    $corner $mean [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+  puts $summary [format "mean register clock arrival at %s: %.1f ps, SRAM advance %.1f to %.1f ps" \
+    $corner $mean [tcl::mathfunc::min {*}$advances] [tcl::mathfunc::max {*}$advances]]
 }
 set timing_report $report_dir/final_timing.rpt
 report_checks -path_delay max -scenes SS -group_path_count 10 -fields {slew cap fanout} -digits 1 > $timing_report

@@ -93,10 +93,10 @@ set trunk_layers {M5 M6}
 set trunk_rule clock_trunk
 
 # SRAM clocks
-# The lead over the mean register arrival at SS is derived in doc/plan.rst.
+# The advance over the mean register arrival at SS is derived in doc/plan.rst.
 # Delays are in ps and lengths in um, the buffer and wire figures serving
 # only to pick the tap.
-set sram_clock_lead 60
+set sram_clock_advance 60
 set sram_tap_buffer BUFx6f_ASAP7_75t_SL
 set sram_pin_buffer BUFx12f_ASAP7_75t_SL
 set sram_segment 40.0
