@@ -89,7 +89,7 @@ Other figures of the routed partition:
    * - Trunk wire on M5 and M6
      - 99.35% of 6,089 um on 159 nets
      - 100%
-   * - SRAM clock lead over the mean register arrival
+   * - SRAM clock advance over the mean register arrival
      - −8.2 to 93.0 ps at SS, −5.5 to 57.6 ps at FF
      - 60 ps at SS planned
    * - Clock insertion in the views (early, late)
@@ -241,7 +241,7 @@ Not checked
 
 - The SRAM views are typical only, so every path through a macro is an
   estimate, as sign-off notes.
-- The SRAM clock lead depends on the trunk nets that lie near each macro.
+- The SRAM clock advance depends on the trunk nets that lie near each macro.
   Three macros came out under 20 ps at SS, and their inputs rely on hold
   buffers.
 - The trunk share counts the via landings at the tree buffers' pins on M2 to
