@@ -122,3 +122,4 @@ close $summary
 
 # netlist with the scan chains, without fill
 write_verilog -remove_cells $filler_masters $result_dir/final.v
+write_def $result_dir/final.def
