@@ -72,6 +72,7 @@ $(SET_ENGINE_PNR)/final.v: $(SET_ENGINE_PNR)/routed.odb $(SET_ENGINE_SETTINGS) f
 	$(SET_ENGINE_LAYOUT) flow/set_engine/final.tcl > $(@D)/final.log 2>&1 || { tail -n 30 $(@D)/final.log; exit 1; }
 	@cat $(@D)/reports/final_summary.rpt
 $(SET_ENGINE_SPEF): $(SET_ENGINE_PNR)/final.v ;
+$(SET_ENGINE_PNR)/final.def: $(SET_ENGINE_PNR)/final.v ;
 
 # GDS, by KLayout from the DEF and the kit's cell layouts
 # The fakeram macros have no layout in the kit, so they stay empty cells.
