@@ -175,7 +175,7 @@ Five survivors remain, and no test from the specification reaches them:
 Run time
 --------
 
-Under the load of the shared machine the bench check reported its runs at
+Under the load of other jobs on the build machine the bench check reported its runs at
 42 to 43 s in all on the pipelined top before the bench changes, over the
 40 s that sign-off advises, and gave no such note on the two runs above.
 The simulated time of all twelve runs is about 450 us, so the wall time
