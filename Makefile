@@ -4,7 +4,7 @@
 LEVELS := set_engine pasiphae_acl
 RTL := $(sort $(wildcard rtl/*.sv))
 
-.PHONY: all views synth equiv-synth early check signoff test-model bench coverage check-layout check-layout-bad
+.PHONY: all views synth equiv-synth early check signoff signoff-levels test-model bench coverage check-layout check-layout-bad
 .SECONDARY:
 
 all: synth
@@ -20,8 +20,8 @@ early-%: build/synth/%/synth.v
 
 # the test command
 # Each part writes under build/, and the layout gate holds negative slack and
-# overflow to the rows of signoff/pending.
-check: test-model bench equiv-synth early-layout-set_engine early-layout-pasiphae_acl \
+# overflow to the rows of signoff/pending. Coverage runs from RTL freeze on.
+check: test-model bench coverage equiv-synth early-layout-set_engine early-layout-pasiphae_acl \
 	check-layout check-layout-bad
 
 test-model:
@@ -50,7 +50,13 @@ check-layout-bad:
 		echo "the layout gate passed a negative slack that no pending row lists"; exit 1; fi
 	@echo "the layout gate rejects the bad case: $$(grep -c '^FAIL' build/check_layout_bad.log) faults"
 
-signoff:
+# the whole sign-off of each level, the partition first, because the top's
+# run takes the partition's result
+signoff: signoff-levels
+
+signoff-levels: layout-set_engine layout-pasiphae_acl
+	signoff run signoff/set_engine.toml -j 4 --out build/signoff/set_engine
+	signoff run signoff/pasiphae_acl.toml -j 4 --out build/signoff/pasiphae_acl
 
 # targets that sign-off does not measure
 # Each reads a level's final DEF, or both levels' drop reports, and keeps its

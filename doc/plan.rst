@@ -9,6 +9,9 @@ key ingress, the dependent match array, the result merge, the update and scrub
 engine and the register bridge. What is seen at the ports and registers is in
 ``interface.rst``.
 
+The RTL is frozen at commit ``3b288fe``. A later RTL change needs a reason
+from a report, a review or a failing test, named in its commit message.
+
 Levels and names
 ----------------
 
@@ -407,7 +410,7 @@ SS).
    * - Top registers, mean
      - 429
    * - Partition clock pins, by column
-     - 145 to 254
+     - 167 to 262
    * - Partition registers, pin plus insertion delay, mean
      - 438
 
