@@ -15,7 +15,8 @@ SET_ENGINE_CHECK := python3 scripts/check_floorplan.py --level set_engine \
 	early-layout-set_engine ir-estimate-set_engine cts-set_engine groute-set_engine \
 	route-set_engine final-set_engine gds-set_engine views-set_engine routed-picture-set_engine
 
-layout-set_engine: $(SET_ENGINE_PNR)/placed.def $(SET_ENGINE_PNR)/placed.png
+layout-set_engine: $(SET_ENGINE_PNR)/placed.def $(SET_ENGINE_PNR)/placed.png $(SET_ENGINE_PNR)/final.v \
+	$(SET_ENGINE_PNR)/set_engine.gds views-set_engine $(SET_ENGINE_PNR)/routed.png
 floorplan-set_engine: $(SET_ENGINE_PNR)/floorplan.odb
 pdn-set_engine: $(SET_ENGINE_PNR)/pdn.odb
 place-set_engine: $(SET_ENGINE_PNR)/place.odb
