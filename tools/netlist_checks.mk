@@ -10,7 +10,7 @@ NETLIST_CELLS = $(NETLIST_MODELS) $(sort $(wildcard macros/*.sv))
 NETLIST_SIM := timeout 1200 poppy sim -nospecify --threads 4
 NETLIST_PYTHON := PYTHONDONTWRITEBYTECODE=1 python3
 NETLIST_LAYOUT := laypnr -threads 4 -no_init -exit
-NETLIST_FAULTS := tests/cases/netlist_faults.json
+NETLIST_FAULTS := tests/cases/netlist/faults.json
 NETLIST_LIBS = $(shell sed -n 's/^set ::longlife(\(cell\|sram\)_libs) {\(.*\)}/\2/p' build/views/longlife_SS.tcl)
 
 # netlists
@@ -62,7 +62,7 @@ signoff: netlist-checks
 # cell models
 netlist-models: $(NETLIST_MODELS)
 
-$(NETLIST_MODELS): scripts/cell_models.py
+$(NETLIST_MODELS) &: scripts/cell_models.py
 	@mkdir -p $(@D)
 	$(NETLIST_PYTHON) scripts/cell_models.py --out $(@D)
 
