@@ -20,7 +20,7 @@ Three checks run on the last netlist of each level, as make targets of
 
 Each check has a bad case (``scan-shift-bad``, ``reset-sim-bad``,
 ``equiv-final-bad``) on a faulty copy of the partition's netlist that
-``scripts/netlist_copy.py`` makes from ``tests/cases/netlist_faults.json``,
+``scripts/netlist_copy.py`` makes from ``tests/cases/netlist/faults.json``,
 and the scan shift has one on the top's netlist too. ``make netlist-checks``
 ran all of them in 3 min 51 s.
 The runs below use the scripts of commit ``3415797`` (the top's with the
