@@ -73,14 +73,17 @@ their plusargs in ``design.json``.
      - One key bus per lane with a register at each column, and a running
        best result moving east with a register per column. The spine is
        sized from the nets that cross it.
-     - Top placement and global route, congestion and spine-stage slack
-       (``runs/``)
+     - Top layout run ``pasiphae_acl-route-1``: the spine stages meet
+       timing after routing, but global route still reports 2,371 congested
+       places in the dependent array (open in ``signoff/pending``), which
+       detailed routing finishes with no violation
    * - R6
      - The planned partition cell area gives 69.6% utilization on a
        29,400 um² partition, over the 66% at RTL freeze.
      - Medium
      - The partition is sized from the first synthesis for 66%.
-     - First synthesis and the partition placement (``runs/``)
+     - First synthesis (``synthesis-first``) and the utilization check of
+       ``make targets`` (``targets-1``): 65.26% at the floorplan
    * - B1
      - A core reset alone, after a commit was acknowledged and while the
        master holds ``reg_req`` at 1, clears the bridge, which then takes the
