@@ -200,3 +200,23 @@ without taps and macros.
      - 0
      - 6,785
      - ``set_engine-route-1.rst``
+   * - route G to L
+     - ``pasiphae_acl``
+     - routing
+     - -92 to +6.1
+     - not recorded
+     - -5.7 to +10.8
+     - 466 to 2,782 places
+     - 0
+     - 10,317 to 11,280
+     - ``pasiphae_acl-route-1.rst``
+   * - route M
+     - ``pasiphae_acl``
+     - GDS
+     - +1.0
+     - 0
+     - +10.6
+     - 2,371 places
+     - 0
+     - 10,523
+     - ``pasiphae_acl-route-1.rst``
