@@ -20,7 +20,7 @@ EDGE_UM = 0.01
 # port groups and the edge each belongs on
 WEST_PORTS = re.compile(r"^(key[01]_\w+|scan_en|scan_in)(\[\d+\])?$")
 EAST_PORTS = re.compile(r"^(res[01]_\w+|scan_out)(\[\d+\])?$")
-SOUTH_PORTS = re.compile(r"^(reg_\w+|cfg_clk|cfg_rst_n|core_clk|core_rst_n)(\[\d+\])?$")
+SOUTH_PORTS = re.compile(r"^(reg_\w+|cfg_clk|cfg_rst_n|core_clk|core_rst_n|scan_in_cfg|scan_out_cfg)(\[\d+\])?$")
 
 
 def partitions_by_set(design, masters, report):
@@ -71,7 +71,7 @@ def check_partitions(design, masters, report):
     return spine_low, spine_high, channels
 
 
-def check_cells(design, masters, spine_low, spine_high, report):
+def check_cells(design, masters, spine_low, spine_high, channels, report):
     outside = []
     for name, component in design["components"].items():
         master = masters.get(component["master"])
@@ -80,9 +80,11 @@ def check_cells(design, masters, spine_low, spine_high, report):
         if not master["class"] or not master["class"].startswith("CORE") or component["x"] is None:
             continue
         cell = box(design, masters, name)
-        if cell[1] < spine_low - EDGE_UM or cell[3] > spine_high + EDGE_UM:
+        in_spine = cell[1] >= spine_low - EDGE_UM and cell[3] <= spine_high + EDGE_UM
+        in_channel = any(cell[0] >= west - EDGE_UM and cell[2] <= east + EDGE_UM for west, east in channels)
+        if not in_spine and not in_channel:
             outside.append(name)
-    report.check(not outside, f"every standard cell in the spine ({len(outside)} outside: {' '.join(outside[:5])})")
+    report.check(not outside, f"every standard cell in the spine or a channel ({len(outside)} outside: {' '.join(outside[:5])})")
 
 
 def check_ports(design, spine_low, spine_high, channels, report):
@@ -162,7 +164,7 @@ def main():
         masters = read_lef_masters(kit_lefs() + [args.partition_lef])
         placed = read_def(args.placed)
         spine_low, spine_high, channels = check_partitions(placed, masters, report)
-        check_cells(placed, masters, spine_low, spine_high, report)
+        check_cells(placed, masters, spine_low, spine_high, channels, report)
         check_ports(placed, spine_low, spine_high, channels, report)
         check_layers(placed, settings, limits, report)
         if bool(args.config) != bool(args.sources):
