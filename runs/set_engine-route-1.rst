@@ -236,6 +236,17 @@ tree as committed afterwards passed all three:
    PASS  coverage     4 of 4 items passed, 301 s
    PASS  gatesim      24 of 24 items passed, 569 s
 
+A third whole run, on the frozen RTL (``3b288fe``) and the layout that
+``make layout-set_engine`` builds from it, passed every check, ``record``
+among them, in 38 minutes on four jobs:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1686 s
+   PASS  gatesim      24 of 24 items passed, 1606 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS set_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
 Not checked
 -----------
 
