@@ -219,8 +219,11 @@ proc stitch_scan_chains {} {
           if {[llength [$net getBTerms]] != 1} {
             error "u_set_$set_number/[[$iterm getMTerm] getName] does not drive a port alone"
           }
+          # The net keeps the port's name, which the port now leaves, so it is
+          # renamed after the partition pin that drives it.
           set port [lindex [$net getBTerms] 0]
           $port disconnect
+          $net rename "u_set_${set_number}_[string map {[ _ ] {}} [[$iterm getMTerm] getName]]"
           $port connect [thread_chain $block $net $order "${set_number}_$strip"]
           puts "scan: [llength $order] top flops after u_set_$set_number/[[$iterm getMTerm] getName]"
         } else {
