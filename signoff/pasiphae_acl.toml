@@ -38,6 +38,13 @@ model = ["macros/fakeram7_64x256.sv"]
 name = "fakeram_256x128"
 model = ["macros/fakeram_256x128.sv"]
 
+# the highest result index is 3087 (set 6, dependent entry 15), so the top
+# bit of the 13-bit index ports is always 0
+[[allow]]
+what = "constant_output"
+names = ["res0_index[12]", "res1_index[12]"]
+reason = "the highest result index is 3087, the dependent array's entry 15 as set 6, so bit 12 of every index is 0; the ports keep the specification's 13-bit width"
+
 # register bridge
 [[crossing]]
 scheme = "synchroniser"
