@@ -55,6 +55,11 @@ if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
 
+# A session that reads netlists alone times the inputs of a gate that carry
+# one signal as switching together, which the levels' own timing and
+# sign-off do not, so it is turned off to compare like with like.
+set_joint_inputs 0
+
 # setup at the slow corner, hold at the fast one
 set check [expr {$::longlife(role) eq "fast" ? "hold" : "setup"}]
 set delay [expr {$check eq "hold" ? "min" : "max"}]
