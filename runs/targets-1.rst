@@ -148,13 +148,66 @@ slacks are those of unrepaired netlists with no clock tree, so they are no
 comparison with the levels. Synthesis estimated -201.1 ps for the partition
 with its wire estimate.
 
+Figures on the routed layouts
+-----------------------------
+
+``make targets`` on each level's ``final.def`` (partition at RTL freeze
+``3b288fe`` as ``set_engine-route-1`` built it, top as
+``pasiphae_acl-route-1`` run M built it):
+
+.. code-block:: text
+
+   pass: hold buffer area 2.60% of cell area, under 7.0%          (set_engine, 2,183 buffers)
+   pass: hold buffer area 2.62% of cell area, under 7.0%          (pasiphae_acl, 3,230 buffers)
+   pass: SLVT 10294 of 52333 cells, 19.67%, at most 32.0%
+   pass: SLVT 13622 of 78028 cells, 17.46%, at most 32.0%
+   pass: utilization at the floorplan 65.26%, 65% to 66%          (71.55% routed)
+   pass: channel u_set_0 to u_set_1 is 10.080 um, at most 12.0 um  (all four channels)
+   FAIL: trunk wire on M5/M6: 6004.90 of 6005.14 um, 100.00% (100% required)
+   pass: trunk wire on M6/M7: 7517.12 of 7517.12 um, 100.00% (100% required)
+
+The partition's 0.24 um lie on M3 and M4 of ``clknet_leaf_0_core_clk``, a
+net that drives clock gates, beyond the 0.27 um of pin access that the check
+leaves out. It stands in ``signoff/pending``. The summed drop waits for the
+top's sign-off ``ir`` check.
+
+Flat timing of the routed hierarchy
+-----------------------------------
+
+``make flat-timing`` on both levels' ``final.v`` and SPEF, 421,651 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Flat, inputs one by one
+     - Flat, joined inputs together
+     - Top's own
+     - Partition's own
+   * - Setup at SS
+     - -24.5 ps, 3 endpoints (``scan_out``)
+     - -40.6 ps, 78 endpoints
+     - +1.0 ps
+     - +20.4 ps
+   * - Hold at FF
+     - -9.1 ps, 60 endpoints (key inputs)
+     - -9.1 ps
+     - +10.6 ps
+     - +6.4 ps
+
+No endpoint inside a partition copy misses in either corner. A session that
+reads netlists alone times the inputs of a gate that carry one signal as
+switching together, which added 14 to 17 ps to each of the OA332 gates on
+the result merge's compare (``gen_merge[1]`` hop to merge, -40.6 ps) and
+which neither the levels' own timing nor sign-off applies. The script now
+turns it off (``set_joint_inputs 0``), and the merge path then reads
++34.0 ps, as in the top's own timing (+33.7 ps). What remains are the
+``scan_out`` ports, whose SPEF nodes the netlist's view of those nets lacks
+(``STA-1654`` on each), and the key inputs' hold, whose budget follows a
+mean clock arrival that now includes the partitions' registers. Both stand
+in ``signoff/pending``.
+
 Not run
 -------
 
-* Every check on ``final.def``, which neither level has written yet.
-* The summed drop, until sign-off's ``ir`` check runs on routed databases
-  at both levels.
-* Flat timing with the routed netlists and parasitics. The rules expect
-  ``final.v`` and ``final_SS.spef`` and ``final_FF.spef`` from each level's
-  routing stage; the comparison with each level's own final timing waits
-  for those reports.
+* The summed drop, until sign-off's ``ir`` check has run on the top.
