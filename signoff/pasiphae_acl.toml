@@ -74,10 +74,10 @@ from = ["core_rst_n", "cfg_rst_n"]
 reason = "each reset asserts asynchronously and is released through its own reset synchronizer, which has no scan twin and stays off the chains in both modes"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "set_engine/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout flow swaps the top's flops for scan flops, stitches its core_clk flops into the heads of the chains that run through the partitions, and adds the ports scan_in_cfg and scan_out_cfg for a chain of its cfg_clk flops"
+reason = "the layout flow swaps the top's flops for scan flops, threads its core_clk flops into the chains beside each partition, which rewires the partitions' chain inputs, and adds the ports scan_in_cfg and scan_out_cfg for a chain of its cfg_clk flops; with scan_en at 0 a partition takes nothing from its chain input, so those pins are held at 0 in the comparison"
 
 # bumps
 # Points at the centre of each 16 um bump on every M9 strap of its net under it,
