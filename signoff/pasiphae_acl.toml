@@ -45,6 +45,13 @@ what = "constant_output"
 names = ["res0_index[12]", "res1_index[12]"]
 reason = "the highest result index is 3087, the dependent array's entry 15 as set 6, so bit 12 of every index is 0; the ports keep the specification's 13-bit width"
 
+# The priority select keeps the entry number of each candidate in arrays of
+# two-bit elements, which the RTL names by a flat bit index and the netlist by
+# element and bit, so their registers find no partner by name.
+[[retimed]]
+registers = ["u_dependent_match.gen_lane*_entry*"]
+reason = "the select's entry-number registers (eight_entry to two_entry) are named by a flat bit index in the RTL and by element and bit in the netlist, so the check pairs them with nothing; the routed netlist is proved equal to the RTL by the project's equivalence check (make equiv-final-pasiphae_acl), and the bench passes on it"
+
 # register bridge
 [[crossing]]
 scheme = "synchroniser"
