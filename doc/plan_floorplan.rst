@@ -33,8 +33,9 @@ The partition size is read from its abstract, so the outline follows it.
    * - Top rows
      - in the spine only, 1.08 um clear of the partitions
 
-Rows narrower than 14 um are dropped, so the channels hold no cells and carry
-only the register port, the core clock and the core reset up to the spine.
+The channels keep rows of about 7.9 um with a tap at each end, so that the
+register port, both clocks and both resets, which come up the west channel
+from the south edge, get their buffers on the way to the spine.
 The die is about 2:1 in the sense of the floorplan check, which takes 1.7 to
 2.3. It is less wide than the plan's 676 um because the partition came out
 narrower, and taller because the spine is (below).
@@ -262,5 +263,11 @@ cell it gave 1.27%, about 1.36% at 1.7 W/mm2, too close to the share. The
 leaves 0.44% for the workload's real power and the partitions' own figures.
 The analysis (``flow/pasiphae_acl/ir.tcl``) gives each partition 1.7 W/mm2
 of its area and the top's cells the timer's power at an input activity of
-0.2, and takes M8 and M9 at M7's 0.401 ohm per square. These figures are
-estimates until sign-off's own drop check runs on the workload's power.
+0.2, and takes M8 and M9 at M7's 0.401 ohm per square.
+
+Sign-off's drop check on the workload's power gives 4.61% on VDD and 5.62%
+on VSS (``pasiphae_acl-signoff-1``), far over the share. The workload draws
+596 mW, of which 91 mW for each partition, that is 2.6 W/mm2 over the die and
+3.1 W/mm2 over a partition, against the 1.7 W/mm2 above, and the check feeds
+each partition at one point at its centre. The bump cell and the strap
+widths must be derived again from that power.
