@@ -220,3 +220,13 @@ without taps and macros.
      - 0
      - 10,523
      - ``pasiphae_acl-route-1.rst``
+   * - sign-off 1 to 4
+     - ``pasiphae_acl``
+     - whole sign-off
+     - +1.0 (flow), sign-off met
+     - 0
+     - sign-off met
+     - 2,371 places
+     - not yet reported
+     - 10,523
+     - ``pasiphae_acl-signoff-1.rst``
