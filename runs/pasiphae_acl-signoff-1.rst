@@ -52,7 +52,7 @@ this record was written, in the order they finished:
    PASS  lock, size, placement, structure, design, crossings, grid, equiv,
          electrical, parasitics, slack (42 of 42 items), corners, lvs, macros,
          rtl, power, coverage, clocks, constrained, exceptions, sdc, bench,
-         routing, gatesim
+         routing, gatesim, mutants
 
 The power check read 596 mW on the workload, each partition counting with
 the 91.04 mW of its own run. The drop check of run 3 on the same layout gave:
@@ -63,7 +63,7 @@ the 91.04 mW of its own run. The drop check of run 3 on the same layout gave:
            fail drop/VDD: 4.6107 % (at most 1.4), 32.3 mV at u_set_5 (527.76, 72.112)
            fail drop/VSS: 5.6236 % (at most 1.4), 39.4 mV at u_set_0 (101.52, 284.272)
 
-The drop, DRC and mutant checks of run 4 had not reported yet.
+The drop and DRC checks of run 4 had not reported yet.
 
 Drop
 ----
