@@ -44,26 +44,28 @@ fixed project.
 Run 4
 -----
 
-Run 4 started from the fixed project at 06:59. These checks had passed when
-this record was written, in the order they finished:
+Run 4 started from the fixed project and ends SIGNOFF OPEN, with the drop as
+its one open item, in 93 minutes on four jobs; DRC took most of it:
 
 .. code-block:: text
 
-   PASS  lock, size, placement, structure, design, crossings, grid, equiv,
-         electrical, parasitics, slack (42 of 42 items), corners, lvs, macros,
-         rtl, power, coverage, clocks, constrained, exceptions, sdc, bench,
-         routing, gatesim, mutants
-
-The power check read 596 mW on the workload, each partition counting with
-the 91.04 mW of its own run. The drop check of run 3 on the same layout gave:
-
-.. code-block:: text
-
-   FAIL  ir           0 of 2 items passed, 2234 s
+   PASS  slack        42 of 42 items passed, 716 s
+   PASS  lvs          7 of 7 items passed, 746 s
+   PASS  rtl          6 of 6 items passed, 1037 s
+   OPEN  ir           0 of 2 items passed, 1514 s
            fail drop/VDD: 4.6107 % (at most 1.4), 32.3 mV at u_set_5 (527.76, 72.112)
            fail drop/VSS: 5.6236 % (at most 1.4), 39.4 mV at u_set_0 (101.52, 284.272)
+   PASS  gatesim      24 of 24 items passed, 2096 s
+   PASS  mutants      2 of 2 items passed, 4394 s
+   PASS  drc          3 of 3 items passed, 5546 s
+           note: the deck ran on 454 of the die's 2268 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN pasiphae_acl (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
 
-The drop and DRC checks of run 4 had not reported yet.
+The power check read 596 mW on the workload, each partition counting with
+the 91.04 mW of its own run. The run wrote the top's figures to
+``runs/signoff.csv``.
 
 Drop
 ----

@@ -227,6 +227,6 @@ without taps and macros.
      - 0
      - sign-off met
      - 2,371 places
-     - not yet reported
+     - 0, DRC passed
      - 10,523
      - ``pasiphae_acl-signoff-1.rst``
