@@ -73,10 +73,12 @@ their plusargs in ``design.json``.
      - One key bus per lane with a register at each column, and a running
        best result moving east with a register per column. The spine is
        sized from the nets that cross it.
-     - Top layout run ``pasiphae_acl-route-1``: the spine stages meet
-       timing after routing, but global route still reports 2,371 congested
-       places in the dependent array (open in ``signoff/pending``), which
-       detailed routing finishes with no violation
+     - Top layout runs ``pasiphae_acl-route-1`` and ``-route-2``: the
+       spine stages meet timing after routing, but global route still
+       reports 554 congested places in the dependent array (2,371 before
+       the rail-to-strap via stacks were narrowed; open in
+       ``signoff/pending``), which detailed routing finishes with no
+       violation
    * - R6
      - The planned partition cell area gives 69.6% utilization on a
        29,400 um² partition, over the 66% at RTL freeze.

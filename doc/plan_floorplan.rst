@@ -185,7 +185,9 @@ Power grid
 ----------
 
 The top carries power on M7 to M9 and joins the partitions' M6 supply pins
-from M7. Every strap spans the die.
+from M7. Every strap spans the die. The M7 and M9 straps repeat at the
+partitions' column pitch (213.12 um), so that every partition sees the same
+straps.
 
 .. list-table::
    :header-rows: 1
@@ -199,75 +201,67 @@ from M7. Every strap spans the die.
      - rails
      - 0.018 um
      - 0.54 um
-     - each other, and M7 by via stacks
+     - each other, and M7 by via stacks of two cut columns
    * - M7
      - north-south
-     - 0.544 um
-     - 10.8 um
+     - 0.544 um, 0.256 um apart
+     - 11.217 um (column pitch / 19)
      - M2, M8 and the partitions' M6 pins
    * - M8
      - east-west
-     - 1.6 um
-     - 6.4 um
+     - 1.8 um
+     - 6.0 um
      - M7, M9
    * - M9
      - north-south
-     - 1.6 um
-     - 6.4 um
+     - 1.8 um
+     - 5.92 um (column pitch / 36)
      - M8 and the bumps
 
-The M7 straps take 10% of the M7 tracks over the partitions. M8 and M9 carry
-no signals, so they are as wide as their spacing rule allows for half the
-area. The V6 cuts stand at 0.078 um and the V8 cuts at 0.114 um, as the deck
-requires.
+Sign-off's drop check feeds a partition's current (91 mW in the workload, 130
+mA on each net) in at the middle of each of its 34 M6 supply pins, which all
+lie on the partition's centre line. With the earlier grid (M7 pairs 5.4 um
+apart, 1.6 um M8 and M9 straps, bumps on 50 um cells) the current then ran
+up to 7 um along the 0.288 um pins to the nearest M7 strap, and the check
+read 4.61% on VDD and 5.62% on VSS (``pasiphae_acl-signoff-1``). Each change
+below attacks one part of that path:
 
-Bumps
------
+* An M7 pair and an M9 pair stand astride each partition's centre line, so
+  that the current meets an M7 strap within 0.4 um. The M7 pitch divides
+  the column pitch an odd number of times, so that no pair stands in the
+  middle of a channel, where the register port's pins come up. The pins keep
+  1.5 um from the channel's centre line, where the grid's channel straps end
+  in via stacks on the rail at the die's edge.
+* M8 and M9 carry no signals. Their straps are 1.8 um wide, under the
+  layers' 2.0 um limit, with the 1.0 um spacing that wide straps need, which
+  gives 30% of each layer to each net against 25% before.
+* The bumps alternate VDD and VSS on a checkerboard of 24 x 14 cells of
+  26.22 x 25.61 um, about an eighth of the column and row pitches, fitted to
+  the die from its edges: 168 bumps for each net, about 5.1 mA each at the
+  workload's 851 mA a net. A bump is a 16 um pad, and it feeds every M9
+  strap of its net that it covers along the whole length that it covers, as
+  points one strap width apart (4,032 points a net). A first version
+  centred the cells on the partitions' centres; it left 13 um strips along
+  the die's edges without a pad, and sign-off read its worst drop there
+  (2.94% on VDD at a hold buffer of the key inputs on the west edge, 1.99%
+  on VSS at a clock buffer at the south end of the west channel), with
+  1.36% inside the die.
 
-The grid is fed from bumps on M9, which are the power sources of sign-off. VDD
-and VSS bumps alternate on a checkerboard of cells of about 50 um. Each is a
-16 um pad, fed at its centre on every M9 strap of its own net that it covers.
-``flow/pasiphae_acl/pdn.tcl`` writes these points, and the ``[power]`` table
-of ``signoff/pasiphae_acl.toml`` holds a copy that ``make check`` compares.
+The rail-to-strap via stacks have two cut columns on the routing tracks of
+M3 to M6. The seven-column stacks of the earlier grid stood off the tracks,
+and global route's congested places gathered at the M7 straps (see
+"Global route" in ``doc/design_review.rst``).
 
-The top's share of the static drop is 1.4% of the supply. The bump pitch is
-derived from the drop of a sheet fed by a square array of sources, each
-drawing the current of its own area A = 2 g\ :sub:`x` g\ :sub:`y` (both nets
-share the checkerboard):
+``flow/pasiphae_acl/pdn.tcl`` derives the pitches from the partitions'
+placement, checks that a pair of each net stands at each partition's centre
+line, and writes the bump points to ``power_sources.toml``;
+``signoff/pasiphae_acl.bumps.toml`` is a copy, which ``make check`` compares.
 
-  V = I R / (2 pi) x (ln(b / r) - (1 - r\ :sup:`2` / b\ :sup:`2`) / 2)
-
-with I = J A, b the radius of a disc of area A, and r = 9 um the radius of a
-disc of a pad's area. The straps give a sheet of 0.401 x 6.4 / 1.6 = 1.60 ohm
-per square on M9 and on M8, and 7.96 on M7, so 1.33 north-south and 1.60
-east-west, 1.46 in all. The plan estimates 1.4 to 1.7 W/mm2 for the die, so
-J = 1.7 / 0.7 = 2.43 A/mm2 at the typical supply of 0.7 V.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Bump cell
-     - Spreading drop at 1.7 W/mm2
-     - Drop by the flow's analysis
-   * - 62.9 x 55.8 um
-     - 0.67%
-     - 1.27% at 1.59 W/mm2 (VDD)
-   * - 48.4 x 51.2 um
-     - 0.41%
-     - 0.59% (VDD) and 0.82% (VSS) at 1.46 W/mm2
-
-The analysis of the placed grid adds the drop below M7 (via stacks, rails and
-the partitions' pins), which the spreading term leaves out. At the larger
-cell it gave 1.27%, about 1.36% at 1.7 W/mm2, too close to the share. The
-50 um cell is taken. Its worse rail scales to 0.96% at 1.7 W/mm2, which
-leaves 0.44% for the workload's real power and the partitions' own figures.
-The analysis (``flow/pasiphae_acl/ir.tcl``) gives each partition 1.7 W/mm2
-of its area and the top's cells the timer's power at an input activity of
-0.2, and takes M8 and M9 at M7's 0.401 ohm per square.
-
-Sign-off's drop check on the workload's power gives 4.61% on VDD and 5.62%
-on VSS (``pasiphae_acl-signoff-1``), far over the share. The workload draws
-596 mW, of which 91 mW for each partition, that is 2.6 W/mm2 over the die and
-3.1 W/mm2 over a partition, against the 1.7 W/mm2 above, and the check feeds
-each partition at one point at its centre. The bump cell and the strap
-widths must be derived again from that power.
+The flow's own analysis (``flow/pasiphae_acl/ir.tcl``) gives each partition
+the 91 mW of its sign-off run. It spreads a partition's current over its pins
+and reads the top's cells higher than sign-off does (2.26% on VDD and 2.50%
+on VSS, worst at the dependent array, ``pasiphae_acl-route-2``), so it is
+only an estimate. The grid above was sized by OpenROAD's drop analysis with the
+partitions' current at their pins' middles, on scratch copies of the placed
+top; those scratch runs are not part of the flow. The figure that counts is
+sign-off's ir check, recorded in ``runs/pasiphae_acl-ir-2.rst``.

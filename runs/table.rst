@@ -230,3 +230,13 @@ without taps and macros.
      - 0, DRC passed
      - 10,523
      - ``pasiphae_acl-signoff-1.rst``
+   * - route 2
+     - ``pasiphae_acl``
+     - GDS
+     - +7.3
+     - 0
+     - +10.3
+     - 554 places
+     - 0
+     - 10,548
+     - ``pasiphae_acl-route-2.rst``

@@ -135,9 +135,14 @@ def check_sources(config_path, generated_path, report):
         config = tomllib.load(handle)
     with open(generated_path, "rb") as handle:
         generated = tomllib.load(handle)
-    committed = config.get("power", {}).get("sources", {})
+    committed = dict(config.get("power", {}).get("sources", {}))
+    included = config.get("include", [])
+    for path in [included] if isinstance(included, str) else included:
+        with open(path, "rb") as handle:
+            for net, points in tomllib.load(handle).get("power", {}).get("sources", {}).items():
+                committed[net] = committed.get(net, []) + points
     for net in ("VDD", "VSS"):
-        want = sorted(tuple(point) for point in generated.get("sources", {}).get(net, []))
+        want = sorted(tuple(point) for point in generated.get("power", {}).get("sources", {}).get(net, []))
         have = sorted(tuple(point) for point in committed.get(net, []))
         report.check(bool(want), f"the grid gives {net} bump points")
         report.check(have == want, f"[power] sources.{net} in {config_path} are the grid's {len(want)} bump points ({len(have)} given)")

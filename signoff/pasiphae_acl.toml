@@ -1,4 +1,4 @@
-include = "signoff/pasiphae_acl.limits.toml"
+include = ["signoff/pasiphae_acl.limits.toml", "signoff/pasiphae_acl.bumps.toml"]
 design = "design.json"
 
 [files]
@@ -87,105 +87,9 @@ stage = "layout"
 reason = "the layout flow swaps the top's flops for scan flops, threads its core_clk flops into the chains beside each partition, which rewires the partitions' chain inputs, and adds the ports scan_in_cfg and scan_out_cfg for a chain of its cfg_clk flops; with scan_en at 0 a partition takes nothing from its chain input, so those pins are held at 0 in the comparison"
 
 # bumps
-# Points at the centre of each 16 um bump on every M9 strap of its net under it,
-# as flow/pasiphae_acl/pdn.tcl writes them to build/pnr/pasiphae_acl/power_sources.toml.
+# The bump points stand in signoff/pasiphae_acl.bumps.toml, a copy of what
+# flow/pasiphae_acl/pdn.tcl writes to build/pnr/pasiphae_acl/power_sources.toml.
 # make check holds the two equal.
-[power]
-sources.VDD = [
-  ["M9", 27.200, 25.611], ["M9", 20.800, 25.611],
-  ["M9", 27.200, 128.057], ["M9", 20.800, 128.057],
-  ["M9", 27.200, 230.503], ["M9", 20.800, 230.503],
-  ["M9", 27.200, 332.949], ["M9", 20.800, 332.949],
-  ["M9", 78.400, 76.834], ["M9", 72.000, 76.834], ["M9", 65.600, 76.834],
-  ["M9", 78.400, 179.280], ["M9", 72.000, 179.280], ["M9", 65.600, 179.280],
-  ["M9", 78.400, 281.726], ["M9", 72.000, 281.726], ["M9", 65.600, 281.726],
-  ["M9", 128.911, 25.611], ["M9", 123.200, 25.611], ["M9", 116.800, 25.611],
-  ["M9", 128.911, 128.057], ["M9", 123.200, 128.057], ["M9", 116.800, 128.057],
-  ["M9", 128.911, 230.503], ["M9", 123.200, 230.503], ["M9", 116.800, 230.503],
-  ["M9", 128.911, 332.949], ["M9", 123.200, 332.949], ["M9", 116.800, 332.949],
-  ["M9", 174.400, 76.834], ["M9", 168.000, 76.834], ["M9", 161.916, 76.834],
-  ["M9", 174.400, 179.280], ["M9", 168.000, 179.280], ["M9", 161.916, 179.280],
-  ["M9", 174.400, 281.726], ["M9", 168.000, 281.726], ["M9", 161.916, 281.726],
-  ["M9", 225.320, 25.611], ["M9", 219.200, 25.611], ["M9", 212.800, 25.611],
-  ["M9", 225.320, 128.057], ["M9", 219.200, 128.057], ["M9", 212.800, 128.057],
-  ["M9", 225.320, 230.503], ["M9", 219.200, 230.503], ["M9", 212.800, 230.503],
-  ["M9", 225.320, 332.949], ["M9", 219.200, 332.949], ["M9", 212.800, 332.949],
-  ["M9", 270.400, 76.834], ["M9", 264.000, 76.834], ["M9", 258.325, 76.834],
-  ["M9", 270.400, 179.280], ["M9", 264.000, 179.280], ["M9", 258.325, 179.280],
-  ["M9", 270.400, 281.726], ["M9", 264.000, 281.726], ["M9", 258.325, 281.726],
-  ["M9", 321.600, 25.611], ["M9", 315.200, 25.611], ["M9", 308.800, 25.611],
-  ["M9", 321.600, 128.057], ["M9", 315.200, 128.057], ["M9", 308.800, 128.057],
-  ["M9", 321.600, 230.503], ["M9", 315.200, 230.503], ["M9", 308.800, 230.503],
-  ["M9", 321.600, 332.949], ["M9", 315.200, 332.949], ["M9", 308.800, 332.949],
-  ["M9", 366.400, 76.834], ["M9", 360.000, 76.834],
-  ["M9", 366.400, 179.280], ["M9", 360.000, 179.280],
-  ["M9", 366.400, 281.726], ["M9", 360.000, 281.726],
-  ["M9", 417.600, 25.611], ["M9", 411.200, 25.611], ["M9", 404.800, 25.611],
-  ["M9", 417.600, 128.057], ["M9", 411.200, 128.057], ["M9", 404.800, 128.057],
-  ["M9", 417.600, 230.503], ["M9", 411.200, 230.503], ["M9", 404.800, 230.503],
-  ["M9", 417.600, 332.949], ["M9", 411.200, 332.949], ["M9", 404.800, 332.949],
-  ["M9", 462.400, 76.834], ["M9", 456.000, 76.834],
-  ["M9", 462.400, 179.280], ["M9", 456.000, 179.280],
-  ["M9", 462.400, 281.726], ["M9", 456.000, 281.726],
-  ["M9", 513.600, 25.611], ["M9", 507.200, 25.611], ["M9", 500.947, 25.611],
-  ["M9", 513.600, 128.057], ["M9", 507.200, 128.057], ["M9", 500.947, 128.057],
-  ["M9", 513.600, 230.503], ["M9", 507.200, 230.503], ["M9", 500.947, 230.503],
-  ["M9", 513.600, 332.949], ["M9", 507.200, 332.949], ["M9", 500.947, 332.949],
-  ["M9", 564.351, 76.834], ["M9", 558.400, 76.834], ["M9", 552.000, 76.834],
-  ["M9", 564.351, 179.280], ["M9", 558.400, 179.280], ["M9", 552.000, 179.280],
-  ["M9", 564.351, 281.726], ["M9", 558.400, 281.726], ["M9", 552.000, 281.726],
-  ["M9", 609.600, 25.611], ["M9", 603.200, 25.611], ["M9", 597.356, 25.611],
-  ["M9", 609.600, 128.057], ["M9", 603.200, 128.057], ["M9", 597.356, 128.057],
-  ["M9", 609.600, 230.503], ["M9", 603.200, 230.503], ["M9", 597.356, 230.503],
-  ["M9", 609.600, 332.949], ["M9", 603.200, 332.949], ["M9", 597.356, 332.949],
-]
-sources.VSS = [
-  ["M9", 30.400, 76.834], ["M9", 24.000, 76.834], ["M9", 17.600, 76.834],
-  ["M9", 30.400, 179.280], ["M9", 24.000, 179.280], ["M9", 17.600, 179.280],
-  ["M9", 30.400, 281.726], ["M9", 24.000, 281.726], ["M9", 17.600, 281.726],
-  ["M9", 75.200, 25.611], ["M9", 68.800, 25.611],
-  ["M9", 75.200, 128.057], ["M9", 68.800, 128.057],
-  ["M9", 75.200, 230.503], ["M9", 68.800, 230.503],
-  ["M9", 75.200, 332.949], ["M9", 68.800, 332.949],
-  ["M9", 126.400, 76.834], ["M9", 120.000, 76.834], ["M9", 113.711, 76.834],
-  ["M9", 126.400, 179.280], ["M9", 120.000, 179.280], ["M9", 113.711, 179.280],
-  ["M9", 126.400, 281.726], ["M9", 120.000, 281.726], ["M9", 113.711, 281.726],
-  ["M9", 177.115, 25.611], ["M9", 171.200, 25.611], ["M9", 164.800, 25.611],
-  ["M9", 177.115, 128.057], ["M9", 171.200, 128.057], ["M9", 164.800, 128.057],
-  ["M9", 177.115, 230.503], ["M9", 171.200, 230.503], ["M9", 164.800, 230.503],
-  ["M9", 177.115, 332.949], ["M9", 171.200, 332.949], ["M9", 164.800, 332.949],
-  ["M9", 222.400, 76.834], ["M9", 216.000, 76.834], ["M9", 210.120, 76.834],
-  ["M9", 222.400, 179.280], ["M9", 216.000, 179.280], ["M9", 210.120, 179.280],
-  ["M9", 222.400, 281.726], ["M9", 216.000, 281.726], ["M9", 210.120, 281.726],
-  ["M9", 273.524, 25.611], ["M9", 267.200, 25.611], ["M9", 260.800, 25.611],
-  ["M9", 273.524, 128.057], ["M9", 267.200, 128.057], ["M9", 260.800, 128.057],
-  ["M9", 273.524, 230.503], ["M9", 267.200, 230.503], ["M9", 260.800, 230.503],
-  ["M9", 273.524, 332.949], ["M9", 267.200, 332.949], ["M9", 260.800, 332.949],
-  ["M9", 318.400, 76.834], ["M9", 312.000, 76.834],
-  ["M9", 318.400, 179.280], ["M9", 312.000, 179.280],
-  ["M9", 318.400, 281.726], ["M9", 312.000, 281.726],
-  ["M9", 369.600, 25.611], ["M9", 363.200, 25.611], ["M9", 356.800, 25.611],
-  ["M9", 369.600, 128.057], ["M9", 363.200, 128.057], ["M9", 356.800, 128.057],
-  ["M9", 369.600, 230.503], ["M9", 363.200, 230.503], ["M9", 356.800, 230.503],
-  ["M9", 369.600, 332.949], ["M9", 363.200, 332.949], ["M9", 356.800, 332.949],
-  ["M9", 414.400, 76.834], ["M9", 408.000, 76.834],
-  ["M9", 414.400, 179.280], ["M9", 408.000, 179.280],
-  ["M9", 414.400, 281.726], ["M9", 408.000, 281.726],
-  ["M9", 465.600, 25.611], ["M9", 459.200, 25.611], ["M9", 452.800, 25.611],
-  ["M9", 465.600, 128.057], ["M9", 459.200, 128.057], ["M9", 452.800, 128.057],
-  ["M9", 465.600, 230.503], ["M9", 459.200, 230.503], ["M9", 452.800, 230.503],
-  ["M9", 465.600, 332.949], ["M9", 459.200, 332.949], ["M9", 452.800, 332.949],
-  ["M9", 516.147, 76.834], ["M9", 510.400, 76.834], ["M9", 504.000, 76.834],
-  ["M9", 516.147, 179.280], ["M9", 510.400, 179.280], ["M9", 504.000, 179.280],
-  ["M9", 516.147, 281.726], ["M9", 510.400, 281.726], ["M9", 504.000, 281.726],
-  ["M9", 561.600, 25.611], ["M9", 555.200, 25.611], ["M9", 549.152, 25.611],
-  ["M9", 561.600, 128.057], ["M9", 555.200, 128.057], ["M9", 549.152, 128.057],
-  ["M9", 561.600, 230.503], ["M9", 555.200, 230.503], ["M9", 549.152, 230.503],
-  ["M9", 561.600, 332.949], ["M9", 555.200, 332.949], ["M9", 549.152, 332.949],
-  ["M9", 612.556, 76.834], ["M9", 606.400, 76.834], ["M9", 600.000, 76.834],
-  ["M9", 612.556, 179.280], ["M9", 606.400, 179.280], ["M9", 600.000, 179.280],
-  ["M9", 612.556, 281.726], ["M9", 606.400, 281.726], ["M9", 600.000, 281.726],
-]
 
 # coverage exclusions
 [[coverage.exclude]]

@@ -114,7 +114,11 @@ set_io_pin_constraint \
   -region bottom:[expr {$west_channel - $channel_reach}]-[expr {$west_channel + $channel_reach}] \
   -pin_names [concat [port_names {reg_* cfg_clk cfg_rst_n core_clk core_rst_n}] [list $scan_cfg_in $scan_cfg_out]]
 
-place_pins -hor_layers {M4 M6} -ver_layers {M3 M5}
+# The power grid puts a VDD and VSS strap pair down the middle of each channel,
+# with via stacks on the rail at the die's edge, so the pins keep 1.5 um
+# away from the channel's centre line.
+set channel_middle [expr {$west_channel - 1.5}]-[expr {$west_channel + 1.5}]
+place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -exclude bottom:$channel_middle
 
 file mkdir $result_dir
 write_db $result_dir/floorplan.odb

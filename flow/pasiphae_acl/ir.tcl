@@ -15,16 +15,19 @@ set supply 0.7
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0
 
-# Each partition draws the die's upper estimate of 1.7 W/mm2 over its area
-# until its own run gives a figure. The top's cells take the timer's power at
-# an input activity of 0.2.
-set power_density 1.7e-6
+# Each partition draws the 91 mW of its own sign-off run at the workload
+# (runs/signoff.csv). The top's cells take the timer's power at an input
+# activity of 0.2. This analysis spreads a partition's current over its
+# supply pins, where sign-off's feeds it at the middle of each pin, and it
+# reads the top's cells higher than sign-off does, so its figures differ
+# from sign-off's both ways: it is an estimate, and sign-off's ir check is
+# the figure that counts.
+set partition_power_mw 91.0
 set block [ord::get_db_block]
 set partition_power 0.0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "set_engine"} {
-    set box [$inst getBBox]
-    set power [expr {$power_density * [$box getDX] * [$box getDY] / 1e6}]
+    set power [expr {$partition_power_mw / 1000.0}]
     set_pdnsim_inst_power -inst [$inst getName] -power $power
     set partition_power [expr {$partition_power + $power}]
   }

@@ -13,21 +13,70 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# partition centres
+# Sign-off's drop analysis feeds a partition's current in at the middle of
+# each of its M6 supply pins, which all lie on the partition's centre line.
+# The M7 and M9 straps repeat at the partitions' column pitch, so that every
+# partition sees the same straps around that line.
+set centre_x {}
+set centre_y {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "set_engine"} {
+    set box [$inst getBBox]
+    lappend centre_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    lappend centre_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+}
+set centre_x [lsort -real -unique $centre_x]
+set centre_y [lsort -real -unique $centre_y]
+if {[llength $centre_x] != 3 || [llength $centre_y] != 2} {
+  error "expected partitions in 3 columns and 2 rows, found centres at x $centre_x and y $centre_y"
+}
+set column_pitch [expr {[lindex $centre_x 1] - [lindex $centre_x 0]}]
+set row_pitch [expr {[lindex $centre_y 1] - [lindex $centre_y 0]}]
+set first_x [lindex $centre_x 0]
+set first_y [lindex $centre_y 0]
+
+# offset of a strap pair's first strap, so that the pair straddles first_x
+proc pair_offset {pitch width spacing} {
+  set centre [expr {$::first_x - ($width + $spacing) / 2.0}]
+  return [format %.3f [expr {fmod($centre, $pitch)}]]
+}
+
 # core grid
 # Rails on M1 and M2 in the spine and channels, straps on M7 (north-south),
 # M8 (east-west) and M9 (north-south). Widths and pitches are derived in
-# doc/plan_floorplan.rst.
+# doc/plan_floorplan.rst. M7 and M9 straps come in VDD-VSS pairs on a pitch
+# that divides the column pitch, with a pair astride each partition's centre
+# line. The M7 pitch divides it an odd number of times, so that no pair
+# stands in the middle of a channel, where the register port's pins come up
+# to the south edge and met a pair's via stacks on the edge rail.
+set m7_width 0.544
+set m7_spacing 0.256
+set m7_pitch [expr {$column_pitch / 19}]
+set m8_width 1.8
+set m8_spacing 1.2
+set m9_width 1.8
+set m9_spacing 1.16
+set m9_pitch [expr {$column_pitch / 36}]
 define_pdn_grid -name top -voltage_domains CORE -pins {M9} -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 1.6
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 1.6
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
+  -offset [pair_offset $m7_pitch $m7_width $m7_spacing]
+add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing \
+  -pitch [expr {2 * ($m8_width + $m8_spacing)}] -offset 1.6
+add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch \
+  -offset [pair_offset $m9_pitch $m9_width $m9_spacing]
 add_pdn_connect -grid top -layers {M1 M2}
 
-# The V6 cuts of pdngen's own arrays stand closer than the deck allows, and
-# the V8 cuts break the GDS check, so both get a wider cut pitch.
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
+# The rail-to-strap stacks take two cut columns on the routing tracks of M3 to
+# M6: with seven columns off the tracks, the stacks under every M7 strap
+# narrowed the spine's horizontal routing, and global route's congestion
+# gathered beside them. The V6 cuts of pdngen's own arrays stand closer than
+# the deck allows, and the V8 cuts break the GDS check, so both get a wider
+# cut pitch.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078 -max_columns 2 -ongrid {M3 M4 M5 M6}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
@@ -38,22 +87,56 @@ add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
+# The pairs must stand astride every partition's centre line.
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  foreach layer {M7 M9} {
+    set lines {}
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia] && [[$wire getTechLayer] getName] eq $layer} {
+          lappend lines [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
+        }
+      }
+    }
+    set reach [expr {$layer eq "M7" ? 0.5 : 1.6}]
+    foreach x $centre_x {
+      set near 0
+      foreach line $lines {
+        if {abs($line - $x) < $reach} {
+          set near 1
+        }
+      }
+      if {!$near} {
+        error "no $layer strap of $net_name within $reach um of the partition centre line at $x um"
+      }
+    }
+  }
+}
+
 # bumps
-# VDD and VSS bumps alternate on a checkerboard of cells of about bump_cell
-# um, so that bumps of one net stand bump_cell * sqrt(2) apart on the
-# diagonals. Each bump is a 16 um pad, fed at its centre on every M9 strap of
-# its own net that it covers. The points go to power_sources.toml for
-# sign-off, and the pads to bumps_NET.vsrc for the flow's own drop analysis.
-set bump_cell 50.0
+# VDD and VSS bumps alternate on a checkerboard of cells about an eighth of
+# the column pitch wide and an eighth of the row pitch high, fitted to the
+# die from its edges: bumps centred on the partitions left 13 um strips along
+# the die's edges without a pad, and the cells at the edges, ports' hold
+# buffers and the clock root, read the worst drop there. A bump is a 16 um pad.
+# Each pad feeds every M9 strap of its net that it covers along the whole
+# length that it covers, as points one strap width apart. The points go to
+# power_sources.toml for sign-off, and the pads to bumps_NET.vsrc for the
+# flow's own drop analysis.
 set pad 16.0
-set columns [expr {max(1, round($die_width / $bump_cell))}]
-set rows [expr {max(1, round($die_height / $bump_cell))}]
+set columns [expr {max(1, round($die_width / ($column_pitch / 8)))}]
+set rows [expr {max(1, round($die_height / ($row_pitch / 8)))}]
 set cell_width [expr {$die_width / $columns}]
 set cell_height [expr {$die_height / $rows}]
-puts [format "bumps: %d x %d cells of %.2f x %.2f um" $columns $rows $cell_width $cell_height]
+set origin_x 0.0
+set origin_y 0.0
+puts [format "bumps: %d x %d cells of %.3f x %.3f um" $columns $rows $cell_width $cell_height]
 
 set sources [open $result_dir/power_sources.toml w]
-puts $sources "# written by flow/pasiphae_acl/pdn.tcl"
+puts $sources "# Bump points for sign-off, written by flow/pasiphae_acl/pdn.tcl."
+puts $sources "# signoff/pasiphae_acl.bumps.toml is a copy of this file, which make check compares."
+puts $sources "\[power\]"
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set straps {}
@@ -73,8 +156,12 @@ foreach net_name {VDD VSS} {
       if {(($column + $row) % 2 == 0) != ($net_name eq "VDD")} {
         continue
       }
-      set center_x [expr {($column + 0.5) * $cell_width}]
-      set center_y [expr {($row + 0.5) * $cell_height}]
+      set center_x [expr {$origin_x + ($column + 0.5) * $cell_width}]
+      set center_y [expr {$origin_y + ($row + 0.5) * $cell_height}]
+      if {$center_x - $pad / 2 < 0 || $center_x + $pad / 2 > $die_width
+          || $center_y - $pad / 2 < 0 || $center_y + $pad / 2 > $die_height} {
+        continue
+      }
       set pad_low [expr {round(($center_x - $pad / 2) * $dbu)}]
       set pad_high [expr {round(($center_x + $pad / 2) * $dbu)}]
       set points {}
@@ -84,7 +171,12 @@ foreach net_name {VDD VSS} {
           continue
         }
         set x [expr {(max($x1, $pad_low) + min($x2, $pad_high)) / 2.0 / $dbu}]
-        lappend points [format {["M9", %.3f, %.3f]} $x $center_y]
+        set step [expr {($x2 - $x1) / double($dbu)}]
+        set steps [expr {int(floor(($pad - $step) / $step + 1e-6))}]
+        set first [expr {$center_y - $steps * $step / 2.0}]
+        for {set k 0} {$k <= $steps} {incr k} {
+          lappend points [format {["M9", %.3f, %.3f]} $x [expr {$first + $k * $step}]]
+        }
       }
       if {[llength $points] == 0} {
         error "bump of $net_name at $center_x $center_y covers no strap of its net"
