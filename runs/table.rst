@@ -240,3 +240,13 @@ without taps and macros.
      - 0
      - 10,548
      - ``pasiphae_acl-route-2.rst``
+   * - ir 2
+     - ``pasiphae_acl``
+     - sign-off's drop check
+     - not run
+     - not run
+     - not run
+     - 554 places
+     - not run
+     - 10,548
+     - ``pasiphae_acl-ir-2.rst``
