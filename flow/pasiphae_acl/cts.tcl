@@ -75,7 +75,13 @@ set target [expr {$register_mean - $insertion}]
 # output, along the spine and then across to its pin, a buffer every
 # partition_clock_segment um on the trunk layers. The root is the earliest
 # point of the tree, so the chains land the partitions' registers as near
-# the target as the distance allows.
+# the target as the distance allows. The chains run up the channel along
+# its strap pair, where the channel's rails meet the straps' stacks, and the
+# k-th of n chains puts its buffers k/(n+1) of a segment along each segment.
+# With the first buffers on the root, the six chain heads, the delay buffers
+# below and the root stood on one spot at the die's south edge, and with
+# every chain's buffers at the middle of their segments, six stood together
+# at the channel's east side: both were the worst drop of the die.
 set port_net [[$block findBTerm core_clk] getNet]
 set root_buffer {}
 foreach iterm [$port_net getITerms] {
@@ -95,6 +101,21 @@ foreach iterm [$root_buffer getITerms] {
 set box [$root_buffer getBBox]
 set root_x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
 set root_y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+# the channel that holds the root, between the nearest partitions on either
+# side; the root's own x where none stands on a side
+set channel_west -1.0e9
+set channel_east 1.0e9
+foreach inst $partitions {
+  set part_box [$inst getBBox]
+  if {[$part_box xMax] / 1000.0 <= $root_x} {
+    set channel_west [expr {max($channel_west, [$part_box xMax] / 1000.0)}]
+  }
+  if {[$part_box xMin] / 1000.0 >= $root_x} {
+    set channel_east [expr {min($channel_east, [$part_box xMin] / 1000.0)}]
+  }
+}
+set chain_x [expr {$channel_west > -1.0e9 && $channel_east < 1.0e9 ? ($channel_west + $channel_east) / 2.0 : $root_x}]
+puts [format "cts: root at %.2f %.2f um, chains up x = %.2f um" $root_x $root_y $chain_x]
 # Each chain runs from the root to the middle of the spine, along it and
 # across to the pin, so that its buffers stand on rows of the spine or the
 # channel and never over a partition.
@@ -112,21 +133,29 @@ proc point_along {legs along} {
 }
 set partition_buffers {}
 set partition_nets {}
+set chain_index 0
 foreach inst $partitions {
+  incr chain_index
+  set chain_share [expr {double($chain_index) / ([llength $partitions] + 1)}]
   set clock_pin [$inst findITerm core_clk]
   set box [$clock_pin getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
   set legs [list \
-    [list $root_x $root_y $root_x $spine_middle] \
-    [list $root_x $spine_middle $pin_x $spine_middle] \
+    [list $root_x $root_y $chain_x $root_y] \
+    [list $chain_x $root_y $chain_x $spine_middle] \
+    [list $chain_x $spine_middle $pin_x $spine_middle] \
     [list $pin_x $spine_middle $pin_x $pin_y]]
-  set distance [expr {abs($spine_middle - $root_y) + abs($pin_x - $root_x) + abs($pin_y - $spine_middle)}]
+  set distance 0.0
+  foreach leg $legs {
+    lassign $leg x1 y1 x2 y2
+    set distance [expr {$distance + abs($x2 - $x1) + abs($y2 - $y1)}]
+  }
   set stages [expr {max(1, int(ceil($distance / $partition_clock_segment)))}]
   $clock_pin connect $root_net
   set loads [list "[$inst getName]/core_clk"]
   for {set stage $stages} {$stage >= 1} {incr stage -1} {
-    lassign [point_along $legs [expr {$distance * ($stage - 1) / $stages}]] x y
+    lassign [point_along $legs [expr {$distance * ($stage - 1 + $chain_share) / $stages}]] x y
     set name "[$inst getName]_clock_$stage"
     set buffer [insert_buffer -buffer_cell $partition_clock_buffer -load_pins $loads \
       -location [list $x $y] -buffer_name $name -net_name $name]
@@ -143,7 +172,9 @@ estimate_parasitics -placement
 # register tree delay
 # The chains cannot reach the partitions as early as the target, so the
 # top's register tree is delayed instead, by buffers between the root and
-# the tree, until the top's registers meet the partitions' mean.
+# the tree, until the top's registers meet the partitions' mean. The buffers
+# stand register_delay_spacing um apart up the channel from the root, each
+# on rails of its own.
 proc partition_mean {partitions insertion} {
   set sum 0.0
   foreach inst $partitions {
@@ -167,7 +198,8 @@ while {$lag > $register_delay_step / 2 && $delay_buffers < $register_delay_limit
     }
   }
   set buffer [insert_buffer -buffer_cell $partition_clock_buffer -load_pins $loads \
-    -location [list $root_x $root_y] -buffer_name register_clock_delay -net_name register_clock_delay]
+    -location [list $chain_x [expr {$root_y + ($delay_buffers + 1) * $register_delay_spacing}]] \
+    -buffer_name register_clock_delay -net_name register_clock_delay]
   lappend partition_buffers $buffer
   lappend partition_nets [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]]
   incr delay_buffers

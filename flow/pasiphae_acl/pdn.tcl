@@ -64,6 +64,23 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
   -offset [pair_offset $m7_pitch $m7_width $m7_spacing]
+# edge straps
+# Where a pair's outer strap would stand off the die, the pair keeps only its
+# inner one, and the cells along that edge, the key inputs' hold buffers in
+# the west and the results' in the east, were fed by the other net's strap
+# over 11 um of rail. The missing net gets a strap of its own on the pair's
+# inner side there, at the pair's spacing.
+set pair_step [expr {$m7_width + $m7_spacing}]
+set west_pair [expr {fmod($first_x, $m7_pitch)}]
+if {$west_pair - $pair_step / 2.0 - $m7_width / 2.0 < 0} {
+  add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -number_of_straps 1 -nets VDD \
+    -offset [format %.3f [expr {$west_pair + 1.5 * $pair_step}]]
+}
+set east_pair [expr {$first_x + floor(($die_width - $first_x) / $m7_pitch) * $m7_pitch}]
+if {$east_pair + $pair_step / 2.0 + $m7_width / 2.0 > $die_width} {
+  add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -number_of_straps 1 -nets VSS \
+    -offset [format %.3f [expr {$east_pair - 1.5 * $pair_step}]]
+}
 add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing \
   -pitch [expr {2 * ($m8_width + $m8_spacing)}] -offset 1.6
 add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch \

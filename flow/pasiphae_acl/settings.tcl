@@ -56,3 +56,4 @@ set partition_clock_buffer BUFx12f_ASAP7_75t_SL
 set partition_clock_segment 50.0
 set register_delay_step 20.0
 set register_delay_limit 12
+set register_delay_spacing 2.16
