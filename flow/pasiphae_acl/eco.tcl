@@ -19,7 +19,7 @@ puts $summary [format "routed: setup WNS %.1f ps TNS %.1f ps at SS, hold WNS %.1
 # repair rounds on the routed design
 # Each round sizes and buffers on extracted parasitics, routes the changed
 # nets again and keeps the round only if it gained.
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $hold_margin \
   -extract_args [list -ext_model_file $rc_rules]
 detailed_route -check_only -output_drc $report_dir/eco_drc.rpt
 set violations 0

@@ -40,6 +40,11 @@ set trunk_layers {M6 M7}
 set trunk_rule clock_trunk
 set hold_margin 8
 set setup_margin 5
+# The repair rounds on the extracted routes aim higher: sign-off's own
+# extraction read a 213 um column-to-column path of twelve buffers 10.5 ps
+# slower than the flow's extraction did (+9.1 ps in the flow, -1.4 ps at
+# sign-off, pasiphae_acl-route-3).
+set eco_setup_margin 15
 
 # placement
 # The fill of the update engine's window, the most that the dependent
