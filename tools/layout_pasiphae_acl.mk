@@ -17,7 +17,7 @@ TOP_SETTINGS := flow/pasiphae_acl/settings.tcl flow/pasiphae_acl/read_design.tcl
 
 .PHONY: layout-pasiphae_acl floorplan-pasiphae_acl pdn-pasiphae_acl place-pasiphae_acl \
 	cts-pasiphae_acl groute-pasiphae_acl route-pasiphae_acl eco-pasiphae_acl final-pasiphae_acl gds-pasiphae_acl \
-	ir-pasiphae_acl picture-pasiphae_acl early-layout-pasiphae_acl \
+	ir-pasiphae_acl picture-pasiphae_acl early-layout-pasiphae_acl diag-spine-stacks-pasiphae_acl \
 	check-floorplan-pasiphae_acl check-floorplan-pasiphae_acl-bad
 
 layout-pasiphae_acl: $(TOP_PNR)/final.v $(TOP_PNR)/pasiphae_acl.gds $(TOP_PNR)/reports/ir_VDD.csv \
@@ -32,6 +32,14 @@ eco-pasiphae_acl: $(TOP_PNR)/eco.odb
 final-pasiphae_acl: $(TOP_PNR)/final.v
 gds-pasiphae_acl: $(TOP_PNR)/pasiphae_acl.gds
 ir-pasiphae_acl: $(TOP_PNR)/reports/ir_VDD.csv
+# diagnosis of global route's congestion, not part of the layout: global
+# route of the clock-tree database with the spine's rail-to-strap stacks kept
+# and taken out, each in a session of its own
+diag-spine-stacks-pasiphae_acl: $(TOP_PNR)/reports/spine_stacks_kept.txt $(TOP_PNR)/reports/spine_stacks_removed.txt
+	@cat $^
+$(TOP_PNR)/reports/spine_stacks_%.txt: $(TOP_PNR)/cts.odb $(TOP_SETTINGS) flow/pasiphae_acl/spine_stacks.tcl
+	SPINE_STACKS=$* $(TOP_ENV) $(TOP_LAYOUT) flow/pasiphae_acl/spine_stacks.tcl > $(TOP_PNR)/spine_stacks_$*.log 2>&1 \
+		|| { tail -n 30 $(TOP_PNR)/spine_stacks_$*.log; exit 1; }
 picture-pasiphae_acl: $(TOP_PNR)/placed.png $(TOP_PNR)/routed.png
 
 check: check-floorplan-pasiphae_acl check-floorplan-pasiphae_acl-bad
