@@ -73,12 +73,18 @@ their plusargs in ``design.json``.
      - One key bus per lane with a register at each column, and a running
        best result moving east with a register per column. The spine is
        sized from the nets that cross it.
-     - Top layout runs ``pasiphae_acl-route-1`` and ``-route-2``: the
+     - Top layout runs ``pasiphae_acl-route-1`` to ``-route-3``: the
        spine stages meet timing after routing, but global route still
-       reports 554 congested places in the dependent array (2,371 before
+       reports 620 congested places in the dependent array (2,371 before
        the rail-to-strap via stacks were narrowed; open in
-       ``signoff/pending``), which detailed routing finishes with no
-       violation
+       ``signoff/pending``), each at most two tracks over its capacity less
+       the 25% reserve and none over its tracks, which detailed routing
+       finishes with no violation. The cause is the spine's rail-to-strap
+       via stacks: with their shapes on M3 to M6 taken out of a scratch
+       copy of the clock-tree database, global route leaves 19 congested
+       places against 591 (``make diag-spine-stacks-pasiphae_acl``); no
+       arrangement of the stacks that keeps the drop within its share has
+       been found yet
    * - R6
      - The planned partition cell area gives 69.6% utilization on a
        29,400 um² partition, over the 66% at RTL freeze.

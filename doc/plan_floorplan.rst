@@ -246,11 +246,31 @@ below attacks one part of that path:
   (2.94% on VDD at a hold buffer of the key inputs on the west edge, 1.99%
   on VSS at a clock buffer at the south end of the west channel), with
   1.36% inside the die.
+* At the die's west and east edges the pair that would stand there falls
+  half off the die and keeps only its inner strap (VSS in the west, VDD in
+  the east). The missing net gets a strap of its own on that strap's inner
+  side, at the pair's spacing, so that the edge cells' rails reach a stack
+  of each net within about 2 um instead of 11 um.
+* The partition clock chains' BUFx12f buffers, the strongest switching cells
+  of the top, are spread: they run up the west channel along its strap pair,
+  each chain's buffers stand at a different share of their segments, and the
+  register tree's delay buffers stand 2.16 um apart on rails of their own
+  (``flow/pasiphae_acl/cts.tcl``). Fifteen of them on one spot at the
+  channel's south end read 2.13% there.
 
 The rail-to-strap via stacks have two cut columns on the routing tracks of
 M3 to M6. The seven-column stacks of the earlier grid stood off the tracks,
 and global route's congested places gathered at the M7 straps (see
-"Global route" in ``doc/design_review.rst``).
+R5 in ``doc/design_review.rst``). The two-column stacks still
+cause most of what is left: global route of the clock-tree database reads
+591 congested places with the spine's stacks and 19 with their shapes on M3
+to M6 taken out (``make diag-spine-stacks-pasiphae_acl``, on
+``pasiphae_acl-route-4``). Each stack lands on M4 and M6, the spine's
+east-west layers, at every rail under every M7 strap, and the congestion
+gathers in the dependent array, where the spine's east-west demand is
+highest. Fewer stacks would lengthen the rails' path to a strap, which moves
+the drop most: at the west edge it fell from 20.5 to 5.8 mV when that path
+shortened from about 11 to 2 um (``runs/pasiphae_acl-ir-3.rst``).
 
 ``flow/pasiphae_acl/pdn.tcl`` derives the pitches from the partitions'
 placement, checks that a pair of each net stands at each partition's centre
@@ -259,9 +279,10 @@ line, and writes the bump points to ``power_sources.toml``;
 
 The flow's own analysis (``flow/pasiphae_acl/ir.tcl``) gives each partition
 the 91 mW of its sign-off run. It spreads a partition's current over its pins
-and reads the top's cells higher than sign-off does (2.26% on VDD and 2.50%
-on VSS, worst at the dependent array, ``pasiphae_acl-route-2``), so it is
+and reads the top's cells higher than sign-off does (2.44% on VDD and 2.26%
+on VSS, ``pasiphae_acl-route-3``), so it is
 only an estimate. The grid above was sized by OpenROAD's drop analysis with the
 partitions' current at their pins' middles, on scratch copies of the placed
 top; those scratch runs are not part of the flow. The figure that counts is
-sign-off's ir check, recorded in ``runs/pasiphae_acl-ir-2.rst``.
+sign-off's ir check: 1.26% on VDD and 1.29% on VSS, within the 1.4% share,
+recorded in ``runs/pasiphae_acl-ir-3.rst``.

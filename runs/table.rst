@@ -250,3 +250,63 @@ without taps and macros.
      - not run
      - 10,548
      - ``pasiphae_acl-ir-2.rst``
+   * - route 3
+     - ``pasiphae_acl``
+     - GDS
+     - +5.9
+     - 0
+     - +10.3
+     - 620 places
+     - 0
+     - 10,537
+     - ``pasiphae_acl-route-3.rst``
+   * - ir 3
+     - ``pasiphae_acl``
+     - sign-off's drop check
+     - not run
+     - not run
+     - not run
+     - 620 places
+     - not run
+     - 10,537
+     - ``pasiphae_acl-ir-3.rst``
+   * - sign-off 5
+     - ``pasiphae_acl``
+     - whole sign-off, FAIL on setup
+     - -1.4 (sign-off)
+     - -1.4
+     - sign-off met
+     - 620 places
+     - 0, DRC passed
+     - 10,537
+     - ``pasiphae_acl-signoff-2.rst``
+   * - route 4
+     - ``pasiphae_acl``
+     - GDS
+     - +15.6
+     - 0
+     - +10.3
+     - 620 places
+     - 0
+     - 10,539
+     - ``pasiphae_acl-route-4.rst``
+   * - sign-off 6
+     - ``pasiphae_acl``
+     - whole sign-off, PASS
+     - +9.4 (sign-off)
+     - 0
+     - +10.2 (sign-off)
+     - 620 places
+     - 0, DRC passed
+     - 10,539
+     - ``pasiphae_acl-signoff-2.rst``
+   * - targets 2
+     - ``pasiphae_acl``
+     - target checks and flat timing
+     - -22.8 (flat, ``scan_out``)
+     - -71.8 (flat)
+     - +0.4 (flat)
+     - 620 places
+     - not counted
+     - 10,539
+     - ``targets-2.rst``
