@@ -4,6 +4,7 @@
     bit [2:0] op;
     bit [8:0] row;
     bit [227:0] payload;
+    bit [31:0] inject;
   } table_command_t;
 
   table_command_t work[$];
@@ -38,6 +39,7 @@
 
   task automatic queue_separators(int s, int op, int row, bit [31:0] value);
     table_command_t command;
+    command = '0;
     command.set = s[2:0];
     command.op = op[2:0];
     command.row = row[8:0];
@@ -47,6 +49,7 @@
 
   task automatic queue_row(int s, int op, int row, payload_t payload);
     table_command_t command;
+    command = '0;
     command.set = s[2:0];
     command.op = op[2:0];
     command.row = row[8:0];
@@ -81,6 +84,7 @@
 
   task automatic issue(table_command_t command);
     wait_idle(32'h1 << command.set, 200);
+    if (command.inject != 0) write_reg(REG_INJECT, command.inject);
     if (command.op == OP_WRITE_LEVEL1 || command.op == OP_WRITE_LEVEL2) stage_payload(command.payload, 1);
     else stage_payload(command.payload, 8);
     send_command(command.op, command.set, command.row, 0);

@@ -438,12 +438,21 @@
     check_errors("after the repairs", 1'b0, 1'b0);
   endtask
 
+  localparam int SWEEP_FIRST = 250;
+
+  // a row bit of the codeword that is not its overall parity bit, so the syndrome is never 0
+  function automatic int codeword_upset(int codeword);
+    return 4 * (1 + random.below(63)) + codeword % 4;
+  endfunction
+
   // scrub over six sets whose every row is written
   task automatic test_scrub();
     int tree_row[6];
     int fixed_leaf[6];
     int broken_leaf[6];
+    int first_codeword[6];
     int polls;
+    int per_pass;
     bit [31:0] passes;
     bit [31:0] corrected;
     bit [31:0] fatal;
@@ -453,20 +462,30 @@
     for (int s = 0; s < 6; s++) begin
       images[s] = make_image(s % 5, 3, 0);
       images[s].use_everything();
+      queue_image(s, images[s]);
     end
-    load_sets(6'b111111, 1'b1);
+
+    // set 2 holds an uncorrectable leaf for every row bit position, with A there and B four bits on
+    foreach (work[i]) begin
+      if (work[i].set == 2 && work[i].op == OP_WRITE_RULE && work[i].row >= SWEEP_FIRST && work[i].row < SWEEP_FIRST + 256) begin
+        work[i].inject = inject_word(work[i].row - SWEEP_FIRST, (work[i].row - SWEEP_FIRST + 4) % 256);
+      end
+    end
+    run_work(1'b1);
+    for (int s = 0; s < 6; s++) write_config(s, images[s].field, 1'b1);
     clear_keys();
     for (int s = 0; s < 6; s++) add_image_keys(images[s], 1);
 
-    // distinct rows in each set, so that set 0 holds the first of each kind in scrub order
+    // distinct rows in each set, so that set 0 holds the first of each kind in scrub order, and
+    // single upsets in all four codewords of each set across its tree row, fixed leaf and leaf 511
     for (int s = 0; s < 6; s++) begin
       int position;
       tree_row[s] = 2 + 10 * s + random.below(10);
       fixed_leaf[s] = 10 + 80 * s + random.below(40);
       broken_leaf[s] = fixed_leaf[s] + 1 + random.below(39);
-      position = random.below(256);
-      write_row(s, 1'b1, tree_row[s], images[s].row_payload(tree_row[s]), position, other_codeword(position));
-      write_row(s, 1'b0, fixed_leaf[s], images[s].leaf_payload(fixed_leaf[s]), random.below(256), -1);
+      first_codeword[s] = random.below(4);
+      write_row(s, 1'b1, tree_row[s], images[s].row_payload(tree_row[s]), codeword_upset(first_codeword[s]), codeword_upset(first_codeword[s] + 1));
+      write_row(s, 1'b0, fixed_leaf[s], images[s].leaf_payload(fixed_leaf[s]), codeword_upset(first_codeword[s] + 2), -1);
       position = random.below(128);
       write_row(s, 1'b0, broken_leaf[s], images[s].leaf_payload(broken_leaf[s]), position, position + 4 * (1 + random.below(31)));
     end
@@ -475,13 +494,24 @@
     load_percent = 100;
     wait_core(20);
     write_reg(REG_SCRUB_CONTROL, 32'h0001_0001);
-    wait_core(1500);
+    wait_core(40);
+
+    phase("a command held behind a stalled scrub row keeps its operation, row and payload while the next set takes another");
+    for (int s = 0; s < 6; s++) begin
+      if (s % 2 == 0) begin
+        commit_rule(s, 509, changed_rule(images[s].rules[509]));
+      end else begin
+        stage_payload(images[s].row_payload(63), 8);
+        send_command(OP_WRITE_TREE, s, 63, 0);
+      end
+    end
+    wait_core(200);
     expect_reg(REG_SCRUB_PASSES, 32'h0, "scrub under full traffic");
     write_reg(REG_SCRUB_CONTROL, 32'h0);
     drain();
 
     // the last row of every pass, upset only now so that no lookup meets it before scrub does
-    for (int s = 0; s < 6; s++) write_row(s, 1'b0, 511, images[s].leaf_payload(511), random.below(256), -1);
+    for (int s = 0; s < 6; s++) write_row(s, 1'b0, 511, images[s].leaf_payload(511), codeword_upset(first_codeword[s] + 3), -1);
 
     phase("with idle lanes a pass completes, and corrected rows are written back");
     write_reg(REG_SCRUB_CONTROL, 32'h0001_0001);
@@ -497,13 +527,14 @@
     wait_core(100);
 
     // each copy of the corrected rows counts once, the broken rows at every pass
+    per_pass = 2 * (6 + 256);
     read_reg(REG_SCRUB_PASSES, passes);
     read_reg(REG_CORRECTED_COUNT, corrected);
     read_reg(REG_FATAL_COUNT, fatal);
     read_reg(REG_CORRECTED_STATUS, corrected_word);
     read_reg(REG_FATAL_STATUS, fatal_word);
     if (corrected != 36) fail($sformatf("scrub corrected count %0d, expected 36", corrected));
-    if (fatal < 12 * passes || fatal > 12 * passes + 12) fail($sformatf("scrub fatal count %0d after %0d passes", fatal, passes));
+    if (fatal < per_pass * passes || fatal > per_pass * (passes + 1)) fail($sformatf("scrub fatal count %0d after %0d passes", fatal, passes));
     if ((corrected_word & ~32'h0001_0000) != status_word(0, TABLE_TREE, 0, tree_row[0])) begin
       fail($sformatf("scrub corrected status %h, expected tree row %0d of set 0", corrected_word, tree_row[0]));
     end
@@ -520,6 +551,7 @@
         if (bits != encode_row(images[s].leaf_payload(fixed_leaf[s]))) fail($sformatf("set %0d leaf %0d lane %0d not written back", s, fixed_leaf[s], lane));
       end
       read_row(s, 1'b0, broken_leaf[s], s % 2, bits);
+      if (s % 2 == 0) read_row(s, 1'b0, 509, s / 2 % 2, bits);
     end
     burst(200);
     check_reg(REG_CORRECTED_COUNT);
