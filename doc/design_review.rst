@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by working
-concrete cases through it: area and pin counts against the floorplan, timing
+The table lists faults found in the plan by working concrete cases through it
+against the requirements: area and pin counts against the floorplan, timing
 budgets across boundaries and corners, the clock and power plans, and the
-design's own hazards. A second review of the plan added cases B1 to B5. Each
+design's own hazards. Cases B1 to B5 were found later in the same way. Each
 row gives the failing case found in the plan, its severity, the fix now in the
 specification, and the test or run that covers it. Bench runs are named by
 their plusargs in ``design.json``.
@@ -73,18 +73,15 @@ their plusargs in ``design.json``.
      - One key bus per lane with a register at each column, and a running
        best result moving east with a register per column. The spine is
        sized from the nets that cross it.
-     - Top layout runs ``pasiphae_acl-route-1`` to ``-route-3``: the
-       spine stages meet timing after routing, but global route still
-       reports 620 congested places in the dependent array (2,371 before
-       the rail-to-strap via stacks were narrowed; open in
-       ``signoff/pending``), each at most two tracks over its capacity less
-       the 25% reserve and none over its tracks, which detailed routing
-       finishes with no violation. The cause is the spine's rail-to-strap
-       via stacks: with their shapes on M3 to M6 taken out of a scratch
-       copy of the clock-tree database, global route leaves 19 congested
-       places against 591 (``make diag-spine-stacks-pasiphae_acl``); no
-       arrangement of the stacks that keeps the drop within its share has
-       been found yet
+     - Top layout runs ``pasiphae_acl-route-1`` to ``-route-5``: the
+       spine stages meet timing after routing. Global route reported 620
+       congested places with a via stack from every rail to M7 under every
+       strap (``-route-4``), and 42 with the rails joined to M3 shunts and
+       the shunts to M7 through M4 ties at every second rail
+       (``-route-5``), each at most two tracks over its capacity less the
+       25% reserve and none over its tracks, which detailed routing
+       finishes with no violation. The 42 stay open in
+       ``signoff/pending``
    * - R6
      - The planned partition cell area gives 69.6% utilization on a
        29,400 um² partition, over the 66% at RTL freeze.

@@ -143,12 +143,15 @@ Placement of the top's units
 ----------------------------
 
 Each unit is found by the register names of the netlist and takes along the
-logic that feeds only its own registers. It is fenced into a window that
-covers the north and south 35% of the spine, sized for its area at 40%
-fill. The middle band and the gaps between windows stay free for shared
-logic, the delay lines, the event registers and the repair buffers of the
-through wires. Buffers that repairs place inside a window join its unit before
-each legalization.
+logic that feeds only its own registers. Most units are fenced into a window
+that covers the north and south 35% of the spine, sized for its area at 40%
+fill. The update engine and the dependent match take the whole height of the
+spine but for a 6 um strip along each row of partitions, which stays free
+for the wires into the partition pins. The middle band and the gaps between
+windows stay free for shared logic, the delay lines, the event registers and
+the repair buffers of the through wires. Buffers that repairs place inside a
+window join its unit before each legalization, and the windows are dropped
+once the cells are placed.
 
 .. list-table::
    :header-rows: 1
@@ -159,27 +162,35 @@ each legalization.
    * - Key ingress
      - ``ingress_*``
      - at the west edge
-   * - Update engine and register bridge, with both reset synchronizers
-     - ``u_update_engine``, ``u_register_bridge``, ``u_*_reset_sync``,
-       ``core_reset_n``
-     - ending at the west channel
    * - Column 0 key, command and read registers and merge
      - ``column_*[0]``, ``gen_merge[0]``
-     - just east of the update engine
+     - over the column's key pins, at least 40 um wide
+   * - Update engine and register bridge, with the ``cfg_clk`` reset
+       synchronizer
+     - ``u_update_engine``, ``u_register_bridge``, ``u_cfg_reset_sync``,
+       ``core_reset_n``
+     - just west of column 0, at 60% fill
+   * - Dependent match
+     - ``u_dependent_match``
+     - the whole space between columns 0 and 1
    * - Columns 1 and 2
      - ``column_*[c]``, ``gen_merge[c]``
-     - over the column's key pins, at least as wide as they are
+     - over the column's key pins, at least 40 um wide
    * - Output registers and action copies
      - ``result_*``, ``output_*``
      - at the east edge
 
-Column 0's registers follow the update engine, so that the command bus leaves
-the engine eastward and never crosses it twice. The windows of columns 1 and
-2 span the partition's key pins, so that each key register stands near the
-pins it drives. The dependent match has no
-window. Fenced into the west end it drew four times the repair buffers and
-overflowed 9% of the die, so it is left where its wires pull it, around the
-update engine.
+The update engine stands west of column 0's registers, so that the command
+bus leaves the engine eastward and never crosses it twice. The column windows
+span the partition's key pins, so that each key register stands near the
+pins it drives. The dependent match spread over 300 um of spine drew about
+40,000 repair buffers, so it is held between columns 0 and 1. With the update
+engine also between those columns its window was 62% full before repair and
+over 80% after it, and the densest place of the spine at global route; west
+of column 0 the engine leaves the dependent match 173 um of spine, 51% full
+before repair (``runs/pasiphae_acl-route-5.rst``). The routability-driven
+placement reads congestion with the same 25% cut of every layer that global
+route keeps.
 
 Power grid
 ----------
@@ -201,12 +212,23 @@ straps.
      - rails
      - 0.018 um
      - 0.54 um
-     - each other, and M7 by via stacks of two cut columns
+     - each other, and M3 through V2
+   * - M3
+     - north-south shunts under each M7 strap
+     - 0.162 um
+     - as M7
+     - the rails and the M4 ties
+   * - M4
+     - east-west ties, cut back to their vias under each M7 strap of their
+       net
+     - 0.024 um
+     - 1.08 um
+     - M3, and M7 by stacks of two cut columns
    * - M7
-     - north-south
+     - north-south, with a pair down each channel's centre line
      - 0.544 um, 0.256 um apart
      - 11.217 um (column pitch / 19)
-     - M2, M8 and the partitions' M6 pins
+     - the M4 ties, M8 and the partitions' M6 pins
    * - M8
      - east-west
      - 1.8 um
@@ -258,19 +280,29 @@ below attacks one part of that path:
   (``flow/pasiphae_acl/cts.tcl``). Fifteen of them on one spot at the
   channel's south end read 2.13% there.
 
-The rail-to-strap via stacks have two cut columns on the routing tracks of
-M3 to M6. The seven-column stacks of the earlier grid stood off the tracks,
-and global route's congested places gathered at the M7 straps (see
-R5 in ``doc/design_review.rst``). The two-column stacks still
-cause most of what is left: global route of the clock-tree database reads
-591 congested places with the spine's stacks and 19 with their shapes on M3
-to M6 taken out (``make diag-spine-stacks-pasiphae_acl``, on
-``pasiphae_acl-route-4``). Each stack lands on M4 and M6, the spine's
-east-west layers, at every rail under every M7 strap, and the congestion
-gathers in the dependent array, where the spine's east-west demand is
-highest. Fewer stacks would lengthen the rails' path to a strap, which moves
-the drop most: at the west edge it fell from 20.5 to 5.8 mV when that path
-shortened from about 11 to 2 um (``runs/pasiphae_acl-ir-3.rst``).
+The rails reach M7 through shunts and ties rather than a stack at every rail.
+A stack from a rail to M7 lands on M4 and M6, the spine's east-west layers,
+and with one at every rail under every M7 strap, global route's congestion
+gathered beside the straps: 620 congested places on ``pasiphae_acl-route-4``,
+19 with the stacks' shapes taken out of a scratch copy. Every rail of a net
+now joins the M3 shunt under each strap of its net through V2, which lands on
+no east-west layer, and the shunt reaches the strap through an M4 tie at every
+second rail of the net. A tie is kept only where it joins its shunt to a stack
+up to M7, about 0.1 um on each side of the strap's centre line. The kit's V5
+rule allows one cut in a stack of this width, so the count of stacks sets
+their part of the drop. With ties at every fourth rail the flow's own
+analysis read 2.8% on VDD and 2.9% on VSS, against 2.7% on both at every
+second rail, and global route left 71 places, no fewer, so the ties stand at
+every second rail. Stacks of two cut columns keep each
+stack's M6 shape mostly inside one global-route cell: with seven columns the
+same grid left 130 congested places, with three 106 and with two 42.
+Sign-off's drop check on the result reads 1.26% on VDD and 1.29% on VSS, at
+the partitions' feed points as before, and at most 0.84% and 0.95% at the
+top's own cells (``runs/pasiphae_acl-route-5.rst``).
+
+Each channel gets a VDD and VSS pair of its own down its centre line, with
+shunts under it, because the M7 pairs nearest a channel straddle the
+partitions' edges, where no stack fits.
 
 ``flow/pasiphae_acl/pdn.tcl`` derives the pitches from the partitions'
 placement, checks that a pair of each net stands at each partition's centre
@@ -279,10 +311,12 @@ line, and writes the bump points to ``power_sources.toml``;
 
 The flow's own analysis (``flow/pasiphae_acl/ir.tcl``) gives each partition
 the 91 mW of its sign-off run. It spreads a partition's current over its pins
-and reads the top's cells higher than sign-off does (2.44% on VDD and 2.26%
-on VSS, ``pasiphae_acl-route-3``), so it is
-only an estimate. The grid above was sized by OpenROAD's drop analysis with the
+and reads the top's cells higher than sign-off does (2.67% on VDD and 2.71%
+on VSS, ``pasiphae_acl-route-5``), so it is only an estimate, used to compare
+grids. The M7 to M9 grid was sized by OpenROAD's drop analysis with the
 partitions' current at their pins' middles, on scratch copies of the placed
-top; those scratch runs are not part of the flow. The figure that counts is
-sign-off's ir check: 1.26% on VDD and 1.29% on VSS, within the 1.4% share,
-recorded in ``runs/pasiphae_acl-ir-3.rst``.
+top, and the shunts and ties by the flow's analysis and global route on
+scratch copies of the clock-tree database; those scratch runs are not part of
+the flow. The figure that counts is sign-off's ir check: 1.26% on VDD and
+1.29% on VSS, within the 1.4% share, recorded in
+``runs/pasiphae_acl-route-5.rst``.

@@ -310,3 +310,13 @@ without taps and macros.
      - not counted
      - 10,539
      - ``targets-2.rst``
+   * - route 5
+     - ``pasiphae_acl``
+     - GDS
+     - +15.7
+     - 0
+     - +8.7
+     - 42 places
+     - 0
+     - 10,597
+     - ``pasiphae_acl-route-5.rst``

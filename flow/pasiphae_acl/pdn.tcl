@@ -62,38 +62,75 @@ set m9_pitch [expr {$column_pitch / 36}]
 define_pdn_grid -name top -voltage_domains CORE -pins {M9} -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
-  -offset [pair_offset $m7_pitch $m7_width $m7_spacing]
+
+# rail shunts and M4 ties
+# Stacks from every rail to M7 landed on M4 and M6 at every rail under every
+# strap, and global route's congestion gathered beside the straps. Each M7
+# strap now has an M3 shunt under its centre line that every rail of its net
+# joins through V2, and the shunts reach the strap through M4 ties at every
+# second rail of the net. The kit's V5 rule allows one cut in a stack this
+# narrow, so the stacks' count sets their share of the drop.
+set m3_width 0.162
+set tie_width 0.024
+set tie_pitch 1.08
+set pair_step [expr {$m7_width + $m7_spacing}]
+set m7_offset [pair_offset $m7_pitch $m7_width $m7_spacing]
+add_pdn_stripe -grid top -layer M3 -width $m3_width -spacing [expr {$pair_step - $m3_width}] -pitch $m7_pitch \
+  -offset $m7_offset
+add_pdn_stripe -grid top -layer M4 -width $tie_width -spacing [expr {$tie_pitch / 2.0 - $tie_width}] \
+  -pitch $tie_pitch -offset 0.5 -snap_to_grid
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
+
 # edge straps
 # Where a pair's outer strap would stand off the die, the pair keeps only its
 # inner one, and the cells along that edge, the key inputs' hold buffers in
 # the west and the results' in the east, were fed by the other net's strap
 # over 11 um of rail. The missing net gets a strap of its own on the pair's
 # inner side there, at the pair's spacing.
-set pair_step [expr {$m7_width + $m7_spacing}]
 set west_pair [expr {fmod($first_x, $m7_pitch)}]
 if {$west_pair - $pair_step / 2.0 - $m7_width / 2.0 < 0} {
+  set edge_offset [format %.3f [expr {$west_pair + 1.5 * $pair_step}]]
+  add_pdn_stripe -grid top -layer M3 -width $m3_width -pitch $m7_pitch -number_of_straps 1 -nets VDD \
+    -offset $edge_offset
   add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -number_of_straps 1 -nets VDD \
-    -offset [format %.3f [expr {$west_pair + 1.5 * $pair_step}]]
+    -offset $edge_offset
 }
 set east_pair [expr {$first_x + floor(($die_width - $first_x) / $m7_pitch) * $m7_pitch}]
 if {$east_pair + $pair_step / 2.0 + $m7_width / 2.0 > $die_width} {
+  set edge_offset [format %.3f [expr {$east_pair - 1.5 * $pair_step}]]
+  add_pdn_stripe -grid top -layer M3 -width $m3_width -pitch $m7_pitch -number_of_straps 1 -nets VSS \
+    -offset $edge_offset
   add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -number_of_straps 1 -nets VSS \
-    -offset [format %.3f [expr {$east_pair - 1.5 * $pair_step}]]
+    -offset $edge_offset
+}
+
+# channel straps
+# The M7 pairs nearest a channel straddle the partitions' edges, where no
+# stack fits, so each channel gets a pair of its own down its centre line,
+# with shunts under it. The register port's pins keep clear of that line.
+foreach x [lrange $centre_x 0 end-1] {
+  set channel_centre [expr {$x + $column_pitch / 2.0}]
+  foreach net_name {VDD VSS} side {-0.5 0.5} {
+    set strap_offset [format %.3f [expr {$channel_centre + $side * $pair_step}]]
+    foreach layer {M3 M7} width [list $m3_width $m7_width] {
+      add_pdn_stripe -grid top -layer $layer -width $width -pitch $column_pitch -number_of_straps 1 \
+        -nets $net_name -offset $strap_offset
+    }
+  }
 }
 add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing \
   -pitch [expr {2 * ($m8_width + $m8_spacing)}] -offset 1.6
 add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch \
   -offset [pair_offset $m9_pitch $m9_width $m9_spacing]
 add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M3}
+add_pdn_connect -grid top -layers {M3 M4} -cut_pitch 0.078
 
-# The rail-to-strap stacks take two cut columns on the routing tracks of M3 to
-# M6: with seven columns off the tracks, the stacks under every M7 strap
-# narrowed the spine's horizontal routing, and global route's congestion
-# gathered beside them. The V6 cuts of pdngen's own arrays stand closer than
-# the deck allows, and the V8 cuts break the GDS check, so both get a wider
-# cut pitch.
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078 -max_columns 2 -ongrid {M3 M4 M5 M6}
+# Two cut columns keep a stack's M6 shape on one track and mostly inside one
+# global-route cell. The V6 cuts of pdngen's own arrays stand closer than the
+# deck allows, and the V8 cuts break the GDS check, so both get a wider cut
+# pitch.
+add_pdn_connect -grid top -layers {M4 M7} -cut_pitch 0.078 -max_columns 2 -ongrid {M6}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
@@ -103,6 +140,101 @@ define_pdn_grid -name partition -macro -cells {set_engine} -voltage_domains CORE
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
+
+# M4 ties cut back to their vias
+# Along its whole length a tie took one M4 track from the spine's east-west
+# routing. Only its pieces under an M7 strap of its net carry current, from
+# the shunt's V3 to the stack up to M7, so each tie keeps just the span of
+# each group of vias that joins a shunt to such a stack. A group without
+# both, on a shunt whose strap falls off the die or at a strap that
+# straddles a partition's edge, goes with its vias, and so do the pins that
+# pdngen made where the ties met the die's edge, on the tracks of the key
+# and result ports.
+set tie_layer [[ord::get_db_tech] findLayer M4]
+proc via_span {wire layer} {
+  set via [$wire getBlockVia]
+  if {$via eq "NULL"} {
+    set via [$wire getTechVia]
+  }
+  lassign [$wire getViaXY] x y
+  foreach box [$via getBoxes] {
+    if {[$box getTechLayer] eq $layer} {
+      set up [expr {[[$via getBottomLayer] getName] eq [$layer getName]}]
+      return [list $y [expr {$x + [$box xMin]}] [expr {$x + [$box xMax]}] $up $wire]
+    }
+  }
+  return {}
+}
+set tie_pieces 0
+set tie_vias 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  foreach swire [$net getSWires] {
+    set ties {}
+    set spans {}
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [$wire getTechLayer] eq $tie_layer} {
+        lappend ties $wire
+      } elseif {[$wire isVia]} {
+        set span [via_span $wire $tie_layer]
+        if {$span ne ""} {
+          lappend spans $span
+        }
+      }
+    }
+    foreach tie $ties {
+      set cover {}
+      foreach span $spans {
+        lassign $span y x_low x_high
+        if {$y >= [$tie yMin] && $y <= [$tie yMax] && $x_high > [$tie xMin] && $x_low < [$tie xMax]} {
+          lappend cover $span
+        }
+      }
+      set groups {}
+      foreach span [lsort -integer -index 1 $cover] {
+        lassign $span y x_low x_high up wire
+        if {[llength $groups] > 0 && $x_low <= [lindex $groups end 1]} {
+          lset groups end 1 [expr {max([lindex $groups end 1], $x_high)}]
+          lset groups end 2 [expr {[lindex $groups end 2] || $up}]
+          lset groups end 3 [concat [lindex $groups end 3] $wire]
+        } else {
+          lappend groups [list $x_low $x_high $up $wire]
+        }
+      }
+      set y_low [$tie yMin]
+      set y_high [$tie yMax]
+      odb::dbSBox_destroy $tie
+      foreach group $groups {
+        lassign $group x_low x_high up vias
+        if {$up && [llength $vias] > 1} {
+          odb::dbSBox_create $swire $tie_layer $x_low $y_low $x_high $y_high STRIPE
+          incr tie_pieces
+        } else {
+          set y_centre [expr {($y_low + $y_high) / 2}]
+          foreach shape [$swire getWires] {
+            set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+            set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+            set layer [expr {[$shape isVia] ? "" : [[$shape getTechLayer] getName]}]
+            if {$layer in {"" M5 M6} && $x >= $x_low && $x <= $x_high && abs($y - $y_centre) < $dbu / 10} {
+              odb::dbSBox_destroy $shape
+              incr tie_vias
+            }
+          }
+        }
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] eq $tie_layer} {
+          odb::dbBox_destroy $box
+        }
+      }
+    }
+  }
+}
+puts "ties: $tie_pieces M4 pieces, $tie_vias shapes of lone groups taken out"
 
 # The pairs must stand astride every partition's centre line.
 foreach net_name {VDD VSS} {

@@ -67,12 +67,14 @@ set band [expr {round(($spine_high - $spine_low) * 0.35)}]
 set band_rows [expr {2 * $band / double($dbu) - 2.16}]
 
 # units and where their windows go: at the west or east edge, centred on a
-# place, ending at a place, just east of another window, or filling the
-# space between two windows. Each column's
+# place, ending at a place, just east or just west of another window, or
+# filling the space between two windows. Each column's
 # registers and merge stand over the key and result pins of its partitions,
 # so that the wires into and out of the partitions stay short. The update
-# engine and then the dependent array, which the engine writes, stand
-# between columns 0 and 1. Both take the whole height of
+# engine stands just west of column 0, and the dependent array fills the
+# space between columns 0 and 1: with the engine between them too, the
+# array's window was 62% full before repair and the densest part of the
+# spine at global route. Both take the whole height of
 # the spine but for a strip along each row of partitions, which stays free
 # for the wires into the partition pins.
 # The core reset synchronizer stays free, so that it stands between the
@@ -86,8 +88,8 @@ set units [list \
   column_0 [format $column_pattern 0 3] {centre 0} \
   column_1 [format $column_pattern 1 4] {centre 1} \
   column_2 [format $column_pattern 2 5] {centre 2} \
-  update {^(u_update_engine|u_register_bridge|u_cfg_reset_sync|core_reset_n)} {after column_0} \
-  dependent {^u_dependent_match\.} {between update column_1} \
+  update {^(u_update_engine|u_register_bridge|u_cfg_reset_sync|core_reset_n)} {before column_0} \
+  dependent {^u_dependent_match\.} {between column_0 column_1} \
   output {^(result_|output_)} [list edge $die_high_x]]
 set tall_units [list update dependent]
 set tall_low [expr {$spine_low + round($pin_strip * $dbu)}]
@@ -282,6 +284,9 @@ foreach {name pattern place} $units {
     after {
       set low [lindex $window($first) 1]
     }
+    before {
+      set low [expr {[lindex $window($first) 0] - $width}]
+    }
     between {
       set low [lindex $window($first) 1]
       set width [expr {[lindex $window([lindex $place 2]) 0] - $low}]
@@ -309,6 +314,10 @@ foreach {name pattern place} $units {
 
 # chains by the location of a first placement, which timing-driven
 # placement then refines
+# Routability-driven placement estimates congestion from global route's own
+# capacities, which keep 25% of every layer back, as the global route stage
+# does.
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 global_placement -density 0.6
 stitch_scan_chains
 global_placement -timing_driven -routability_driven -skip_initial_place -density 0.6

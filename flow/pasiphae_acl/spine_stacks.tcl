@@ -1,9 +1,10 @@
 # Diagnosis, not a flow stage: global route of the clock-tree database with
-# the spine's rail-to-strap via stacks kept (SPINE_STACKS=kept) or taken out
-# (SPINE_STACKS=removed), to show how much of global route's congestion the
-# stacks' landing shapes on M3 to M6 cause. Nothing is written back; the
-# congestion report goes to reports/spine_stacks_MODE.rpt and a one-line
-# count to reports/spine_stacks_MODE.txt.
+# the power grid's shapes on M3 to M6 in the spine (shunts, ties and their
+# stacks up to M7) kept (SPINE_STACKS=kept) or taken out
+# (SPINE_STACKS=removed), to show how much of global route's congestion they
+# cause. Nothing is written back; the congestion report goes to
+# reports/spine_stacks_MODE.rpt and a one-line count to
+# reports/spine_stacks_MODE.txt.
 source flow/pasiphae_acl/read_design.tcl
 read_db $result_dir/cts.odb
 set block [ord::get_db_block]
