@@ -33,8 +33,8 @@ final-pasiphae_acl: $(TOP_PNR)/final.v
 gds-pasiphae_acl: $(TOP_PNR)/pasiphae_acl.gds
 ir-pasiphae_acl: $(TOP_PNR)/reports/ir_VDD.csv
 # diagnosis of global route's congestion, not part of the layout: global
-# route of the clock-tree database with the spine's rail-to-strap stacks kept
-# and taken out, each in a session of its own
+# route of the clock-tree database with the power grid's shapes on M3 to M6
+# in the spine kept and taken out, each in a session of its own
 diag-spine-stacks-pasiphae_acl: $(TOP_PNR)/reports/spine_stacks_kept.txt $(TOP_PNR)/reports/spine_stacks_removed.txt
 	@cat $^
 $(TOP_PNR)/reports/spine_stacks_%.txt: $(TOP_PNR)/cts.odb $(TOP_SETTINGS) flow/pasiphae_acl/spine_stacks.tcl
