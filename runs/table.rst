@@ -320,3 +320,23 @@ without taps and macros.
      - 0
      - 10,597
      - ``pasiphae_acl-route-5.rst``
+   * - sign-off 7
+     - ``pasiphae_acl``
+     - whole sign-off, PASS
+     - +15.7 (sign-off)
+     - 0
+     - +8.0 (sign-off)
+     - 42 places
+     - 0, DRC passed
+     - 10,597
+     - ``pasiphae_acl-signoff-3.rst``
+   * - targets 3
+     - ``pasiphae_acl``
+     - target checks and flat timing
+     - -7.1 (flat, ``scan_out``)
+     - -7.8 (flat)
+     - -4.1 (flat)
+     - 42 places
+     - not counted
+     - 10,597
+     - ``targets-3.rst``

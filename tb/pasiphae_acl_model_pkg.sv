@@ -1092,6 +1092,16 @@ package pasiphae_acl_model_pkg;
       busy_stuck[s] = 1'b0;
     endfunction
 
+    // a command that the core reset finds still held behind a scrub row never lands
+    function void drop_held(int s);
+      int i;
+      i = 0;
+      while (i < pending.size()) begin
+        if (busy_command[s] >= 0 && pending[i].command == busy_command[s]) pending.delete(i);
+        else i++;
+      end
+    endfunction
+
     function void complete_read();
       if (read_set < 0) return;
       for (int w = 0; w < 8; w++) begin

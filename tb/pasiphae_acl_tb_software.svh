@@ -276,6 +276,18 @@
     end
   endtask
 
+  // keys at both bounds of every field of a rule and just outside them
+  task automatic add_bound_keys(rule_t rule);
+    for (int code = 0; code < 5; code++) begin
+      bit [103:0] key;
+      key = key_inside(random, rule);
+      add_key(key_with_field(key, code, rule.low[code]));
+      add_key(key_with_field(key, code, rule.high[code]));
+      if (rule.low[code] != 0) add_key(key_with_field(key, code, rule.low[code] - 1));
+      if (rule.high[code] != field_max(code)) add_key(key_with_field(key, code, rule.high[code] + 1));
+    end
+  endtask
+
   task automatic add_key(bit [103:0] key);
     pool0.push_back(key);
     pool1.push_back(key);

@@ -267,6 +267,7 @@
     int leaf;
     int row;
     int position;
+    rule_t rule;
     row_t bits;
     bit [103:0] all_keys[$];
     for (int s = 0; s < 6; s++) images[s] = address_image(s % 5);
@@ -290,6 +291,21 @@
       check_errors("single upset in a rule row", 1'b1, 1'b0);
       lane_alone(1 - s % 2, "single upset in a rule row, one lane");
       read_row(s, 1'b0, leaf, s % 2, bits);
+
+      phase($sformatf("set %0d: adjacent upsets in the overall parity bits of all four codewords leave the rule's bounds intact", s));
+      // at the top priority the rule wins every key that it matches, so a changed bound always shows
+      rule = images[s].rules[leaf];
+      rule.precedence = 12'hFFF;
+      images[s].place(leaf, rule);
+      clear_keys();
+      add_bound_keys(rule);
+      clear_error_registers();
+      // row bits 0 to 3 are the overall parity bits, so the corrector must leave every data bit as stored
+      for (int pair = 0; pair < 2; pair++) begin
+        write_row(s, 1'b0, leaf, images[s].leaf_payload(leaf), 2 * pair, 2 * pair + 1);
+        burst(200);
+      end
+      check_errors("upsets in the overall parity bits of a rule row", 1'b1, 1'b0);
       write_row(s, 1'b0, leaf, images[s].leaf_payload(leaf), -1, -1);
 
       phase($sformatf("set %0d: upsets in two codewords of a tree row, adjacent or not, are corrected", s));
@@ -895,6 +911,7 @@
   endtask
 
   task automatic test_core_reset();
+    int separator;
     small_tables();
     write_reg(REG_DEFAULT_ACTION, 32'h7);
     load_percent = 100;
@@ -937,7 +954,30 @@
     join
     restore_tables();
     wait_core(100);
-    drain();
+
+    // every lookup reads the tree, so scrub's first tree row never gets a slot and the command stays held
+    phase("a separator write held behind a stalled scrub row is dropped by the core reset");
+    images[0] = make_image(0, 3, 0);
+    load_sets(6'b000001, 1'b1);
+    add_image_keys(images[0], 2);
+    load_percent = 100;
+    wait_core(20);
+    write_reg(REG_SCRUB_CONTROL, 32'h0000_0001);
+    wait_core(40);
+    separator = random.below(7);
+    write_reg(REG_INJECT, inject_word(random.below(256), -1));
+    stage_payload({196'h0, images[0].level1[separator]}, 1);
+    send_command(OP_WRITE_LEVEL1, 0, separator, 0);
+    model.busy_stuck[0] = 1'b1;
+    wait_core(100);
+    check_reg(REG_STATUS);
+    model.drop_held(0);
+    core_reset_now();
+    restore_tables();
+    write_config(0, images[0].field, 1'b1);
+    burst(100);
+    check_reg(REG_FATAL_COUNT);
+    check_reg(REG_FATAL_STATUS);
   endtask
 
   task automatic test_cfg_reset();
