@@ -66,3 +66,9 @@ min = 2.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 22
+
+# outline from six partitions at 66% utilization, channels of at most 12 um
+# and the 64.8 um spine
+[[goal]]
+figure = "die_area_um2"
+max = 224800

@@ -39,3 +39,10 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.020]
+
+# outline at 66% utilization at RTL freeze: cells, taps and macros of the
+# frozen netlist (19,370 um2 at the floorplan) over 0.66, plus the core margin
+# and one step of the outline's grid
+[[goal]]
+figure = "die_area_um2"
+max = 29600
