@@ -10,7 +10,7 @@ set views_dir build/views
 set timing_corner SS
 
 # floorplan
-set die_width 203.04
+set die_width 200.88
 set die_height 146.88
 set core_margin_x 0.108
 set core_margin_y 0.270
