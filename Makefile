@@ -72,13 +72,13 @@ TARGET_CASES := tests/cases/targets
 target_run = @mkdir -p $(TARGETS_BUILD); $(TARGETS_CHECK) $(2) > $(TARGETS_BUILD)/$(1).log 2>&1; \
 	status=$$?; cat $(TARGETS_BUILD)/$(1).log; exit $$status
 
-.PHONY: targets targets-hold targets-slvt targets-utilization targets-channels targets-ir targets-trunk \
+.PHONY: targets targets-hold targets-slvt targets-utilization targets-channels targets-ir targets-trunk targets-cells \
 	check-targets-bad
 
 signoff: targets
 check: check-targets-bad
 
-targets: targets-hold targets-slvt targets-utilization targets-channels targets-ir targets-trunk
+targets: targets-hold targets-slvt targets-utilization targets-channels targets-ir targets-trunk targets-cells
 
 targets-hold:
 	$(call target_run,hold_set_engine,hold --def $(PARTITION_FINAL))
@@ -91,6 +91,10 @@ targets-slvt:
 targets-utilization:
 	$(call target_run,utilization_set_engine,utilization --floorplan build/pnr/set_engine/floorplan.def \
 		--final $(PARTITION_FINAL) --settings flow/set_engine/settings.tcl)
+
+# cells of the whole die as placed, by kind, and its SRAM macros
+targets-cells:
+	$(call target_run,cells,cells --partition-def $(PARTITION_FINAL) --top-def $(TOP_FINAL) --lef $(PARTITION_ABSTRACT))
 
 targets-channels:
 	$(call target_run,channels,channels --def $(TOP_FINAL) --partition-lef $(PARTITION_ABSTRACT))
@@ -122,6 +126,10 @@ check-targets-bad:
 	expect 1 "SLVT 8 of 24 cells, 33.33%" slvt --def $(TARGET_CASES)/cells_bad.def; \
 	expect 1 "floorplan 77.48%" utilization --floorplan $(TARGET_CASES)/floorplan_bad.def \
 		--settings $(TARGET_CASES)/floorplan_settings.tcl; \
+	expect 1 "narrower the floorplan would be at 52.56%" utilization --floorplan $(TARGET_CASES)/floorplan_loose.def \
+		--settings $(TARGET_CASES)/floorplan_settings.tcl; \
+	expect 1 "0 SRAM macros placed, 60 expected" cells --partition-def $(TARGET_CASES)/trunk_bad.def \
+		--top-def $(TARGET_CASES)/top_cells_bad.def --lef $(TARGET_CASES)/set_engine_block.lef; \
 	expect 1 "u_set_1 to u_set_2 is 14.000 um" channels --def $(TARGET_CASES)/top_bad.def \
 		--partition-lef $(TARGET_CASES)/set_engine_block.lef; \
 	expect 1 "VDD: partition 0.550% + top 1.520% = 2.070%" ir --partition $(TARGET_CASES)/ir_partition.json \

@@ -201,6 +201,12 @@ def overlaps(a, b):
     return a[0] < b[2] - TOLERANCE and b[0] < a[2] - TOLERANCE and a[1] < b[3] - TOLERANCE and b[1] < a[3] - TOLERANCE
 
 
+# The width steps by 0.432 um, a multiple of the site width and of the M4
+# and M5 pitches, so the outline is the narrowest on that grid whose floorplan
+# stays within the target.
+OUTLINE_STEP_X_UM = 0.432
+
+
 def on_grid(value, step):
     return abs(value / step - round(value / step)) < 1e-4
 
@@ -258,6 +264,10 @@ def check_utilization(floorplan, placed, masters, settings, report):
     synthesized = core_utilization(floorplan, masters, settings, fillers)
     report.check(synthesized <= target + TOLERANCE,
                  f"utilization of the floorplan (synthesized cells with scan, taps and macros) {synthesized:.2f}% <= {target}%")
+    core_width = die[2] - 2 * setting(settings, "core_margin_x", float)
+    narrower = synthesized * core_width / (core_width - OUTLINE_STEP_X_UM)
+    report.check(narrower > target,
+                 f"one outline step ({OUTLINE_STEP_X_UM} um) narrower the floorplan would be at {narrower:.2f}%, over {target}%")
     after = core_utilization(placed, masters, settings, fillers)
     report.note(f"utilization after placement and repair {after:.2f}%")
     report.check(floorplan["die"] == placed["die"], "placed die equals the floorplan's")

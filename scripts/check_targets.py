@@ -13,7 +13,7 @@ import sys
 from collections import defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import InputError, kit_lefs, orient_point, read_settings, setting  # noqa: E402
+from check_floorplan import OUTLINE_STEP_X_UM, InputError, kit_lefs, orient_point, read_settings, setting  # noqa: E402
 
 HOLD_AREA_LIMIT_PCT = 7.0
 SLVT_LIMIT_PCT = 32.0
@@ -349,11 +349,16 @@ def check_utilization(args, report):
     margin_y = setting(settings, "core_margin_y", float)
     floorplan = read_def(args.floorplan)
     share, used, core = utilization(floorplan, masters, margin_x, margin_y)
-    report.figure(f"floorplan: {used:.1f} um2 of cells, taps and macros on a core of {core:.1f} um2")
-    # A figure well under the target spends die that the target was set to
-    # save, so the floorplan is held within one point below it as well.
-    report.check(UTILIZATION_TARGET_PCT - 1.0 - TOLERANCE <= share <= UTILIZATION_TARGET_PCT + TOLERANCE,
-                 f"utilization at the floorplan {share:.2f}%, {UTILIZATION_TARGET_PCT - 1.0:g}% to {UTILIZATION_TARGET_PCT:g}%")
+    x0, y0, x1, y1 = floorplan["die"]
+    core_height = y1 - y0 - 2 * margin_y
+    narrower = 100.0 * used / (core - OUTLINE_STEP_X_UM * core_height)
+    report.figure(f"floorplan: {used:.1f} um2 of cells, taps and macros on a core of {core:.1f} um2, "
+                  f"die {x1 - x0:.3f} x {y1 - y0:.3f} um")
+    report.check(share <= UTILIZATION_TARGET_PCT + TOLERANCE,
+                 f"utilization at the floorplan {share:.2f}%, at most {UTILIZATION_TARGET_PCT:g}%")
+    report.check(narrower > UTILIZATION_TARGET_PCT,
+                 f"one outline step ({OUTLINE_STEP_X_UM} um) narrower the floorplan would be at {narrower:.2f}%, "
+                 f"over {UTILIZATION_TARGET_PCT:g}%, so the outline is within one step of the target")
     if args.final:
         final = read_def(args.final)
         share, used, core = utilization(final, masters, margin_x, margin_y)
@@ -549,6 +554,58 @@ def check_trunk(args, report):
                  f"trunk wire on {'/'.join(args.layers)}: {on:.2f} of {total:.2f} um, {share:.2f}% (100% required)")
 
 
+def level_cells(design, masters, roots, blocks):
+    """Instances of one level by kind; blocks named in blocks are counted apart."""
+    network, _, _ = clock_network(design, masters, roots, re.compile(BUFFER_PATTERN), re.compile(GATE_PATTERN))
+    drivers = set()
+    for net in network:
+        for inst, pin in design["nets"].get(net, []):
+            if inst != "PIN" and inst in design["components"]:
+                master = master_of(masters, design["components"][inst]["master"])
+                if master["pins"].get(pin) == "OUTPUT":
+                    drivers.add(inst)
+    hold = re.compile(HOLD_PATTERN)
+    counts = defaultdict(int)
+    for name, component in design["components"].items():
+        master = master_of(masters, component["master"])
+        kind = master["class"].split()
+        if component["master"] in blocks:
+            counts["partitions"] += 1
+        elif kind[:1] == ["BLOCK"]:
+            counts["macros"] += 1
+        elif kind[:2] == ["CORE", "WELLTAP"]:
+            counts["taps"] += 1
+        elif is_filler(master):
+            counts["fill and decap"] += 1
+        elif not is_standard_cell(master):
+            raise InputError(f"{name} of {component['master']} has class {master['class']!r}, which no kind counts")
+        elif name in drivers:
+            counts["clock tree"] += 1
+        elif hold.fullmatch(name):
+            counts["hold buffers"] += 1
+        else:
+            counts["logic"] += 1
+    return counts
+
+
+def check_cells(args, report):
+    masters, _, _ = read_lef(lef_paths(args.lef))
+    partition = level_cells(read_def(args.partition_def, routing=True), masters, args.partition_clock, set())
+    top = level_cells(read_def(args.top_def, routing=True), masters, args.top_clock, {PARTITION})
+    copies = top.pop("partitions", 0)
+    kinds = ("logic", "clock tree", "hold buffers", "taps", "fill and decap", "macros")
+    for level, counts in (("partition", partition), ("top's own", top)):
+        report.figure(f"{level} cells as placed: " + ", ".join(f"{kind} {counts[kind]}" for kind in kinds))
+    whole = {kind: copies * partition[kind] + top[kind] for kind in kinds}
+    placed = sum(whole[kind] for kind in kinds if kind not in ("fill and decap", "macros"))
+    report.figure(f"whole die, {copies} partitions and the top's own cells: "
+                  + ", ".join(f"{kind} {whole[kind]}" for kind in kinds))
+    report.figure(f"whole die: {placed} cells as placed (logic, clock tree, hold buffers and taps; "
+                  f"fill, decap and macros left out), {placed + whole['fill and decap']} with fill and decap")
+    report.check(copies == args.partitions, f"{copies} partitions placed, {args.partitions} expected")
+    report.check(whole["macros"] == args.macros, f"{whole['macros']} SRAM macros placed, {args.macros} expected")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -585,7 +642,16 @@ def main():
     trunk.add_argument("--buffer-pattern", default=BUFFER_PATTERN)
     trunk.set_defaults(run=check_trunk)
 
-    for command in (hold, slvt, util, trunk):
+    cells = commands.add_parser("cells", help="cells of the whole die as placed, and its SRAM macros")
+    cells.add_argument("--partition-def", required=True)
+    cells.add_argument("--top-def", required=True)
+    cells.add_argument("--partition-clock", nargs="+", default=["core_clk"])
+    cells.add_argument("--top-clock", nargs="+", default=["core_clk", "cfg_clk"])
+    cells.add_argument("--partitions", type=int, default=6)
+    cells.add_argument("--macros", type=int, default=60)
+    cells.set_defaults(run=check_cells)
+
+    for command in (hold, slvt, util, trunk, cells):
         command.add_argument("--lef", nargs="*", help="LEFs beside the kit's cells and SRAMs")
 
     args = parser.parse_args()
