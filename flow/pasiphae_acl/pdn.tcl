@@ -57,8 +57,11 @@ set m7_pitch [expr {$column_pitch / 19}]
 set m8_width 1.8
 set m8_spacing 1.2
 set m9_width 1.8
-set m9_spacing 1.16
 set m9_pitch [expr {$column_pitch / 36}]
+set m9_spacing [expr {$m9_pitch / 2.0 - $m9_width}]
+if {$m9_spacing < 1.0} {
+  error "M9 straps of $m9_width um on a $m9_pitch um pair pitch stand $m9_spacing um apart, under the 1.0 um that wide straps need"
+}
 define_pdn_grid -name top -voltage_domains CORE -pins {M9} -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
