@@ -226,15 +226,26 @@ puts $report [format "before repair: setup WNS %.1f ps at SS, hold WNS %.1f ps a
   [worst_slack -max -scene SS] [worst_slack -min -scene FF]]
 
 # repair on both corners
-# The shift enable is freed for the repairs, so that scan_en keeps a buffer
-# tree and the chain paths get hold repair, and is held at 0 again after.
+# The shift enable is freed for the buffer tree and for the hold repair of
+# the chain paths. Setup is repaired with it held at 0, as mode func has it,
+# because its paths into every flop's SE pin are false there; taken as real,
+# they made the repair give the target up and leave the column hops with
+# chains of 14 small buffers.
 set cells_before [llength [$block getInsts]]
 foreach corner {SS FF} {
   set_mode $corner
   unset_case_analysis [get_ports $scan_enable]
 }
 repair_design
+foreach corner {SS FF} {
+  set_mode $corner
+  set_case_analysis 0 [get_ports $scan_enable]
+}
 repair_timing -setup -setup_margin $setup_margin
+foreach corner {SS FF} {
+  set_mode $corner
+  unset_case_analysis [get_ports $scan_enable]
+}
 repair_timing -hold -hold_margin $hold_margin
 foreach corner {SS FF} {
   set_mode $corner

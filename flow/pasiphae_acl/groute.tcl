@@ -27,14 +27,23 @@ puts $summary [format "global route: setup WNS %.1f ps at SS, hold WNS %.1f ps a
   [worst_slack -max -scene SS] [worst_slack -min -scene FF]]
 
 # repair on the global routes
-# The shift enable is freed for the repairs, as after the tree.
+# The shift enable is freed for the buffers and the hold repair only, as
+# after the tree.
 global_route -start_incremental
 foreach corner {SS FF} {
   set_mode $corner
   unset_case_analysis [get_ports $scan_enable]
 }
 repair_design
+foreach corner {SS FF} {
+  set_mode $corner
+  set_case_analysis 0 [get_ports $scan_enable]
+}
 repair_timing -setup -setup_margin $setup_margin
+foreach corner {SS FF} {
+  set_mode $corner
+  unset_case_analysis [get_ports $scan_enable]
+}
 repair_timing -hold -hold_margin $hold_margin
 foreach corner {SS FF} {
   set_mode $corner
