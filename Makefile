@@ -4,12 +4,14 @@
 LEVELS := set_engine pasiphae_acl
 RTL := $(sort $(wildcard rtl/*.sv))
 
-.PHONY: all views synth equiv-synth early check signoff signoff-levels test-model bench coverage check-layout check-layout-bad
+.PHONY: all views synth equiv-synth early check signoff signoff-levels test-model bench coverage check-layout check-layout-bad check-arcs-bad
 .SECONDARY:
 
 all: synth
 
-include $(sort $(wildcard tools/*.mk))
+include $(filter-out tools/handoff.mk,$(sort $(wildcard tools/*.mk)))
+# The hand-off rules read the layout rules' variables, so they come last.
+include $(wildcard tools/handoff.mk)
 
 # sign-off of the constraints before routing
 # It reads the placed DEF where the layout has written one, else the netlist.
@@ -22,7 +24,7 @@ early-%: build/synth/%/synth.v
 # Each part writes under build/, and the layout gate holds negative slack and
 # overflow to the rows of signoff/pending. Coverage runs from RTL freeze on.
 check: test-model bench coverage equiv-synth early-layout-set_engine early-layout-pasiphae_acl \
-	check-layout check-layout-bad
+	check-layout check-layout-bad check-arcs-bad
 
 test-model:
 	python3 -m pytest -q tests
@@ -50,13 +52,32 @@ check-layout-bad:
 		echo "the layout gate passed a negative slack that no pending row lists"; exit 1; fi
 	@echo "the layout gate rejects the bad case: $$(grep -c '^FAIL' build/check_layout_bad.log) faults"
 
+# The view comparison must flag a setup arc 3 ps off the own figure, which no
+# pending row lists, and a pending row under which nothing fails.
+check-arcs-bad:
+	@mkdir -p build/targets
+	@python3 scripts/compare_arcs.py --views tests/cases/arcs --pending tests/cases/arcs/pending \
+		--case set_engine SS tests/cases/arcs/set_engine_bad.lib tests/cases/arcs/set_engine_SS.tsv \
+		> build/targets/arcs_bad.log 2>&1; status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q "^FAIL .*set_engine_model_SS_key_setup" build/targets/arcs_bad.log \
+		|| ! grep -q "^FAIL  set_engine_model_SS_results_late is met" build/targets/arcs_bad.log; then \
+		cat build/targets/arcs_bad.log; echo "the view comparison gave $$status on its bad case, not 1 with both faults"; exit 1; fi
+	@echo "the view comparison rejects the bad case: $$(grep -c '^FAIL' build/targets/arcs_bad.log) faults"
+
 # the whole sign-off of each level, the partition first, because the top's
 # run takes the partition's result
 signoff: signoff-levels
 
+# Each run empties its folder first, so its printed report is moved in after it.
 signoff-levels: layout-set_engine layout-pasiphae_acl
-	signoff run signoff/set_engine.toml -j 4 --out build/signoff/set_engine
-	signoff run signoff/pasiphae_acl.toml -j 4 --out build/signoff/pasiphae_acl
+	@mkdir -p build/signoff
+	@for level in $(LEVELS); do \
+		{ signoff run signoff/$$level.toml -j 4 --out build/signoff/$$level 2>&1; \
+			echo $$? > build/signoff/$$level.status; } | tee build/signoff/$$level.txt; \
+		status=$$(cat build/signoff/$$level.status); rm -f build/signoff/$$level.status; \
+		if [ -d build/signoff/$$level ]; then mv build/signoff/$$level.txt build/signoff/$$level/report.txt; fi; \
+		if [ "$$status" != 0 ]; then exit $$status; fi; \
+	done
 
 # targets that sign-off does not measure
 # Each reads a level's final DEF, or both levels' drop reports, and keeps its
