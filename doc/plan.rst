@@ -320,19 +320,29 @@ drops its request and completes or holds its acknowledge as
 Floorplan
 ---------
 
-The partition is 203.04 x 146.88 um, placed in R0 with its pins on the south
+The partition is 200.88 x 146.88 um, placed in R0 with its pins on the south
 edge. Each lane's four rule macros stand along the north edge, lane 0 in the
 west half, with the two halves of each bank facing each other across a shared
 pin channel. The tree macros stand in the south-west and south-east corners,
-pins facing inward, and the pins lie on the south edge between them. The
-outline follows from the first synthesis at 65% utilization (cells, taps and
-macros over the core at the floorplan), slightly narrower and taller than the
-first estimate of 214 x 145 um, because each pin channel needs 14 um of rows.
+pins facing inward, and the pins lie on the south edge between them.
 
-The top is 629.3 x 358.6 um. ``u_set_0`` to ``u_set_2`` stand north of a
+The outline is sized for the specification's 66% utilization at RTL freeze.
+The cells, taps and macros of the frozen netlist fill 19,370 um2 at the
+floorplan, which needs a core of at least 29,349 um2. The outline's width
+steps by 0.432 um, a multiple of the site width and of the M4 and M5 pitches,
+and its height by 2.16 um, a multiple of the row height and the M4 pitch, on
+which the rule banks stand. The width gives way, because only the four pin
+channels have width to spare: at 203.04 um they were 17.12 um wide, against
+the 16 um that 14 um of rows and the macro halos need. One height step would
+instead take 2.16 um from every column of logic and already passes the target
+(66.24%). At 200.88 um the floorplan reads 65.96%, the channels are 16.58 um,
+and one width step less would read 66.11%. Placement and repair add about 5
+points (71.35% placed, 72.89% routed, ``set_engine-route-2``).
+
+The top is 623.7 x 358.6 um. ``u_set_0`` to ``u_set_2`` stand north of a
 64.8 um spine in R0 and ``u_set_3`` to ``u_set_5`` south of it in MX, with
-10.08 um channels. The spine is sized from the nets that cross it, which is
-taller than the first estimate of 40 um, and the die is 1.76:1. Keys enter on
+10.51 um channels. The spine is sized from the nets that cross it, which is
+taller than the first estimate of 40 um, and the die is 1.74:1. Keys enter on
 the west edge and results leave on the east edge, both at the spine. The
 update engine starts the command bus and ends the read return at column 0, so
 the register port, ``core_clk`` and ``core_rst_n`` come up the west channel.

@@ -20,20 +20,20 @@ The partition size is read from its abstract, so the outline follows it.
    * - Item
      - Value
    * - Partition
-     - 203.040 x 146.880 um
+     - 200.880 x 146.880 um
    * - Column pitch
-     - 213.120 um, a multiple of 0.576 um so that the partition pins stay on
+     - 211.392 um, a multiple of 0.576 um so that the partition pins stay on
        the top's M3, M5 and M7 tracks
    * - Channels between neighbouring partitions
-     - 10.080 um (the limit is 12 um)
+     - 10.512 um (the limit is 12 um)
    * - Spine
      - 64.800 um, from 146.880 to 211.680 um
    * - Die
-     - 629.316 x 358.560 um, an aspect of 1.76
+     - 623.700 x 358.560 um (223,634 um2), an aspect of 1.74
    * - Top rows
      - in the spine only, 1.08 um clear of the partitions
 
-The channels keep rows of about 7.9 um with a tap at each end, so that the
+The channels keep rows of about 8.4 um with a tap at each end, so that the
 register port, both clocks and both resets, which come up the west channel
 from the south edge, get their buffers on the way to the spine.
 The die is about 2:1 in the sense of the floorplan check, which takes 1.7 to
@@ -197,7 +197,7 @@ Power grid
 
 The top carries power on M7 to M9 and joins the partitions' M6 supply pins
 from M7. Every strap spans the die. The M7 and M9 straps repeat at the
-partitions' column pitch (213.12 um), so that every partition sees the same
+partitions' column pitch (211.392 um), so that every partition sees the same
 straps.
 
 .. list-table::
@@ -227,7 +227,7 @@ straps.
    * - M7
      - north-south, with a pair down each channel's centre line
      - 0.544 um, 0.256 um apart
-     - 11.217 um (column pitch / 19)
+     - 11.126 um (column pitch / 19)
      - the M4 ties, M8 and the partitions' M6 pins
    * - M8
      - east-west
@@ -237,7 +237,7 @@ straps.
    * - M9
      - north-south
      - 1.8 um
-     - 5.92 um (column pitch / 36)
+     - 5.872 um (column pitch / 36), the straps 1.136 um apart
      - M8 and the bumps
 
 Sign-off's drop check feeds a partition's current (91 mW in the workload, 130
@@ -258,7 +258,7 @@ below attacks one part of that path:
   layers' 2.0 um limit, with the 1.0 um spacing that wide straps need, which
   gives 30% of each layer to each net against 25% before.
 * The bumps alternate VDD and VSS on a checkerboard of 24 x 14 cells of
-  26.22 x 25.61 um, about an eighth of the column and row pitches, fitted to
+  25.99 x 25.61 um, about an eighth of the column and row pitches, fitted to
   the die from its edges: 168 bumps for each net, about 5.1 mA each at the
   workload's 851 mA a net. A bump is a 16 um pad, and it feeds every M9
   strap of its net that it covers along the whole length that it covers, as

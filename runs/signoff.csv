@@ -18,15 +18,15 @@ pasiphae_acl,wire_length_um,879024
 set_engine,bench_cycles,3016
 set_engine,bench_latency_cycles,17
 set_engine,bench_lookups_per_cycle,2
-set_engine,cell_area_um2,6784.5
-set_engine,core_area_um2,29681.3
-set_engine,die_area_um2,29822.5
+set_engine,cell_area_um2,6950.87
+set_engine,core_area_um2,29365.2
+set_engine,die_area_um2,29505.3
 set_engine,excepted_endpoints,0
 set_engine,exceptions,2
-set_engine,hold_slack_ns,0.006252
+set_engine,hold_slack_ns,0.007657
 set_engine,period_ns,0.6896
-set_engine,power_mw,90.9982
-set_engine,setup_slack_ns,0.025968
+set_engine,power_mw,91.6816
+set_engine,setup_slack_ns,0.025323
 set_engine,synth_cells,30414
 set_engine,timed_endpoints,30614
-set_engine,wire_length_um,476112
+set_engine,wire_length_um,485881
