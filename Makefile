@@ -65,14 +65,16 @@ check-arcs-bad:
 	@echo "the view comparison rejects the bad case: $$(grep -c '^FAIL' build/targets/arcs_bad.log) faults"
 
 # the whole sign-off of each level, the partition first, because the top's
-# run takes the partition's result
+# run takes the partition's result; SIGNOFF_FLAGS=--release applies the
+# release bars
+SIGNOFF_FLAGS ?=
 signoff: signoff-levels
 
 # Each run empties its folder first, so its printed report is moved in after it.
 signoff-levels: layout-set_engine layout-pasiphae_acl
 	@mkdir -p build/signoff
 	@for level in $(LEVELS); do \
-		{ signoff run signoff/$$level.toml -j 4 --out build/signoff/$$level 2>&1; \
+		{ signoff run signoff/$$level.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/$$level 2>&1; \
 			echo $$? > build/signoff/$$level.status; } | tee build/signoff/$$level.txt; \
 		status=$$(cat build/signoff/$$level.status); rm -f build/signoff/$$level.status; \
 		if [ -d build/signoff/$$level ]; then mv build/signoff/$$level.txt build/signoff/$$level/report.txt; fi; \
@@ -125,14 +127,22 @@ targets-trunk:
 	$(call target_run,trunk_pasiphae_acl,trunk --def $(TOP_FINAL) --clock core_clk cfg_clk --layers M6 M7 \
 		--lef $(PARTITION_ABSTRACT))
 
-# Each level's drop comes from sign-off's own check, run alone here. A level
-# over its share still gives its report, so the sum is taken either way.
+# Each level's drop comes from sign-off's own check: from the level's last
+# whole run where its report holds the check, else from the check run alone
+# here. A level over its share still gives its report, so the sum is taken
+# either way.
 targets-ir:
 	@mkdir -p $(TARGETS_BUILD)/ir
-	-signoff run signoff/set_engine.toml -j 4 --only ir --out $(TARGETS_BUILD)/ir/set_engine
-	-signoff run signoff/pasiphae_acl.toml -j 4 --only ir --out $(TARGETS_BUILD)/ir/pasiphae_acl
-	$(call target_run,ir,ir --partition $(TARGETS_BUILD)/ir/set_engine/report.json \
-		--top $(TARGETS_BUILD)/ir/pasiphae_acl/report.json)
+	@for level in set_engine pasiphae_acl; do \
+		report=build/signoff/$$level/report.json; \
+		if [ -f $$report ] && python3 -c "import json, sys; sys.exit('ir' not in json.load(open('$$report'))['checks'])"; then \
+			echo "drop of $$level from $$report"; cp $$report $(TARGETS_BUILD)/ir/$$level.json; \
+		else \
+			signoff run signoff/$$level.toml -j 4 --only ir --out $(TARGETS_BUILD)/ir/$$level; \
+			cp $(TARGETS_BUILD)/ir/$$level/report.json $(TARGETS_BUILD)/ir/$$level.json; \
+		fi; \
+	done
+	$(call target_run,ir,ir --partition $(TARGETS_BUILD)/ir/set_engine.json --top $(TARGETS_BUILD)/ir/pasiphae_acl.json)
 
 # every target check must fail on its bad case, with the figure worked out by hand
 check-targets-bad:
