@@ -4,7 +4,7 @@ Design review
 The table lists faults found in the plan by working concrete cases through it
 against the requirements: area and pin counts against the floorplan, timing
 budgets across boundaries and corners, the clock and power plans, and the
-design's own hazards. Cases B1 to B5 were found later in the same way. Each
+design's own hazards. Cases B1 to B5 were found later in the same way, and B6 in a layout run. Each
 row gives the failing case found in the plan, its severity, the fix now in the
 specification, and the test or run that covers it. Bench runs are named by
 their plusargs in ``design.json``.
@@ -73,22 +73,27 @@ their plusargs in ``design.json``.
      - One key bus per lane with a register at each column, and a running
        best result moving east with a register per column. The spine is
        sized from the nets that cross it.
-     - Top layout runs ``pasiphae_acl-route-1`` to ``-route-5``: the
-       spine stages meet timing after routing. Global route reported 620
-       congested places with a via stack from every rail to M7 under every
-       strap (``-route-4``), and 42 with the rails joined to M3 shunts and
-       the shunts to M7 through M4 ties at every second rail
-       (``-route-5``), each at most two tracks over its capacity less the
-       25% reserve and none over its tracks, which detailed routing
-       finishes with no violation. The 42 stay open in
-       ``signoff/pending``
+     - Top layout runs ``pasiphae_acl-route-1`` to ``-route-6``: the
+       spine stages meet timing after routing, and flat timing across the
+       hierarchy meets in both modes (``targets-4``). Global route reported
+       620 congested places with a via stack from every rail to M7 under
+       every strap (``-route-4``), 42 with the rails joined to M3 shunts and
+       the shunts to M7 through M4 ties (``-route-5``), and 27 on the 66%
+       outline with setup repaired against mode func's constants
+       (``-route-6``), each at most two tracks over its capacity less the
+       25% reserve and none over its tracks, which detailed routing finishes
+       with no violation. The 27 are the spine's own east-west wiring and
+       stay open in ``signoff/pending``
    * - R6
      - The planned partition cell area gives 69.6% utilization on a
        29,400 um² partition, over the 66% at RTL freeze.
      - Medium
-     - The partition is sized from the first synthesis for 66%.
-     - First synthesis (``synthesis-first``) and the utilization check of
-       ``make targets`` (``targets-1``): 65.26% at the floorplan
+     - The partition is sized from the frozen netlist for 66%, the narrowest
+       outline on its 0.432 um grid at or under it.
+     - The utilization checks of ``make check`` and ``make targets``, which
+       fail a floorplan over 66% or one whose outline one step narrower
+       would still meet it (65.26% on the first outline, ``targets-1``):
+       65.96% at the floorplan (``set_engine-route-2``, ``targets-4``)
    * - B1
      - A core reset alone, after a commit was acknowledged and while the
        master holds ``reg_req`` at 1, clears the bridge, which then takes the
@@ -140,3 +145,17 @@ their plusargs in ``design.json``.
        busy set is acknowledged, refused with a sticky error bit, and leaves
        the pending command unchanged.
      - Bench run ``test=cases``: a second command to a busy set
+   * - B6
+     - The plan routes every clock trunk at twice the width and spacing on
+       its two layers, but the kit's width tables for M5 to M7 hold no such
+       width. The router draws the trunks at the default width and, where
+       the upper layer is full beside a clock gate's pin, leaves trunk wire
+       on M3 and M4 (0.24 um on ``set_engine-route-1``).
+     - Low
+     - None taken. Without the rule the trunks stayed on their layers at
+       every router seed tried, but the rebuilt tree missed the 40 ps clock
+       transition limit at one buffer by 0.77 ps. The plan states that the
+       trunks are default-width wire.
+     - The trunk check of ``make targets`` on both levels: 100% on
+       ``set_engine-route-2`` and ``pasiphae_acl-route-6`` (``targets-4``),
+       with the trials in ``set_engine-trunk-1``

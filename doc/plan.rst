@@ -34,6 +34,40 @@ Levels and names
 The six partitions use the same RTL with no parameter override. The set number
 of a partition is known only to the top, which adds it to the index.
 
+Size
+----
+
+The first estimate was 46,000 cells per partition and 29,000 of the top's
+own, about 305,000 as placed in all. ``LANES`` stands at 2, the top of its
+range, and the design is neither padded nor cut, so the sizes below are
+those of the design itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesis
+     - As placed and routed
+   * - ``set_engine``, each copy
+     - 30,414 cells, 6,777 of them registers
+     - 57,274: 50,879 logic, 483 clock tree, 2,281 hold buffers, 3,631 taps
+   * - ``pasiphae_acl``, own cells
+     - 38,523
+     - 87,797: 76,039 logic, 675 clock tree, 3,427 hold buffers, 7,656 taps
+   * - Whole die
+     - 221,007
+     - 431,441 with the 60 macros, fill and decap left out
+
+The estimate came before the first synthesis. The partition's logic came out
+at two thirds of it. The top's own logic came out larger, because the
+dependent array holds its 16 entries and their key copies in flops and every
+column holds a register of each key lane (R5 in ``design_review.rst``). Both
+levels nearly double from synthesis to routing: scan, the repeaters of the
+spine's and the channels' long wires, the timing repairs, the clock trees and
+the hold buffers, and the taps every 25 um of each row. The counts as placed
+are those of ``make targets-cells`` on ``set_engine-route-2`` and
+``pasiphae_acl-route-6`` (``runs/targets-4.rst``).
+
 Top pipeline
 ------------
 
@@ -355,8 +389,10 @@ Clock tree
 ``core_clk`` enters the partition on its south edge and is buffered to
 every register and clock gate by one tree, with at most 20 ps of skew and
 clock-pin slews within the 40 ps limit. Every net from the root down to the
-last buffer ahead of the leaf clusters is a trunk, routed on M5 and M6 alone
-at twice the width and spacing. The nine clock gates are sized up to
+last buffer ahead of the leaf clusters is a trunk, routed on M5 and M6 alone.
+The trunks carry a rule of twice the width and spacing, but the kit's width
+tables for M5 and M6 hold no width of twice the default, so the router draws
+them at the default width (``runs/set_engine-trunk-1.rst``). The nine clock gates are sized up to
 ``ICGx2`` so that their outputs meet the slew limit.
 
 The SRAM clock pins are not sinks of that tree. Each macro is fed by a short
@@ -401,7 +437,8 @@ by hold buffers, which the hold repair adds with an 8 ps margin.
 
 At the top, ``core_clk`` and ``cfg_clk`` come up the west channel from the
 south edge, buffered on the channel's rows, and each gets a tree with its
-trunks on M6 and M7 at twice the width and spacing. The partitions' clock
+trunks on M6 and M7 under the same rule, which M7's width table does not
+allow either. The partitions' clock
 pins are not sinks of the ``core_clk`` tree. The tree builder balanced each
 partition by an insertion delay between the early and the late one of its
 timing view, which left the partitions' registers about 110 ps behind the
