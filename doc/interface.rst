@@ -549,11 +549,13 @@ way and sets bit 1. A command to set 6 or 7 has no effect. A row read clears
 
 A row operation uses an SRAM slot of each copy that it touches, taken only
 when no lookup reads that macro in that cycle: a lane without a key, a lookup
-that reads the other rule bank, or a disabled set. Separator writes change
-both lanes at once. Each operation is atomic for a lookup: a lookup sees a
-row or a separator wholly old or wholly new. The two lane copies of a row may
-be written in different cycles, so for a few cycles the two lanes may give
-different results.
+that reads the other rule bank, or a disabled set. At two keys per cycle a
+tree row write therefore waits for a cycle without a key on each lane, and a
+rule row write for a key on each lane that reads the other bank. Separator
+writes take no slot and change both lanes at once. Each operation is atomic
+for a lookup: a lookup sees a row or a separator wholly old or wholly new.
+The two lane copies of a row may be written in different cycles, so for a
+few cycles the two lanes may give different results.
 
 Changing a live set
 ~~~~~~~~~~~~~~~~~~~
@@ -643,7 +645,25 @@ so a scrub write-back never overwrites a newer command. An uncorrectable row
 is counted and left as it is. The engine starts the next row when every set
 has finished the current one and at least *interval* + 1 core cycles have
 passed since it started the current one. ``SCRUB_PASSES`` counts completed
-passes over the 576 rows. Scrub uses only free SRAM slots.
+passes over the 576 rows. The engine keeps its place while bit 0 is 0 and
+resumes with the next row when it is set again. After the core reset the
+first pass starts at tree row 0.
+
+Scrub uses only free SRAM slots. A row reads each lane copy once, and a
+corrected copy takes one more slot for its write-back. With no key on either
+lane and no table command, a row takes at most max(*interval* + 2, 21) core
+cycles from its start to the start of the next, and 2 more for each copy
+that a set writes back in it. A pass is therefore counted in
+``SCRUB_PASSES`` at most 576 × max(*interval* + 2, 21) core cycles after the
+write that sets bit 0 is acknowledged, plus 2 cycles for each copy written
+back. A pass with no corrected row and an interval of 19 or less takes at
+most 12,096 core cycles (8.34 µs).
+
+Under traffic each read and write-back waits for a free slot of its macro, so
+a pass needs at least 64 cycles without a key and 512 further free rule-bank
+slots on each lane. While both lanes carry a key in every cycle no tree row
+can be read, so no pass completes and a command waits behind the scrub row
+of its set.
 
 Configuration
 ~~~~~~~~~~~~~

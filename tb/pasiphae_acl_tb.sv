@@ -132,6 +132,7 @@ module pasiphae_acl_tb;
   // traffic
   int load_percent = 0;
   int lane_load[2] = '{-1, -1};
+  int free_cycles[2] = '{0, 0};
   bit [103:0] pool0[$];
   bit [103:0] pool1[$];
   bit result_hook = 1'b0;
@@ -163,13 +164,15 @@ module pasiphae_acl_tb;
     return pool1.size() == 0 ? random_key(random) : pool1[random.below(pool1.size())];
   endfunction
 
+  // a lane with free_cycles left gets no key, whatever its load
   function automatic void drive_keys();
-    key0_valid = random.below(100) < (lane_load[0] >= 0 ? lane_load[0] : load_percent);
+    key0_valid = random.below(100) < (lane_load[0] >= 0 ? lane_load[0] : load_percent) && free_cycles[0] == 0;
     key0_tuple = key0_valid ? pick_key(0) : random_key(random);
     key0_tag = random.next32()[15:0];
-    key1_valid = random.below(100) < (lane_load[1] >= 0 ? lane_load[1] : load_percent);
+    key1_valid = random.below(100) < (lane_load[1] >= 0 ? lane_load[1] : load_percent) && free_cycles[1] == 0;
     key1_tuple = key1_valid ? pick_key(1) : random_key(random);
     key1_tag = random.next32()[15:0];
+    for (int lane = 0; lane < 2; lane++) if (free_cycles[lane] > 0) free_cycles[lane]--;
   endfunction
 
   function automatic void check_results();

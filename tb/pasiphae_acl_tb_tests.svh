@@ -84,6 +84,9 @@
     bit [103:0] candidates[$];
     bit [31:0] data;
     set_image fresh;
+    int free_given;
+    longint rule_write_longest;
+    rule_write_longest = 0;
     standard_tables();
     write_reg(REG_DEFAULT_ACTION, 32'h9);
     candidates = pool0;
@@ -105,8 +108,11 @@
       leaf = -1;
       for (int l = 0; l < 512; l++) if (images[s].placed[l] && l % 2 != busy_bank) leaf = l;
       if (leaf >= 0) begin
+        longint committed;
         commit_rule(s, leaf, changed_rule(images[s].rules[leaf]));
+        committed = access_ack_cycle;
         wait_idle(32'h1 << s, 40);
+        if (access_ack_cycle - committed > rule_write_longest) rule_write_longest = access_ack_cycle - committed;
       end
 
       phase($sformatf("set %0d: a rule row in the bank that every lookup reads waits for a slot", s));
@@ -140,6 +146,7 @@
       lane_load[1] = -1;
       wait_core(60);
     end
+    $display("FIGURE rule_write_other_bank_cycles %0d", rule_write_longest);
     clear_keys();
     foreach (candidates[i]) add_key(candidates[i]);
     wait_core(100);
@@ -156,6 +163,24 @@
     load_percent = 100;
     write_separator(3, 1'b1, 8 * 7 + 6, images[3].level2[8 * 7 + 6], 1'b0);
     write_separator(0, 1'b0, 2, images[0].level1[2], 1'b0);
+
+    // STATUS must read busy until both copies have had a slot
+    phase("at two keys per cycle a tree row is written in one cycle without a key on each lane");
+    stage_payload(images[1].row_payload(63), 8);
+    send_command(OP_WRITE_TREE, 1, 63, 0);
+    model.busy_stuck[1] = 1'b1;
+    wait_core(60);
+    read_reg(REG_STATUS, data);
+    free_given = 0;
+    while (data[1] && free_given < 4) begin
+      free_cycles[free_given % 2] = 1;
+      free_given++;
+      if (free_given >= 2) model.busy_stuck[1] = 1'b0;
+      wait_core(30);
+      read_reg(REG_STATUS, data);
+    end
+    if (free_given != 2) fail($sformatf("tree row write took %0d cycles without a key, expected one on each lane", free_given));
+    $display("FIGURE tree_write_free_slots %0d", free_given);
 
     phase("a set disabled, rewritten and enabled again under full traffic");
     fresh = make_image(0, 7, 0);
@@ -455,6 +480,8 @@
   endtask
 
   localparam int SWEEP_FIRST = 250;
+  localparam int SCRUB_ROW_CYCLES = 21;
+  localparam int SCRUB_WRITE_BACK_CYCLES = 2;
 
   // a row bit of the codeword that is not its overall parity bit, so the syndrome is never 0
   function automatic int codeword_upset(int codeword);
@@ -474,6 +501,10 @@
     bit [31:0] fatal;
     bit [31:0] corrected_word;
     bit [31:0] fatal_word;
+    longint stall_from;
+    longint low;
+    longint high;
+    longint bound;
     row_t bits;
     for (int s = 0; s < 6; s++) begin
       images[s] = make_image(s % 5, 3, 0);
@@ -510,6 +541,7 @@
     load_percent = 100;
     wait_core(20);
     write_reg(REG_SCRUB_CONTROL, 32'h0001_0001);
+    stall_from = access_ack_cycle;
     wait_core(40);
 
     phase("a command held behind a stalled scrub row keeps its operation, row and payload while the next set takes another");
@@ -521,8 +553,12 @@
         send_command(OP_WRITE_TREE, s, 63, 0);
       end
     end
+    for (int s = 0; s < 6; s++) model.busy_stuck[s] = 1'b1;
     wait_core(200);
     expect_reg(REG_SCRUB_PASSES, 32'h0, "scrub under full traffic");
+    check_reg(REG_STATUS);
+    $display("scrub at two keys per cycle: no row done and every set's command still held %0d core cycles after enabling", core_cycle - stall_from);
+    for (int s = 0; s < 6; s++) model.busy_stuck[s] = 1'b0;
     write_reg(REG_SCRUB_CONTROL, 32'h0);
     drain();
 
@@ -572,6 +608,47 @@
     burst(200);
     check_reg(REG_CORRECTED_COUNT);
     check_reg(REG_FATAL_COUNT);
+
+    phase("after a core reset a pass with a quarter of the lookup slots free");
+    core_reset_now();
+    for (int s = 0; s < 6; s++) write_config(s, images[s].field, 1'b1);
+    load_percent = 75;
+    wait_core(20);
+    timed_pass(0, low, high);
+    $display("FIGURE scrub_pass_load75_cycles %0d", high);
+    $display("scrub pass with 75%% of lookup slots used: counted %0d to %0d core cycles after the enabling write", low, high);
+    drain();
+
+    // 28 rows keep the model's pending changes under its limit
+    phase("after a core reset a pass with idle lanes, in which set 4 writes back both copies of 28 rows");
+    core_reset_now();
+    for (int s = 0; s < 6; s++) write_config(s, images[s].field, 1'b1);
+    for (int leaf = 0; leaf < 28; leaf++) write_row(4, 1'b0, leaf, images[4].leaf_payload(leaf), random.below(256), -1);
+    wait_core(RETIRE_AFTER + 10);
+    // at interval 1 a row takes 21 cycles, and each copy written back 2 more
+    bound = 576 * SCRUB_ROW_CYCLES + SCRUB_WRITE_BACK_CYCLES * 2 * 28;
+    timed_pass(bound, low, high);
+    $display("FIGURE scrub_pass_idle_cycles %0d", high);
+    $display("scrub pass with idle lanes: counted %0d to %0d core cycles after the enabling write, bound %0d", low, high, bound);
+  endtask
+
+  // enables scrub at interval 1 and reads SCRUB_PASSES until the first pass is counted. With a
+  // bound, the last read starts only after it, so a pass that is late always reads 0 there.
+  task automatic timed_pass(longint bound, output longint low, output longint high);
+    bit [31:0] passes;
+    longint start;
+    write_reg(REG_SCRUB_CONTROL, 32'h0001_0001);
+    start = access_ack_cycle;
+    low = 0;
+    passes = 0;
+    while (passes == 0 && core_cycle < start + (bound > 0 ? bound : 200000)) begin
+      read_reg(REG_SCRUB_PASSES, passes);
+      if (passes == 0) low = access_req_cycle - start;
+    end
+    if (passes == 0 && bound > 0) read_reg(REG_SCRUB_PASSES, passes);
+    high = access_ack_cycle - start;
+    if (passes == 0) fail($sformatf("no scrub pass counted %0d core cycles after the enabling write", high));
+    write_reg(REG_SCRUB_CONTROL, 32'h0);
   endtask
 
   bit insertion_active = 1'b0;
