@@ -90,8 +90,17 @@ add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch 
 # the west and the results' in the east, were fed by the other net's strap
 # over 11 um of rail. The missing net gets a strap of its own on the pair's
 # inner side there, at the pair's spacing.
+# Where the pair's outer strap would stand left of the die's edge, pdngen
+# starts the pairs a pitch later, so the pair's inner strap is added too.
 set west_pair [expr {fmod($first_x, $m7_pitch)}]
 if {$west_pair - $pair_step / 2.0 - $m7_width / 2.0 < 0} {
+  if {$west_pair - $pair_step / 2.0 < 0} {
+    set inner_offset [format %.3f [expr {$west_pair + 0.5 * $pair_step}]]
+    add_pdn_stripe -grid top -layer M3 -width $m3_width -pitch $m7_pitch -number_of_straps 1 -nets VSS \
+      -offset $inner_offset
+    add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -number_of_straps 1 -nets VSS \
+      -offset $inner_offset
+  }
   set edge_offset [format %.3f [expr {$west_pair + 1.5 * $pair_step}]]
   add_pdn_stripe -grid top -layer M3 -width $m3_width -pitch $m7_pitch -number_of_straps 1 -nets VDD \
     -offset $edge_offset

@@ -37,6 +37,56 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
+# supply vias beside the macro pins
+# The M5 straps cross the macros' pin columns, and pdngen put a via to a
+# supply bar up to the bar's end, whose M4 pad then stood 39 nm from the
+# router's wire on a signal pin, under the 40 nm that the kit's deck asks
+# between M4 shapes. Vias that close to a macro's signal pins are taken out,
+# and every bar keeps its other vias.
+set block [ord::get_db_block]
+set pin_clearance [expr {round(0.040 * [$block getDbUnitsPerMicron])}]
+set pin_columns {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set column {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [$iterm getBBox]
+    if {$column eq {}} {
+      set column [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+      lassign $column x0 y0 x1 y1
+      set column [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    }
+  }
+  lappend pin_columns $column
+}
+set removed 0
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        continue
+      }
+      foreach column $pin_columns {
+        lassign $column x0 y0 x1 y1
+        if {[$sbox xMax] > $x0 - $pin_clearance && [$sbox xMin] < $x1 + $pin_clearance
+            && [$sbox yMax] > $y0 && [$sbox yMin] < $y1} {
+          odb::dbSBox_destroy $sbox
+          incr removed
+          break
+        }
+      }
+    }
+  }
+}
+puts "pdn: $removed supply vias taken out beside macro pins"
+
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning
 }
