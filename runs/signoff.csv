@@ -2,19 +2,19 @@ name,figure,value
 pasiphae_acl,bench_cycles,3016
 pasiphae_acl,bench_latency_cycles,17
 pasiphae_acl,bench_lookups_per_cycle,2
-pasiphae_acl,cell_area_um2,10596.9
-pasiphae_acl,core_area_um2,225648
-pasiphae_acl,die_area_um2,225648
+pasiphae_acl,cell_area_um2,10723.2
+pasiphae_acl,core_area_um2,223634
+pasiphae_acl,die_area_um2,223634
 pasiphae_acl,excepted_endpoints,352
 pasiphae_acl,exceptions,14
-pasiphae_acl,hold_slack_ns,0.007984
+pasiphae_acl,hold_slack_ns,0.011154
 pasiphae_acl,max_delays_ns,0.6896
 pasiphae_acl,period_ns,0.6896
-pasiphae_acl,power_mw,596.159
-pasiphae_acl,setup_slack_ns,0.015693
+pasiphae_acl,power_mw,598.767
+pasiphae_acl,setup_slack_ns,0.017777
 pasiphae_acl,synth_cells,38523
 pasiphae_acl,timed_endpoints,50948
-pasiphae_acl,wire_length_um,879024
+pasiphae_acl,wire_length_um,855942
 set_engine,bench_cycles,3016
 set_engine,bench_latency_cycles,17
 set_engine,bench_lookups_per_cycle,2
