@@ -50,13 +50,13 @@ those of the design itself.
      - As placed and routed
    * - ``set_engine``, each copy
      - 30,414 cells, 6,777 of them registers
-     - 57,274: 50,879 logic, 483 clock tree, 2,281 hold buffers, 3,631 taps
+     - 56,851: 49,791 logic, 612 clock tree, 2,817 hold buffers, 3,631 taps
    * - ``pasiphae_acl``, own cells
      - 38,523
-     - 87,797: 76,039 logic, 675 clock tree, 3,427 hold buffers, 7,656 taps
+     - 87,528: 75,594 logic, 621 clock tree, 3,657 hold buffers, 7,656 taps
    * - Whole die
      - 221,007
-     - 431,441 with the 60 macros, fill and decap left out
+     - 428,634 with the 60 macros, fill and decap left out
 
 The estimate came before the first synthesis. The partition's logic came out
 at two thirds of it. The top's own logic came out larger, because the
@@ -65,8 +65,8 @@ column holds a register of each key lane (R5 in ``design_review.rst``). Both
 levels nearly double from synthesis to routing: scan, the repeaters of the
 spine's and the channels' long wires, the timing repairs, the clock trees and
 the hold buffers, and the taps every 25 um of each row. The counts as placed
-are those of ``make targets-cells`` on ``set_engine-route-2`` and
-``pasiphae_acl-route-6`` (``runs/targets-4.rst``).
+are those of ``make targets-cells`` on ``set_engine-route-3`` and
+``pasiphae_acl-route-7`` (``runs/targets-4.rst``).
 
 Top pipeline
 ------------
@@ -371,7 +371,7 @@ the 16 um that 14 um of rows and the macro halos need. One height step would
 instead take 2.16 um from every column of logic and already passes the target
 (66.24%). At 200.88 um the floorplan reads 65.96%, the channels are 16.58 um,
 and one width step less would read 66.11%. Placement and repair add about 5
-points (71.35% placed, 72.89% routed, ``set_engine-route-2``).
+points (71.34% placed, 72.74% routed, ``set_engine-route-3``).
 
 The top is 623.7 x 358.6 um. ``u_set_0`` to ``u_set_2`` stand north of a
 64.8 um spine in R0 and ``u_set_3`` to ``u_set_5`` south of it in MX, with
