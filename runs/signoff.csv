@@ -2,6 +2,10 @@ name,figure,value
 pasiphae_acl,bench_cycles,3016
 pasiphae_acl,bench_latency_cycles,17
 pasiphae_acl,bench_lookups_per_cycle,2
+pasiphae_acl,bench_rule_write_other_bank_cycles,44
+pasiphae_acl,bench_scrub_pass_idle_cycles,12174
+pasiphae_acl,bench_scrub_pass_load75_cycles,13870
+pasiphae_acl,bench_tree_write_free_slots,2
 pasiphae_acl,cell_area_um2,10723.2
 pasiphae_acl,core_area_um2,223634
 pasiphae_acl,die_area_um2,223634
@@ -18,6 +22,10 @@ pasiphae_acl,wire_length_um,855942
 set_engine,bench_cycles,3016
 set_engine,bench_latency_cycles,17
 set_engine,bench_lookups_per_cycle,2
+set_engine,bench_rule_write_other_bank_cycles,44
+set_engine,bench_scrub_pass_idle_cycles,12174
+set_engine,bench_scrub_pass_load75_cycles,13870
+set_engine,bench_tree_write_free_slots,2
 set_engine,cell_area_um2,6950.87
 set_engine,core_area_um2,29365.2
 set_engine,die_area_um2,29505.3
