@@ -78,12 +78,13 @@ their plusargs in ``design.json``.
        hierarchy meets in both modes (``targets-4``). Global route reported
        620 congested places with a via stack from every rail to M7 under
        every strap (``-route-4``), 42 with the rails joined to M3 shunts and
-       the shunts to M7 through M4 ties (``-route-5``), and 27 on the 66%
+       the shunts to M7 through M4 ties (``-route-5``), 27 on the 66%
        outline with setup repaired against mode func's constants
-       (``-route-6``), each at most two tracks over its capacity less the
-       25% reserve and none over its tracks, which detailed routing finishes
-       with no violation. The 27 are the spine's own east-west wiring and
-       stay open in ``signoff/pending``
+       (``-route-6``), and 102 on the final layout (``-route-7``), each a
+       few tracks over its capacity less the 25% reserve and none over its
+       tracks, which detailed routing finishes with no violation. They are
+       the spine's own east-west wiring and stay open in
+       ``signoff/pending``
    * - R6
      - The planned partition cell area gives 69.6% utilization on a
        29,400 um² partition, over the 66% at RTL freeze.
