@@ -340,3 +340,73 @@ without taps and macros.
      - not counted
      - 10,597
      - ``targets-3.rst``
+   * - route 2
+     - ``set_engine``
+     - whole sign-off, PASS
+     - +25.3 (sign-off)
+     - 0
+     - +7.7 (sign-off)
+     - 0
+     - 0, DRC passed
+     - 6,951
+     - ``set_engine-route-2.rst``
+   * - route 6
+     - ``pasiphae_acl``
+     - GDS
+     - +15.9
+     - 0
+     - +11.3
+     - 27 places
+     - 0
+     - 10,723
+     - ``pasiphae_acl-route-6.rst``
+   * - sign-off 8
+     - ``pasiphae_acl``
+     - whole sign-off, FAIL (VSS drop, M4 spacing)
+     - +17.8 (sign-off)
+     - 0
+     - +11.2 (sign-off)
+     - 27 places
+     - 28 (M4.S.2)
+     - 10,723
+     - ``pasiphae_acl-signoff-4.rst``
+   * - route 3
+     - ``set_engine``
+     - GDS
+     - +18.8
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 6,905
+     - ``set_engine-route-3.rst``
+   * - route 7
+     - ``pasiphae_acl``
+     - GDS
+     - +10.4
+     - 0
+     - +11.0
+     - 102 places
+     - 0
+     - 10,672
+     - ``pasiphae_acl-route-7.rst``
+   * - targets 4
+     - both
+     - target checks, flat timing, netlist checks
+     - +10.7 (flat)
+     - 0
+     - +4.6 (flat)
+     - 102 places
+     - not counted
+     - 10,672
+     - ``targets-4.rst``
+   * - release 1.0
+     - both
+     - whole sign-off with release bars, PASS at both levels
+     - +21.5, +8.4 (sign-off)
+     - 0
+     - +5.4, +10.7 (sign-off)
+     - 102 places
+     - 0, DRC passed
+     - 6,905, 10,672
+     - ``release-1.0.rst``
