@@ -181,6 +181,20 @@ The partition's reset ``rst_n`` is a registered synchronous input from the
 spine and has the same budget as the other inputs. Its scan ports keep these
 budgets in both modes.
 
+The 30 ps of clock arrival spread is about met in column 0 (30.5 ps at
+``u_set_0``) and met in column 2, but not in the middle column. Each
+partition copy takes ``core_clk`` through a buffer chain whose length
+follows its distance from the root, while the top's registers are delayed to
+the mean of all six copies. The registers of ``u_set_1`` and ``u_set_4``
+therefore run about 74 ps ahead of the top's, and the spine register that
+launches their reset (``column_rst_n[1]``) trails them by 73 ps. On
+``rst_n`` the shorter top-level data path absorbs most of this. Flat timing
+at SS measures the top's delay into ``rst_n`` as equal to an input delay of
+254.9 ps at ``u_set_1`` and 251.6 ps at ``u_set_4``, against 228.9 ps at
+``u_set_0``, and the reset path meets setup by 10.7 ps at ``u_set_1`` where
+the partition's sign-off gives it 26.9 ps (``runs/flat-trace-1.rst``). The
+release 1.0 partition keeps the 240 ps budget.
+
 Crossings and asynchronous inputs
 ---------------------------------
 
