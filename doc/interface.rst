@@ -12,6 +12,11 @@ This document states what is seen at the ports and in the registers, exactly
 enough to build a testbench and a reference model from it. The pipeline,
 floorplan and clocking are in the plan (``plan.rst``).
 
+Two revisions are described. Revision 1.1 differs from 1.0 only in the
+choice between hits of equal priority (rule 2 under *Lookup*) and in the
+``CAPS`` register, whose revision field tells them apart. Everything else
+applies to both.
+
 Ports
 -----
 
@@ -178,8 +183,10 @@ one from the dependent array. The result is chosen among them as follows.
 1. An error candidate wins over every other. Among several error candidates
    the lowest index wins.
 2. Otherwise the hit with the highest priority wins. Priorities are unsigned
-   12-bit numbers and a larger number wins. On equal priority the lower index
-   wins.
+   12-bit numbers and a larger number wins. On equal priority, revision 1.0
+   takes the lower index, so a set's hit wins over the dependent array's.
+   Revision 1.1 takes a hit of the dependent array over a hit of any set, and
+   among the sets the lower index.
 3. With no hit and no error, the result is a miss: ``hit`` is 0, ``index`` is
    0 and ``action`` is the ``DEFAULT_ACTION`` register.
 
@@ -387,8 +394,8 @@ waits for an SRAM slot.
    * - 0x0001
      - ``CAPS``
      - RO
-     - 2
-     - [1:0] number of lanes
+     - 2 in revision 1.0, 0x102 in revision 1.1
+     - [1:0] number of lanes; [15:8] revision, 0 for 1.0 and 1 for 1.1
    * - 0x0002
      - ``DEFAULT_ACTION``
      - RW
