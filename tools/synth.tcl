@@ -12,6 +12,12 @@ set ::env(TIMING_CORNER) SS
 read_liberty {*}$::longlife(cell_libs)
 read_liberty {*}$::longlife(sram_libs)
 
+# An ECO's synthesis also reads the released partition's timing view, so that
+# the cones behind its outputs are mapped for their real arrival.
+if {[info exists ::env(SYNTH_PARTITION_LIB)]} {
+    read_liberty $::env(SYNTH_PARTITION_LIB)
+}
+
 # cells
 # DFFHQx4 has no scan twin, and the layout flow places the scan flops, so
 # synthesis maps to plain rising-edge flops. ICGx1 stays free for the
@@ -36,6 +42,9 @@ if {$level eq "pasiphae_acl"} {
 }
 read_rtl -top $level {*}$boxes {*}$sources
 read_sdc -read_dir build/views -read_dir /opt/signoff constraints/$level.func.sdc
+if {[info exists ::env(SYNTH_MARGIN_SDC)]} {
+    read_sdc $::env(SYNTH_MARGIN_SDC)
+}
 
 synthesize -stages $out/stages
 report_results > $out/results.txt
