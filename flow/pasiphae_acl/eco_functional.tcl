@@ -427,6 +427,78 @@ global_route -end_incremental -congestion_report_file $report_dir/eco_functional
 filler_placement $filler_masters
 global_connect
 detailed_route -output_drc $report_dir/eco_functional_drc.rpt -droute_end_iter 64 -verbose 1
+
+# hold of the new cones on the extracted routes
+# A hold miss through a new cone is mended by buffers in front of the cone's
+# input on the early path, one a round, so that the late paths through the
+# cone's other inputs keep their delay. Misses that pass no new cell are left
+# alone: the released layout met them.
+set rc_rules [file join $platform_dir rcx_patterns.rules]
+extract_parasitics -ext_model_file $rc_rules -for_timing
+puts $summary [format "routed: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" \
+  [worst_slack -max -scene SS] [worst_slack -min -scene FF]]
+foreach corner {SS FF} {
+  set_mode $corner
+  unset_case_analysis [get_ports $scan_enable]
+}
+set hold_buffers [dict create]
+for {set round 0} {$round < 12} {incr round} {
+  set inserted 0
+  foreach path_end [find_timing_paths -path_delay min -scenes FF -slack_max $hold_margin \
+      -group_path_count 500 -endpoint_path_count 1] {
+    set load ""
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      set name [get_full_name $pin]
+      if {[string match eco_cell_*/* $name] && [get_property $pin direction] eq "input"} {
+        set load $pin
+        break
+      }
+    }
+    if {$load eq ""} {
+      continue
+    }
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $load -buffer_name eco_hold -net_name eco_hold_net]
+    dict set hold_buffers [get_full_name $buffer] 1
+    incr inserted
+  }
+  if {$inserted == 0} {
+    break
+  }
+}
+set hold_worst [worst_slack -min -scene FF]
+foreach corner {SS FF} {
+  set_mode $corner
+  set_case_analysis 0 [get_ports $scan_enable]
+}
+puts $summary [format "hold buffers: %d in %d rounds, setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" \
+  [dict size $hold_buffers] $round [worst_slack -max -scene SS] $hold_worst]
+
+# the hold buffers are placed and their nets routed, with the rest kept
+if {[dict size $hold_buffers] > 0} {
+  set touched [dict create]
+  foreach name [dict keys $hold_buffers] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  remove_fillers
+  global_route -start_incremental
+  place_unlocked $hold_buffers
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  filler_placement $filler_masters
+  global_connect
+  detailed_route -output_drc $report_dir/eco_functional_drc.rpt -droute_end_iter 64 -verbose 1
+}
 detailed_route -check_only -output_drc $report_dir/eco_functional_check.rpt
 set violations 0
 set report [open $report_dir/eco_functional_check.rpt]
@@ -440,6 +512,6 @@ set opens [check_wiring]
 puts $summary "router violations $violations, wiring faults $opens"
 close $summary
 
-write_db $result_dir/routed.odb
-write_def $result_dir/routed.def
+write_db $result_dir/eco.odb
+write_def $result_dir/eco.def
 puts "eco_functional: [llength $new_cells] added, [llength $removed] removed, $violations router violations, $opens wiring faults"
