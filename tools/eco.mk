@@ -40,19 +40,18 @@ $(ECO_SYNTH)/patch.tcl: $(ECO_SYNTH)/changed_registers.txt scripts/eco_patch.py 
 	@head -n 5 $(ECO_SYNTH)/patch_summary.txt
 
 # the functional edit on the released routed database, placement of the new
-# cells, repair, fill and routing of the changed nets
-eco-functional-pasiphae_acl: $(ECO_PNR)/routed.odb
-$(ECO_PNR)/routed.odb: $(TOP_PNR)/final.v $(ECO_SYNTH)/patch.tcl $(TOP_SETTINGS) flow/pasiphae_acl/eco_functional.tcl
+# cells, their repair, fill and routing of the changed nets
+# The stage repairs its own cones, so release 1.0's repair rounds on the
+# extracted routes do not run: they also pad endpoints all over the die that
+# meet hold by a few picoseconds, which the ECO does not touch.
+eco-functional-pasiphae_acl: $(ECO_PNR)/eco.odb
+$(ECO_PNR)/eco.odb: $(TOP_PNR)/final.v $(ECO_SYNTH)/patch.tcl $(TOP_SETTINGS) flow/pasiphae_acl/eco_functional.tcl
 	@mkdir -p $(@D)
 	ECO_START=$(TOP_PNR) ECO_PATCH=$(ECO_SYNTH)/patch.tcl $(ECO_ENV) $(TOP_ROUTE) flow/pasiphae_acl/eco_functional.tcl \
 		> $(@D)/eco_functional.log 2>&1 || { tail -n 30 $(@D)/eco_functional.log; exit 1; }
 	@cat $(@D)/reports/eco_functional_summary.rpt
 
-# release 1.0's repair rounds on the extracted routes, and its final stage
-$(ECO_PNR)/eco.odb: $(ECO_PNR)/routed.odb $(TOP_SETTINGS) flow/pasiphae_acl/eco.tcl
-	$(ECO_ENV) $(TOP_ROUTE) flow/pasiphae_acl/eco.tcl > $(@D)/eco.log 2>&1 || { tail -n 30 $(@D)/eco.log; exit 1; }
-	@cat $(@D)/reports/eco_summary.rpt
-
+# release 1.0's final stage
 eco-final-pasiphae_acl: $(ECO_PNR)/final.v
 $(ECO_PNR)/final.v: $(ECO_PNR)/eco.odb $(TOP_SETTINGS) flow/pasiphae_acl/final.tcl
 	$(ECO_ENV) $(TOP_LAYOUT) flow/pasiphae_acl/final.tcl > $(@D)/final.log 2>&1 || { tail -n 30 $(@D)/final.log; exit 1; }
@@ -81,3 +80,16 @@ $(ECO_PNR)/changed.png: $(ECO_PNR)/final.def flow/pasiphae_acl/eco_picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -threads 4 -exit flow/pasiphae_acl/eco_picture.tcl \
 		> $(ECO_PNR)/changed_picture.log 2>&1 || { tail -n 20 $(ECO_PNR)/changed_picture.log; exit 1; }
 	@test -s $@
+
+# The frozen table's exceptions stand in signoff/pasiphae_acl_eco.frozen.toml,
+# a copy of what scripts/eco_frozen_except.py finds between the released and
+# the ECO's final DEF. The layout's rule holds the two equal.
+ECO_FROZEN := signoff/pasiphae_acl_eco.frozen.toml
+.PHONY: eco-frozen-check
+eco-layout: eco-frozen-check
+$(ECO_PNR)/frozen.toml: $(TOP_PNR)/final.def $(ECO_PNR)/final.def scripts/eco_frozen_except.py
+	python3 scripts/eco_frozen_except.py $(TOP_PNR)/final.def $(ECO_PNR)/final.def $@
+eco-frozen-check: $(ECO_PNR)/frozen.toml
+	@cmp -s $< $(ECO_FROZEN) || { diff $(ECO_FROZEN) $< | head -n 20; \
+		echo "$(ECO_FROZEN) is not the ECO's own list: copy $< there"; exit 1; }
+	@echo "$(ECO_FROZEN) equals the ECO's own list"
