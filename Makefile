@@ -9,8 +9,29 @@ RTL := $(sort $(wildcard rtl/*.sv))
 
 all: synth
 
-include $(filter-out tools/handoff.mk,$(sort $(wildcard tools/*.mk)))
-# The hand-off rules read the layout rules' variables, so they come last.
+# revision 1.1
+# Release 1.0's RTL, bench and model stay as they are. Revision 1.1 is a
+# patch on each, applied to a copy under build/eco, and its layout is an ECO
+# on the released top's routed database.
+ECO_BUILD := build/eco
+ECO_SOURCES := $(ECO_BUILD)/rtl/.patched $(ECO_BUILD)/tb/.patched $(ECO_BUILD)/model/.patched
+ECO_RTL = $(addprefix $(ECO_BUILD)/,$(RTL))
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SOURCES)
+
+$(ECO_BUILD)/rtl/.patched: $(RTL) eco/rtl.patch
+$(ECO_BUILD)/tb/.patched: $(wildcard tb/*) eco/tb.patch
+$(ECO_BUILD)/model/.patched: $(wildcard model/*) eco/model.patch
+$(ECO_SOURCES):
+	rm -rf $(@D) && mkdir -p $(ECO_BUILD) && cp -r $(notdir $(@D)) $(@D)
+	if [ -s eco/$(notdir $(@D)).patch ]; then patch -d $(ECO_BUILD) -p1 --no-backup-if-mismatch < eco/$(notdir $(@D)).patch; fi
+	@touch $@
+
+include $(filter-out tools/eco.mk tools/handoff.mk,$(sort $(wildcard tools/*.mk)))
+# The ECO and hand-off rules read the layout rules' variables, so they come
+# last.
+include $(wildcard tools/eco.mk)
 include $(wildcard tools/handoff.mk)
 
 # sign-off of the constraints before routing
@@ -71,9 +92,11 @@ SIGNOFF_FLAGS ?=
 signoff: signoff-levels
 
 # Each run empties its folder first, so its printed report is moved in after it.
-signoff-levels: layout-set_engine layout-pasiphae_acl
+# Revision 1.1's top runs last, on its own configuration.
+SIGNOFF_CONFIGS := $(LEVELS) pasiphae_acl_eco
+signoff-levels: layout-set_engine layout-pasiphae_acl eco-layout eco-sources
 	@mkdir -p build/signoff
-	@for level in $(LEVELS); do \
+	@for level in $(SIGNOFF_CONFIGS); do \
 		{ signoff run signoff/$$level.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/$$level 2>&1; \
 			echo $$? > build/signoff/$$level.status; } | tee build/signoff/$$level.txt; \
 		status=$$(cat build/signoff/$$level.status); rm -f build/signoff/$$level.status; \
@@ -89,6 +112,7 @@ TARGETS_CHECK := python3 scripts/check_targets.py
 FINAL_STAGE ?= final
 PARTITION_FINAL := build/pnr/set_engine/$(FINAL_STAGE).def
 TOP_FINAL := build/pnr/pasiphae_acl/$(FINAL_STAGE).def
+TOP_SIGNOFF := pasiphae_acl
 PARTITION_ABSTRACT := build/pnr/set_engine/set_engine.lef
 TARGET_CASES := tests/cases/targets
 
@@ -133,7 +157,7 @@ targets-trunk:
 # either way.
 targets-ir:
 	@mkdir -p $(TARGETS_BUILD)/ir
-	@for level in set_engine pasiphae_acl; do \
+	@for level in set_engine $(TOP_SIGNOFF); do \
 		report=build/signoff/$$level/report.json; \
 		if [ -f $$report ] && python3 -c "import json, sys; sys.exit('ir' not in json.load(open('$$report'))['checks'])"; then \
 			echo "drop of $$level from $$report"; cp $$report $(TARGETS_BUILD)/ir/$$level.json; \
@@ -142,7 +166,17 @@ targets-ir:
 			cp $(TARGETS_BUILD)/ir/$$level/report.json $(TARGETS_BUILD)/ir/$$level.json; \
 		fi; \
 	done
-	$(call target_run,ir,ir --partition $(TARGETS_BUILD)/ir/set_engine.json --top $(TARGETS_BUILD)/ir/pasiphae_acl.json)
+	$(call target_run,ir,ir --partition $(TARGETS_BUILD)/ir/set_engine.json --top $(TARGETS_BUILD)/ir/$(TOP_SIGNOFF).json)
+
+# the same targets on revision 1.1's top, with release 1.0's partition
+.PHONY: targets-eco eco-checks
+
+targets-eco: $(ECO_BUILD)/pnr/pasiphae_acl/final.def $(PARTITION_FINAL)
+	@$(MAKE) --no-print-directory targets-hold targets-slvt targets-channels targets-trunk targets-cells targets-ir \
+		TOP_FINAL=$< TOP_SIGNOFF=pasiphae_acl_eco TARGETS_BUILD=$(TARGETS_BUILD)/eco
+
+eco-checks: eco-netlist-checks flat-timing-eco targets-eco
+signoff: eco-checks
 
 # every target check must fail on its bad case, with the figure worked out by hand
 check-targets-bad:
@@ -169,3 +203,4 @@ check-targets-bad:
 		--top $(TARGET_CASES)/ir_missing.json; \
 	expect 1 "40.81 of 45.91 um, 88.89%" trunk --def $(TARGET_CASES)/trunk_bad.def --clock core_clk --layers M5 M6; \
 	exit $$failed
+

@@ -1,4 +1,4 @@
-include = ["signoff/pasiphae_acl.limits.toml", "signoff/pasiphae_acl.bumps.toml"]
+include = ["signoff/pasiphae_acl.limits.toml", "signoff/pasiphae_acl.bumps.toml", "signoff/pasiphae_acl_eco.frozen.toml"]
 design = "eco/design.json"
 
 [files]
