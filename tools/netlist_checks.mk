@@ -20,12 +20,19 @@ RESET_NETLIST_set_engine ?= $(CHECK_NETLIST_set_engine)
 RESET_NETLIST_pasiphae_acl ?= $(CHECK_NETLIST_pasiphae_acl)
 EQUIV_NETLIST_set_engine ?= $(CHECK_NETLIST_set_engine)
 EQUIV_NETLIST_pasiphae_acl ?= $(CHECK_NETLIST_pasiphae_acl)
+EQUIV_SYNTH_set_engine := build/synth/set_engine/synth.v
+EQUIV_SYNTH_pasiphae_acl := build/synth/pasiphae_acl/synth.v
 EQUIV_HINTS_set_engine ?= build/synth/set_engine/stages
 EQUIV_HINTS_pasiphae_acl ?= build/synth/pasiphae_acl/stages
+EQUIV_RTL_set_engine = $(RTL)
+EQUIV_RTL_pasiphae_acl = $(RTL)
 PLACED_DB_set_engine := build/pnr/set_engine/place.odb
 PLACED_DB_pasiphae_acl := build/pnr/pasiphae_acl/placed.odb
 
 # levels
+# A level is named as its top module, apart from revision 1.1's top.
+TOP_set_engine := set_engine
+TOP_pasiphae_acl := pasiphae_acl
 FUNC_CLOCKS_set_engine := core_clk:689.6
 FUNC_CLOCKS_pasiphae_acl := core_clk:689.6 cfg_clk:5000
 SHIFT_CLOCKS_set_engine := core_clk:10000
@@ -48,6 +55,27 @@ EQUIV_CLOCKS_pasiphae_acl := core_clk cfg_clk
 # in both designs, and each block's own check covers its inside.
 EQUIV_TIE_BLOCKS_set_engine :=
 EQUIV_TIE_BLOCKS_pasiphae_acl := set_engine.scan_in=4'b0000
+
+# revision 1.1's top
+# The ECO leaves the chains as release 1.0's placement stitched them, so
+# their report is still that placement's log.
+ECO_LEVEL := pasiphae_acl_eco
+TOP_$(ECO_LEVEL) := pasiphae_acl
+CHECK_NETLIST_$(ECO_LEVEL) ?= $(ECO_BUILD)/pnr/pasiphae_acl/final.v
+RESET_NETLIST_$(ECO_LEVEL) ?= $(CHECK_NETLIST_$(ECO_LEVEL))
+EQUIV_NETLIST_$(ECO_LEVEL) ?= $(CHECK_NETLIST_$(ECO_LEVEL))
+EQUIV_SYNTH_$(ECO_LEVEL) := $(ECO_BUILD)/synth/pasiphae_acl/synth.v
+EQUIV_HINTS_$(ECO_LEVEL) ?= $(ECO_BUILD)/synth/pasiphae_acl/stages
+EQUIV_RTL_$(ECO_LEVEL) = $(ECO_RTL)
+SCAN_REPORT_$(ECO_LEVEL) := $(SCAN_REPORT_pasiphae_acl)
+FUNC_CLOCKS_$(ECO_LEVEL) := $(FUNC_CLOCKS_pasiphae_acl)
+SHIFT_CLOCKS_$(ECO_LEVEL) := $(SHIFT_CLOCKS_pasiphae_acl)
+RESETS_$(ECO_LEVEL) := $(RESETS_pasiphae_acl)
+CONTROLS_$(ECO_LEVEL) := $(CONTROLS_pasiphae_acl)
+EXTRA_CHAINS_$(ECO_LEVEL) := $(EXTRA_CHAINS_pasiphae_acl)
+BLOCKS_$(ECO_LEVEL) := $(BLOCKS_pasiphae_acl)
+EQUIV_CLOCKS_$(ECO_LEVEL) := $(EQUIV_CLOCKS_pasiphae_acl)
+EQUIV_TIE_BLOCKS_$(ECO_LEVEL) := $(EQUIV_TIE_BLOCKS_pasiphae_acl)
 
 .PHONY: netlist-checks scan-shift reset-sim equiv-final scan-shift-bad reset-sim-bad equiv-final-bad netlist-models
 
@@ -91,12 +119,12 @@ scan-shift-$(1): $(NETLIST_MODELS) $$(CHECK_NETLIST_$(1)) $$(foreach block,$$(BL
 	@for file in $$(CHECK_NETLIST_$(1)) $$(foreach block,$$(BLOCKS_$(1)),$$(CHECK_NETLIST_$$(block))) $$(SCAN_REPORT_$(1)); do \
 		test -f "$$$$file" || { echo "scan shift of $(1): no $$$$file"; exit 1; }; done
 	$(NETLIST_PYTHON) scripts/scan_chains.py --netlist $$(CHECK_NETLIST_$(1)) $$(foreach block,$$(BLOCKS_$(1)),$$(CHECK_NETLIST_$$(block))) \
-		--top $(1) --cells $$(NETLIST_CELLS) $$(if $$(SCAN_REPORT_$(1)),--report $$(SCAN_REPORT_$(1))) \
+		--top $$(TOP_$(1)) --cells $$(NETLIST_CELLS) $$(if $$(SCAN_REPORT_$(1)),--report $$(SCAN_REPORT_$(1))) \
 		$$(if $$(EXTRA_CHAINS_$(1)),--extra-chain $$(EXTRA_CHAINS_$(1))) \
 		$$(if $$(BLOCKS_$(1)),--blocks $$(foreach block,$$(BLOCKS_$(1)),$$(block)=$(NETLIST_BUILD)/$$(block)/chains.json)) \
 		--out $(NETLIST_BUILD)/$(1)/chains.json > $(NETLIST_BUILD)/$(1)/chains.log 2>&1; \
 		status=$$$$?; cat $(NETLIST_BUILD)/$(1)/chains.log; test $$$$status -eq 0
-	$(NETLIST_PYTHON) scripts/netlist_bench.py scan --netlist $$(CHECK_NETLIST_$(1)) --top $(1) --clock $$(SHIFT_CLOCKS_$(1)) \
+	$(NETLIST_PYTHON) scripts/netlist_bench.py scan --netlist $$(CHECK_NETLIST_$(1)) --top $$(TOP_$(1)) --clock $$(SHIFT_CLOCKS_$(1)) \
 		--reset $$(RESETS_$(1)) --chains $(NETLIST_BUILD)/$(1)/chains.json --out $(NETLIST_BUILD)/$(1)/scan_tb.sv
 	@printf '%s\n' $$(NETLIST_CELLS) $$(foreach block,$$(BLOCKS_$(1)),$$(CHECK_NETLIST_$$(block))) $$(CHECK_NETLIST_$(1)) \
 		$(NETLIST_BUILD)/$(1)/scan_tb.sv > $(NETLIST_BUILD)/$(1)/scan.f
@@ -109,7 +137,7 @@ reset-sim-$(1): $(NETLIST_MODELS) $$(RESET_NETLIST_$(1)) $$(foreach block,$$(BLO
 	@mkdir -p $(NETLIST_BUILD)/$(1)
 	@for file in $$(RESET_NETLIST_$(1)) $$(foreach block,$$(BLOCKS_$(1)),$$(RESET_NETLIST_$$(block))); do \
 		test -f "$$$$file" || { echo "reset run of $(1): no $$$$file"; exit 1; }; done
-	$(NETLIST_PYTHON) scripts/netlist_bench.py reset --netlist $$(RESET_NETLIST_$(1)) --top $(1) --clock $$(FUNC_CLOCKS_$(1)) \
+	$(NETLIST_PYTHON) scripts/netlist_bench.py reset --netlist $$(RESET_NETLIST_$(1)) --top $$(TOP_$(1)) --clock $$(FUNC_CLOCKS_$(1)) \
 		--reset $$(RESETS_$(1)) --reset-ns 40 --cycles 200 --controls $$(CONTROLS_$(1)) --out $(NETLIST_BUILD)/$(1)/reset_tb.sv
 	@printf '%s\n' $$(NETLIST_CELLS) $$(foreach block,$$(BLOCKS_$(1)),$$(RESET_NETLIST_$$(block))) $$(RESET_NETLIST_$(1)) \
 		$(NETLIST_BUILD)/$(1)/reset_tb.sv > $(NETLIST_BUILD)/$(1)/reset.f
@@ -120,27 +148,30 @@ reset-sim-$(1): $(NETLIST_MODELS) $$(RESET_NETLIST_$(1)) $$(foreach block,$$(BLO
 
 # The checker refuses paths through the build link and inputs in its own
 # folder, so it runs in the level's real folder with its inputs in equiv/.
-equiv-final-$(1): $$(EQUIV_NETLIST_$(1)) build/synth/$(1)/synth.v $(NETLIST_MODELS)
+equiv-final-$(1): $$(EQUIV_NETLIST_$(1)) $$(EQUIV_SYNTH_$(1)) $(NETLIST_MODELS)
 	@test -f "$$(EQUIV_NETLIST_$(1))" || { echo "equivalence of $(1): no netlist $$(EQUIV_NETLIST_$(1))"; exit 1; }
 	@mkdir -p $(NETLIST_BUILD)/$(1)/equiv
-	gatesyn ref --top $(1) $$(addprefix --lib ,$$(NETLIST_LIBS)) $$(addprefix --blackbox ,$$(BLOCKS_$(1))) --remove-port scan_out \
-		--findings $(NETLIST_BUILD)/$(1)/equiv/ref_findings.txt -o $(NETLIST_BUILD)/$(1)/equiv/ref.v $$(RTL) \
+	gatesyn ref --top $$(TOP_$(1)) $$(addprefix --lib ,$$(NETLIST_LIBS)) $$(addprefix --blackbox ,$$(BLOCKS_$(1))) --remove-port scan_out \
+		--findings $(NETLIST_BUILD)/$(1)/equiv/ref_findings.txt -o $(NETLIST_BUILD)/$(1)/equiv/ref.v $$(EQUIV_RTL_$(1)) \
 		> $(NETLIST_BUILD)/$(1)/equiv/ref.log 2>&1 || { tail -n 20 $(NETLIST_BUILD)/$(1)/equiv/ref.log; exit 1; }
 	$$(if $$(EQUIV_TIE_BLOCKS_$(1)),$(NETLIST_PYTHON) scripts/netlist_copy.py --text-only --netlist $(NETLIST_BUILD)/$(1)/equiv/ref.v \
-		--top $(1) --cells $$(NETLIST_CELLS) --tie-block-input $$(foreach item,$$(EQUIV_TIE_BLOCKS_$(1)),"$$(item)") \
+		--top $$(TOP_$(1)) --cells $$(NETLIST_CELLS) --tie-block-input $$(foreach item,$$(EQUIV_TIE_BLOCKS_$(1)),"$$(item)") \
 		--out $(NETLIST_BUILD)/$(1)/equiv/ref_tied.v && mv $(NETLIST_BUILD)/$(1)/equiv/ref_tied.v $(NETLIST_BUILD)/$(1)/equiv/ref.v)
-	$(NETLIST_PYTHON) scripts/netlist_copy.py --netlist $$(EQUIV_NETLIST_$(1)) --top $(1) --cells $$(NETLIST_CELLS) \
+	$(NETLIST_PYTHON) scripts/netlist_copy.py --netlist $$(EQUIV_NETLIST_$(1)) --top $$(TOP_$(1)) --cells $$(NETLIST_CELLS) \
 		--drop-output scan_out scan_out_cfg --tie-input scan_in_cfg=0 --drop-empty-cells \
 		$$(if $$(EQUIV_TIE_BLOCKS_$(1)),--tie-block-input $$(foreach item,$$(EQUIV_TIE_BLOCKS_$(1)),"$$(item)")) \
 		--out $(NETLIST_BUILD)/$(1)/equiv/netlist.v
-	$(NETLIST_PYTHON) tools/netlist_equiv_job.py --top $(1) --folder equiv --clock $$(EQUIV_CLOCKS_$(1)) \
+	$(NETLIST_PYTHON) tools/netlist_equiv_job.py --top $$(TOP_$(1)) --folder equiv --clock $$(EQUIV_CLOCKS_$(1)) \
 		--hints $$(EQUIV_HINTS_$(1)) --out $(NETLIST_BUILD)/$(1)/equiv/job.yaml
 	cd $$$$(realpath $(NETLIST_BUILD)/$(1)) && eqcheck --config equiv/job.yaml > equiv/equiv.log 2>&1 \
 		|| { tail -n 20 equiv/equiv.log; exit 1; }
 	@grep -h 'Verdict' $(NETLIST_BUILD)/$(1)/equiv/equiv.log
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call NETLIST_CHECKS,$(level))))
+$(foreach level,$(LEVELS) $(ECO_LEVEL),$(eval $(call NETLIST_CHECKS,$(level))))
+
+.PHONY: eco-netlist-checks
+eco-netlist-checks: $(addsuffix -$(ECO_LEVEL),scan-shift reset-sim equiv-final)
 
 # bad cases, each a faulty copy of a level's netlist that must fail
 NETLIST_BAD := $(NETLIST_BUILD)/set_engine/bad

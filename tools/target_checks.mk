@@ -18,18 +18,30 @@ flat-timing: $(FLAT_SUMMARIES)
 	@if grep -h "WNS -" $^; then echo "flat timing has negative slack"; exit 1; fi
 
 # setup at SS and hold at FF in each mode
+# $(1) is the mode, $(2) the folder of the results and $(3) the top's layout.
 define FLAT_SESSION
-$(FLAT_BUILD)/$(1)/%/summary.rpt: build/pnr/pasiphae_acl/final.v build/pnr/set_engine/final.v \
-		build/pnr/pasiphae_acl/pasiphae_acl.%.spef build/pnr/set_engine/set_engine.%.spef \
+$(2)/$(1)/%/summary.rpt: $(3)/final.v build/pnr/set_engine/final.v \
+		$(3)/pasiphae_acl.%.spef build/pnr/set_engine/set_engine.%.spef \
 		constraints/pasiphae_acl.$(1).sdc $(FLAT_INPUTS)
 	@mkdir -p $$(@D)
-	FLAT_MODE=$(1) FLAT_CORNER=$$* FLAT_OUT=$$(@D) FLAT_TOP_NETLIST=build/pnr/pasiphae_acl/final.v \
+	FLAT_MODE=$(1) FLAT_CORNER=$$* FLAT_OUT=$$(@D) FLAT_TOP_NETLIST=$(3)/final.v \
 		FLAT_PARTITION_NETLIST=build/pnr/set_engine/final.v \
-		FLAT_PARASITICS="build/pnr/pasiphae_acl/pasiphae_acl.$$*.spef build/pnr/set_engine/set_engine.$$*.spef" \
+		FLAT_PARASITICS="$(3)/pasiphae_acl.$$*.spef build/pnr/set_engine/set_engine.$$*.spef" \
 		$(FLAT_RUN) > $$(@D)/flat.log 2>&1 || { tail -n 30 $$(@D)/flat.log; exit 1; }
 	@cat $$@
 endef
-$(foreach mode,$(FLAT_MODES),$(eval $(call FLAT_SESSION,$(mode))))
+$(foreach mode,$(FLAT_MODES),$(eval $(call FLAT_SESSION,$(mode),$(FLAT_BUILD),build/pnr/pasiphae_acl)))
+
+# revision 1.1's top with release 1.0's partition
+FLAT_ECO_BUILD := build/targets/eco/flat
+FLAT_ECO_SUMMARIES := $(patsubst $(FLAT_BUILD)/%,$(FLAT_ECO_BUILD)/%,$(FLAT_SUMMARIES))
+
+.PHONY: flat-timing-eco
+
+flat-timing-eco: $(FLAT_ECO_SUMMARIES)
+	@if grep -h "WNS -" $^; then echo "flat timing of revision 1.1 has negative slack"; exit 1; fi
+
+$(foreach mode,$(FLAT_MODES),$(eval $(call FLAT_SESSION,$(mode),$(FLAT_ECO_BUILD),$(ECO_BUILD)/pnr/pasiphae_acl)))
 
 # the synthesized netlists without parasitics, which shows that the script
 # reads and links the hierarchy in each mode; its slack is not judged
