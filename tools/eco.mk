@@ -69,17 +69,15 @@ $(ECO_PNR)/pasiphae_acl.gds: $(ECO_PNR)/final.def build/pnr/set_engine/set_engin
 		-rd allow_empty='fakeram.*' -rd out=$@ > $(@D)/gds.log 2>&1 || { tail -n 20 $(@D)/gds.log; exit 1; }
 	@cat $(@D)/gds.log
 
-# pictures, by openroad from the DEF: the whole layout, and the new cells
-# over the released layout
+# pictures: the whole layout by openroad from the DEF, and the cells added
+# and removed over the released layout
 $(ECO_PNR)/routed.png: $(ECO_PNR)/final.def flow/pasiphae_acl/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -threads 4 -exit flow/pasiphae_acl/picture.tcl \
 		> $(ECO_PNR)/routed_picture.log 2>&1 || { tail -n 20 $(ECO_PNR)/routed_picture.log; exit 1; }
 	@test -s $@
 
-$(ECO_PNR)/changed.png: $(ECO_PNR)/final.def flow/pasiphae_acl/eco_picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -threads 4 -exit flow/pasiphae_acl/eco_picture.tcl \
-		> $(ECO_PNR)/changed_picture.log 2>&1 || { tail -n 20 $(ECO_PNR)/changed_picture.log; exit 1; }
-	@test -s $@
+$(ECO_PNR)/changed.png: $(TOP_PNR)/final.def $(ECO_PNR)/final.def scripts/eco_picture.py
+	python3 scripts/eco_picture.py $(TOP_PNR)/final.def $(ECO_PNR)/final.def $@ $(filter-out %tech_1x_201209.lef,$(TOP_LEFS))
 
 # The frozen table's exceptions stand in signoff/pasiphae_acl_eco.frozen.toml,
 # a copy of what scripts/eco_frozen_except.py finds between the released and
