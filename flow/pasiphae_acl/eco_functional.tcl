@@ -441,6 +441,10 @@ foreach corner {SS FF} {
   set_mode $corner
   unset_case_analysis [get_ports $scan_enable]
 }
+set masters_routed [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_routed [$inst getName] [[$inst getMaster] getName]
+}
 set hold_buffers [dict create]
 for {set round 0} {$round < 12} {incr round} {
   set inserted 0
@@ -474,10 +478,25 @@ foreach corner {SS FF} {
 puts $summary [format "hold buffers: %d in %d rounds, setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" \
   [dict size $hold_buffers] $round [worst_slack -max -scene SS] $hold_worst]
 
-# the hold buffers are placed and their nets routed, with the rest kept
-if {[dict size $hold_buffers] > 0} {
+# slew and load on the extracted routes
+# The cones' slew was repaired on estimated wires, which can come out a
+# little shorter than the routes.
+repair_design
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_routed $name] || [dict get $masters_routed $name] ne [[$inst getMaster] getName]} {
+    dict set changed $name 1
+  }
+}
+puts $summary [format "after the repair on the routes: %d cells added or resized, setup WNS %.1f ps at SS" \
+  [dict size $changed] [worst_slack -max -scene SS]]
+
+# the hold buffers and the cells that the repair changed are placed and their
+# nets routed, with the rest kept
+if {[dict size $changed] > 0} {
   set touched [dict create]
-  foreach name [dict keys $hold_buffers] {
+  foreach name [dict keys $changed] {
     foreach iterm [[$block findInst $name] getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -487,7 +506,7 @@ if {[dict size $hold_buffers] > 0} {
   }
   remove_fillers
   global_route -start_incremental
-  place_unlocked $hold_buffers
+  place_unlocked $changed
   foreach name [dict keys $touched] {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
