@@ -47,11 +47,22 @@ early-%: build/synth/%/synth.v
 check: test-model bench coverage equiv-synth early-layout-set_engine early-layout-pasiphae_acl \
 	check-layout check-layout-bad check-arcs-bad
 
-test-model:
+test-model: eco-sources
 	python3 -m pytest -q tests
 
 bench:
 	signoff run signoff/pasiphae_acl.toml -j 4 --only lock,design,bench,mutants --out build/signoff/pasiphae_acl-bench
+
+# revision 1.1's bench on the patched RTL, its ECO's netlist proved equal to
+# the patched RTL, and its constraints on the ECO's DEF
+.PHONY: bench-eco early-eco
+check: bench-eco equiv-final-pasiphae_acl_eco early-eco
+
+bench-eco: eco-sources
+	signoff run signoff/pasiphae_acl_eco.toml -j 4 --only lock,design,bench,mutants --out build/signoff/pasiphae_acl_eco-bench
+
+early-eco: $(ECO_BUILD)/pnr/pasiphae_acl/final.def
+	signoff run signoff/pasiphae_acl_eco.toml --early $< --out $(ECO_BUILD)/pnr/pasiphae_acl/early
 
 # code coverage of the bench at both levels
 # Both levels run even when the first fails, and the target fails if either does.
@@ -61,7 +72,7 @@ coverage:
 	signoff run signoff/pasiphae_acl.toml -j 4 --only coverage --out build/cov/top || status=1; \
 	exit $$status
 
-check-layout: layout-set_engine layout-pasiphae_acl
+check-layout: layout-set_engine layout-pasiphae_acl eco-layout
 	python3 scripts/check_layout_results.py
 
 # the gate must fail on a negative slack that the pending list leaves out

@@ -74,8 +74,8 @@
       "+test=cfg_reset",
       "+test=both_resets",
       "+test=cases",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=1 +steps=240",
+      "+test=revision"
     ]
   },
   "spec": "doc/interface.rst",
