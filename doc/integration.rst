@@ -573,6 +573,85 @@ in ``signoff/pending``. The earlier layouts gave the same picture
 view may be tighter than the top's own timing there. Mode ``shift`` is
 handed off as resolved SDC only.
 
+Revision 1.1
+------------
+
+Revision 1.1 of the block is an ECO of the top on the release 1.0 layout
+(``eco-1``). It changes which hit wins a tie of priority and adds a revision
+field to ``CAPS`` (*Pasiphae-ACL interface specification*, Lookup and
+Registers). The pins, outline, supply grid, bumps, clocks and port budgets
+are those of release 1.0. The partition ``set_engine`` is not changed, and
+its release 1.0 views serve both revisions.
+
+.. list-table:: Differences at the ports and registers
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Revision 1.1
+   * - Result when a set's hit and a hit of the dependent array have equal
+       priority
+     - The set's hit
+     - The dependent array's hit
+   * - ``CAPS[15:8]``, revision
+     - 0
+     - 1
+   * - ``CAPS`` as read, two lanes
+     - 0x2
+     - 0x102
+
+Between hits of two sets with equal priority, the lower index wins in both
+revisions. Software tells the revisions apart by ``CAPS[15:8]``.
+
+``make handoff`` writes the views of the revision 1.1 top to
+``build/handoff/pasiphae_acl_1.1/``, beside those of release 1.0, with the
+same folders and file names as ``build/handoff/pasiphae_acl/``. The
+partition's views are in ``build/handoff/set_engine/`` only. ``MANIFEST.txt``
+gives each file's revision (1.0, 1.1, or both for the partition's files) and
+the verdict of the last whole sign-off run of the configuration that the file
+belongs to, which for revision 1.1 is ``signoff/pasiphae_acl_eco.toml``.
+
+.. list-table:: Views of revision 1.1 under ``build/handoff/pasiphae_acl_1.1/``
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``gds/pasiphae_acl.gds``
+     - Layout of the ECO, merged with the partition's release 1.0 layout
+   * - ``lef/pasiphae_acl.lef``, ``lef/README.txt``
+     - Abstract and pin plan
+   * - ``liberty/pasiphae_acl_SS.lib``, ``pasiphae_acl_TT.lib``,
+       ``pasiphae_acl_FF.lib``
+     - Timing views of mode ``func``, each with the partition's release 1.0
+       view of the same corner inside
+   * - ``netlist/pasiphae_acl.v``, ``netlist/pasiphae_acl_flat.v``
+     - Final netlist, and the same with the partition's module ahead of it
+   * - ``spef/pasiphae_acl.SS.spef``, ``TT``, ``FF``
+     - The layout's extraction at each corner
+   * - ``sdc/pasiphae_acl.func.SS.sdc`` and the other modes and corners,
+       ``sdc/source/``
+     - SDC of modes ``func`` and ``shift`` resolved at each corner, and the
+       source files, which are release 1.0's
+   * - ``liberty_check.txt``
+     - The views' port arcs against the top's own timing
+   * - ``signoff/``
+     - Reports of the last whole sign-off run of revision 1.1, empty while
+       there is none
+
+The views of both revisions name the cell ``pasiphae_acl`` and the libraries
+``pasiphae_acl_SS``, ``pasiphae_acl_TT`` and ``pasiphae_acl_FF``, so a chip
+session must read the views of one revision only.
+
+The abstract of revision 1.1 is byte for byte that of release 1.0
+(``eco-1``, hand-off). Against the top's own timing on the ECO layout, setup
+and hold at the key, register and scan inputs agree within 0.1 ps and the
+late clock to output within 1%. At FF the views' early clock to output is
+5.0 to 11.0 ps earlier than the top's own timing, most at ``res1_tag[13]``,
+as in release 1.0 and for the same cause. The pending entry of the top's FF
+views in ``signoff/pending`` covers both revisions (``eco-1``, hand-off).
+When the views of eco-1 were handed off, revision 1.1 had no whole sign-off
+run, and the manifest says so.
+
 Estimates and open items
 ------------------------
 
