@@ -19,6 +19,26 @@ pasiphae_acl,setup_slack_ns,0.017777
 pasiphae_acl,synth_cells,38523
 pasiphae_acl,timed_endpoints,50948
 pasiphae_acl,wire_length_um,855942
+pasiphae_acl_eco,bench_cycles,3016
+pasiphae_acl_eco,bench_latency_cycles,17
+pasiphae_acl_eco,bench_lookups_per_cycle,2
+pasiphae_acl_eco,bench_rule_write_other_bank_cycles,44
+pasiphae_acl_eco,bench_scrub_pass_idle_cycles,12174
+pasiphae_acl_eco,bench_scrub_pass_load75_cycles,13870
+pasiphae_acl_eco,bench_tree_write_free_slots,2
+pasiphae_acl_eco,cell_area_um2,10701.4
+pasiphae_acl_eco,core_area_um2,223634
+pasiphae_acl_eco,die_area_um2,223634
+pasiphae_acl_eco,excepted_endpoints,352
+pasiphae_acl_eco,exceptions,14
+pasiphae_acl_eco,hold_slack_ns,0.004803
+pasiphae_acl_eco,max_delays_ns,0.6896
+pasiphae_acl_eco,period_ns,0.6896
+pasiphae_acl_eco,power_mw,599.963
+pasiphae_acl_eco,setup_slack_ns,0.008354
+pasiphae_acl_eco,synth_cells,38931
+pasiphae_acl_eco,timed_endpoints,50948
+pasiphae_acl_eco,wire_length_um,875091
 set_engine,bench_cycles,3016
 set_engine,bench_latency_cycles,17
 set_engine,bench_lookups_per_cycle,2

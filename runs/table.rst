@@ -410,3 +410,14 @@ without taps and macros.
      - 0, DRC passed
      - 6,905, 10,672
      - ``release-1.0.rst``
+   * - eco 1
+     - ``pasiphae_acl`` revision 1.1
+     - ECO on the released top to GDS: 643 cells added, 377 removed, 1,767
+       nets rerouted
+     - +9.1 (flow), +8.4 (sign-off)
+     - 0
+     - +8.5 (flow), +4.8 (sign-off)
+     - 9 after the incremental route
+     - 0, DRC passed, SIGNOFF OPEN on the nets_rerouted goal
+     - 10,701
+     - ``eco-1.rst``
