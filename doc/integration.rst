@@ -649,8 +649,9 @@ late clock to output within 1%. At FF the views' early clock to output is
 5.0 to 11.0 ps earlier than the top's own timing, most at ``res1_tag[13]``,
 as in release 1.0 and for the same cause. The pending entry of the top's FF
 views in ``signoff/pending`` covers both revisions (``eco-1``, hand-off).
-When the views of eco-1 were handed off, revision 1.1 had no whole sign-off
-run, and the manifest says so.
+Revision 1.1's whole sign-off run on eco-1 ends SIGNOFF OPEN on one goal
+of the ECO, the count of nets rerouted (``runs/eco-1.rst``), so its views are
+not signed off, and the manifest gives that verdict.
 
 Estimates and open items
 ------------------------
