@@ -254,6 +254,17 @@ ended SIGNOFF OPEN: 29 checks passed and ``goals`` is open on
      - 0 violations on 454 of 2,268 windows
      - 0 violations on 454 of 2,268 windows
 
+The project's own checks on the ECO'd top (``make eco-checks``) pass: the
+scan shift through all nine chains of the top (51,864 flops with the six
+partition copies, 0 wrong bits), the four-state reset simulation (5 control
+output bits known for 200 cycles), the equivalence of the ECO's netlist with
+the patched RTL (EQUIVALENT), flat timing with the partition copies (func
++10.6 ps setup at SS and +4.6 ps hold at FF, shift +276.3 ps and +4.6 ps,
+every loaded net annotated) and the target checks: hold buffers 2.81% of the
+top's cell area, SLVT 15.76%, channels 10.512 um, trunk wire 100% on M6 and
+M7, 6 partitions and 60 SRAM macros, and drop of both levels added 1.462% on
+VDD and 1.468% on VSS.
+
 Hold falls from +10.7 ps to +4.8 ps on a path from a partition's result to a
 new cone, where the stage's own hold repair had left +8.5 ps with the
 layout's extraction: the sign-off's extraction and the partition's FF view
