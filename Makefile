@@ -55,8 +55,8 @@ bench:
 
 # revision 1.1's bench on the patched RTL, its ECO's netlist proved equal to
 # the patched RTL, and its constraints on the ECO's DEF
-.PHONY: bench-eco early-eco
-check: bench-eco equiv-final-pasiphae_acl_eco early-eco
+.PHONY: bench-eco early-eco check-eco-frozen-bad
+check: bench-eco equiv-final-pasiphae_acl_eco early-eco check-eco-frozen-bad
 
 bench-eco: eco-sources
 	signoff run signoff/pasiphae_acl_eco.toml -j 4 --only lock,design,bench,mutants --out build/signoff/pasiphae_acl_eco-bench
@@ -188,6 +188,24 @@ targets-eco: $(ECO_BUILD)/pnr/pasiphae_acl/final.def $(PARTITION_FINAL)
 
 eco-checks: eco-netlist-checks flat-timing-eco targets-eco
 signoff: eco-checks
+
+# The frozen table's exception list of the ECO: the script must find the
+# removed and the placed-again cells of a small case (fill aside), and must
+# fail on a committed list that lacks one of them and on a DEF line it can't read.
+FROZEN_CASES := tests/cases/eco_frozen
+check-eco-frozen-bad:
+	@mkdir -p build/eco-frozen-cases
+	@python3 scripts/eco_frozen_except.py $(FROZEN_CASES)/start.def $(FROZEN_CASES)/final.def \
+		build/eco-frozen-cases/good.toml --against $(FROZEN_CASES)/expected.toml
+	@if python3 scripts/eco_frozen_except.py $(FROZEN_CASES)/start.def $(FROZEN_CASES)/final.def \
+		build/eco-frozen-cases/stale.toml --against $(FROZEN_CASES)/stale.toml > build/eco-frozen-cases/stale.log 2>&1 \
+		|| ! grep -q '^FAIL' build/eco-frozen-cases/stale.log; then \
+		cat build/eco-frozen-cases/stale.log; echo "the frozen list check passed a stale list"; exit 1; fi
+	@if python3 scripts/eco_frozen_except.py $(FROZEN_CASES)/start.def $(FROZEN_CASES)/unread.def \
+		build/eco-frozen-cases/unread.toml > build/eco-frozen-cases/unread.log 2>&1 \
+		|| ! grep -q 'unread component line' build/eco-frozen-cases/unread.log; then \
+		cat build/eco-frozen-cases/unread.log; echo "the frozen list script read a bad DEF line"; exit 1; fi
+	@echo "the frozen list check rejects a stale list and an unread DEF line"
 
 # every target check must fail on its bad case, with the figure worked out by hand
 check-targets-bad:

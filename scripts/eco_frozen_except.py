@@ -5,8 +5,14 @@ Lists the cells of the start that the final layout no longer holds and those
 that it holds at another place or orientation, fill and decap aside, and
 writes them as the except list of a sign-off configuration's [frozen] table.
 
-    eco_frozen_except.py START.def FINAL.def OUT.toml
+    eco_frozen_except.py START.def FINAL.def OUT.toml [--against COMMITTED.toml]
+
+With --against, the list written is also compared with a committed copy, and
+the script exits 1 with the first lines that differ when the two are not the
+same, so that a configuration cannot keep a stale list.
 """
+
+import difflib
 
 import re
 import sys
@@ -40,7 +46,17 @@ def components(path):
 
 
 def main():
-    start_path, final_path, out_path = sys.argv[1:4]
+    arguments = sys.argv[1:]
+    against = None
+    if "--against" in arguments:
+        index = arguments.index("--against")
+        if index + 1 >= len(arguments):
+            sys.exit("error: --against names no file")
+        against = arguments[index + 1]
+        del arguments[index:index + 2]
+    if len(arguments) != 3:
+        sys.exit("usage: eco_frozen_except.py START.def FINAL.def OUT.toml [--against COMMITTED.toml]")
+    start_path, final_path, out_path = arguments
     start = components(start_path)
     final = components(final_path)
     removed = sorted(name for name in start if name not in final and not FILL.match(start[name][0]))
@@ -57,6 +73,17 @@ def main():
     with open(out_path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print(f"frozen exceptions: {len(removed)} removed, {len(moved)} moved")
+    if against is None:
+        return
+    with open(against) as handle:
+        committed = handle.read().splitlines()
+    written = "\n".join(lines).splitlines()
+    if committed != written:
+        difference = list(difflib.unified_diff(committed, written, against, out_path, lineterm=""))
+        print("\n".join(difference[:20]))
+        print(f"FAIL  {against} is not the ECO's own list: copy {out_path} there")
+        sys.exit(1)
+    print(f"PASS  {against} equals the ECO's own list")
 
 
 if __name__ == "__main__":
