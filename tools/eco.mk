@@ -85,9 +85,6 @@ $(ECO_PNR)/changed.png: $(TOP_PNR)/final.def $(ECO_PNR)/final.def scripts/eco_pi
 ECO_FROZEN := signoff/pasiphae_acl_eco.frozen.toml
 .PHONY: eco-frozen-check
 eco-layout: eco-frozen-check
-$(ECO_PNR)/frozen.toml: $(TOP_PNR)/final.def $(ECO_PNR)/final.def scripts/eco_frozen_except.py
-	python3 scripts/eco_frozen_except.py $(TOP_PNR)/final.def $(ECO_PNR)/final.def $@
-eco-frozen-check: $(ECO_PNR)/frozen.toml
-	@cmp -s $< $(ECO_FROZEN) || { diff $(ECO_FROZEN) $< | head -n 20; \
-		echo "$(ECO_FROZEN) is not the ECO's own list: copy $< there"; exit 1; }
-	@echo "$(ECO_FROZEN) equals the ECO's own list"
+eco-frozen-check: $(TOP_PNR)/final.def $(ECO_PNR)/final.def scripts/eco_frozen_except.py
+	python3 scripts/eco_frozen_except.py $(TOP_PNR)/final.def $(ECO_PNR)/final.def $(ECO_PNR)/frozen.toml \
+		--against $(ECO_FROZEN)
