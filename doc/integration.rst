@@ -650,8 +650,10 @@ late clock to output within 1%. At FF the views' early clock to output is
 as in release 1.0 and for the same cause. The pending entry of the top's FF
 views in ``signoff/pending`` covers both revisions (``eco-1``, hand-off).
 Revision 1.1's whole sign-off run on eco-1 ends SIGNOFF OPEN on one goal
-of the ECO, the count of nets rerouted (``runs/eco-1.rst``), so its views are
-not signed off, and the manifest gives that verdict.
+of the ECO, the count of nets rerouted (``runs/eco-1.rst``), and the release
+run of release 1.1 ends SIGNOFF FAIL on that goal alone with the release bars
+(``release-1.1``), so its views are not signed off, and the manifest gives
+that verdict.
 
 Estimates and open items
 ------------------------

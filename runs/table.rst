@@ -421,3 +421,14 @@ without taps and macros.
      - 0, DRC passed, SIGNOFF OPEN on the nets_rerouted goal
      - 10,701
      - ``eco-1.rst``
+   * - release 1.1
+     - both, and ``pasiphae_acl`` revision 1.1
+     - whole sign-off of the three configurations with release bars: PASS at
+       both release 1.0 levels, FAIL on the ECO's nets_rerouted goal alone
+     - +21.5, +8.4, +8.4 (sign-off)
+     - 0
+     - +5.4, +10.7, +4.8 (sign-off)
+     - 102 places (1.0), 9 after the incremental route (1.1)
+     - 0, DRC passed at all three
+     - 6,905, 10,672, 10,701
+     - ``release-1.1.rst``
