@@ -1,5 +1,5 @@
-# hand-off views of both levels and of revision 1.1's top, collected under
-# build/handoff with a manifest
+# hand-off views of both levels, collected under build/handoff with a
+# manifest
 # The partition's abstract and timing views come from layout_set_engine.mk.
 # The top's abstract and timing views, the resolved SDC of each level, mode
 # and corner and the port timing that the views are compared with are laypnr
@@ -168,113 +168,12 @@ handoff-signoff:
 		done; \
 	done
 
-# revision 1.1 of the top
-# The ECO keeps release 1.0's supply grid, outline, pins and bumps, so its
-# abstract is written as release 1.0's is, from the ECO's final database and
-# release 1.0's bump files. Its timing views, resolved SDC and port timing
-# are the same sessions with the ECO's results folder. The partition's views
-# of release 1.0 serve both revisions.
-ECO_HANDOFF := $(HANDOFF)/pasiphae_acl_1.1
-ECO_ARCS := build/targets/eco/arcs
-
-.PHONY: views-eco check-arcs-eco handoff-signoff-eco
-
-views-eco: $(ECO_PNR)/pasiphae_acl.lef $(ECO_PNR)/README.txt \
-	$(foreach corner,$(HANDOFF_CORNERS),$(ECO_PNR)/pasiphae_acl_$(corner).lib)
-
-$(ECO_PNR)/pasiphae_acl_%.lib: $(ECO_PNR)/final.odb $(ECO_PNR)/pasiphae_acl.%.spef $(SET_ENGINE_PNR)/set_engine_%.lib \
-		$(TOP_PARTITION_LEF) $(TOP_VIEW_SDC) constraints/pasiphae_acl.scan_ports.sdc constraints/longlife.sdc \
-		$(TOP_SETTINGS) flow/handoff/read_routed.tcl flow/pasiphae_acl/views.tcl
-	VIEW_CORNER=$* VIEW_SDC=$(TOP_VIEW_SDC) $(ECO_ENV) $(HANDOFF_LAYOUT) flow/pasiphae_acl/views.tcl \
-		> $(ECO_PNR)/views_$*.log 2>&1 || { tail -n 30 $(ECO_PNR)/views_$*.log; exit 1; }
-	@test -s $@
-
-ECO_BUMPS := $(addprefix $(ECO_PNR)/,bumps_VDD.vsrc bumps_VSS.vsrc power_sources.toml)
-$(ECO_BUMPS): $(ECO_PNR)/%: $(TOP_PNR)/%
-	cp $< $@
-
-$(ECO_PNR)/pasiphae_acl.lef: $(ECO_PNR)/final.odb $(ECO_BUMPS) $(TOP_PARTITION_LEF) $(TOP_SETTINGS) \
-		flow/pasiphae_acl/abstract.tcl
-	$(ECO_ENV) $(HANDOFF_LAYOUT) flow/pasiphae_acl/abstract.tcl > $(ECO_PNR)/abstract.log 2>&1 \
-		|| { tail -n 30 $(ECO_PNR)/abstract.log; exit 1; }
-	@grep -h "^abstract:" $(ECO_PNR)/abstract.log
-$(ECO_PNR)/README.txt: $(ECO_PNR)/pasiphae_acl.lef ;
-
-define resolved_sdc_eco
-$(ECO_PNR)/sdc/pasiphae_acl.$(1).$(2).sdc: $(ECO_PNR)/final.odb $(ECO_PNR)/pasiphae_acl.$(2).spef \
-		$(HANDOFF_SDC_pasiphae_acl_$(1)) constraints/longlife.sdc $(call HANDOFF_PARTITION_pasiphae_acl,$(2)) \
-		flow/pasiphae_acl/settings.tcl flow/handoff/read_routed.tcl flow/handoff/resolved_sdc.tcl
-	@mkdir -p $$(@D)
-	SDC_LEVEL=pasiphae_acl SDC_CORNER=$(2) SDC_DATABASE=$(ECO_PNR)/final.odb SDC_FILES="$(HANDOFF_SDC_pasiphae_acl_$(1))" \
-		SDC_OUT=$$@ $(ECO_ENV) $(HANDOFF_LAYOUT) flow/handoff/resolved_sdc.tcl > $$(@D)/pasiphae_acl.$(1).$(2).log 2>&1 \
-		|| { tail -n 30 $$(@D)/pasiphae_acl.$(1).$(2).log; exit 1; }
-	@test -s $$@
-endef
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call resolved_sdc_eco,$(mode),$(corner)))))
-
-# port timing of the 1.1 top, compared together with the partition's cases,
-# which mark the top's paths through a partition pin as estimates where the
-# partition's own figure for that pin is one
-define arc_timing_eco
-$(ECO_ARCS)/pasiphae_acl_$(1).tsv: $(ECO_PNR)/final.odb $(ECO_PNR)/pasiphae_acl.$(1).spef $(ARC_SDC_pasiphae_acl) \
-		constraints/longlife.sdc $(call HANDOFF_PARTITION_pasiphae_acl,$(1)) flow/pasiphae_acl/settings.tcl \
-		flow/handoff/read_routed.tcl scripts/arc_timing.tcl
-	@mkdir -p $$(@D)
-	ARC_LEVEL=pasiphae_acl ARC_CORNER=$(1) ARC_DATABASE=$(ECO_PNR)/final.odb ARC_SDC="$(ARC_SDC_pasiphae_acl)" ARC_OUT=$$@ \
-		$(ECO_ENV) $(HANDOFF_LAYOUT) scripts/arc_timing.tcl > $(ECO_ARCS)/pasiphae_acl_$(1).log 2>&1 \
-		|| { tail -n 30 $(ECO_ARCS)/pasiphae_acl_$(1).log; exit 1; }
-ECO_ARC_CASES += --case set_engine $(1) $(call ARC_VIEW_set_engine,$(1)) $(ARCS_BUILD)/set_engine_$(1).tsv \
-	--case pasiphae_acl $(1) $(ECO_PNR)/pasiphae_acl_$(1).lib $(ECO_ARCS)/pasiphae_acl_$(1).tsv
-ECO_ARC_INPUTS += $(call ARC_VIEW_set_engine,$(1)) $(ARCS_BUILD)/set_engine_$(1).tsv \
-	$(ECO_PNR)/pasiphae_acl_$(1).lib $(ECO_ARCS)/pasiphae_acl_$(1).tsv
-endef
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call arc_timing_eco,$(corner))))
-
-# compare_arcs.py keys its pending rows by level, so the rows of
-# pasiphae_acl cover both revisions of the top.
-check-arcs-eco: $(ECO_ARCS)/report.txt
-$(ECO_ARCS)/report.txt: $(ECO_ARC_INPUTS) $(VIEWS_SETTINGS) scripts/compare_arcs.py signoff/pending
-	@python3 scripts/compare_arcs.py $(ECO_ARC_CASES) > $@.part 2>&1; status=$$?; cat $@.part; \
-		if [ $$status -ne 0 ]; then echo "revision 1.1's views disagree with its top's timing, see $@.part"; exit $$status; fi; \
-		mv $@.part $@
-
-# collection of revision 1.1
-$(call handoff_file,$(ECO_PNR)/pasiphae_acl.gds,pasiphae_acl_1.1/gds/pasiphae_acl.gds)
-$(call handoff_file,$(ECO_PNR)/pasiphae_acl.lef,pasiphae_acl_1.1/lef/pasiphae_acl.lef)
-$(call handoff_file,$(ECO_PNR)/README.txt,pasiphae_acl_1.1/lef/README.txt)
-$(call handoff_file,$(ECO_PNR)/final.v,pasiphae_acl_1.1/netlist/pasiphae_acl.v)
-$(foreach corner,$(HANDOFF_CORNERS),\
-	$(call handoff_file,$(ECO_PNR)/pasiphae_acl_$(corner).lib,pasiphae_acl_1.1/liberty/pasiphae_acl_$(corner).lib)\
-	$(call handoff_file,$(ECO_PNR)/pasiphae_acl.$(corner).spef,pasiphae_acl_1.1/spef/pasiphae_acl.$(corner).spef)\
-	$(foreach mode,$(HANDOFF_MODES),\
-		$(call handoff_file,$(ECO_PNR)/sdc/pasiphae_acl.$(mode).$(corner).sdc,pasiphae_acl_1.1/sdc/pasiphae_acl.$(mode).$(corner).sdc)))
-$(foreach sdc,pasiphae_acl.func pasiphae_acl.shift pasiphae_acl.scan_ports longlife,\
-	$(call handoff_file,constraints/$(sdc).sdc,pasiphae_acl_1.1/sdc/source/$(sdc).sdc))
-$(call handoff_file,$(ECO_ARCS)/report.txt,pasiphae_acl_1.1/liberty_check.txt)
-
-HANDOFF_FILES += $(ECO_HANDOFF)/netlist/pasiphae_acl_flat.v
-$(ECO_HANDOFF)/netlist/pasiphae_acl_flat.v: $(SET_ENGINE_PNR)/final.v $(ECO_PNR)/final.v
-	@mkdir -p $(@D)
-	cat $^ > $@.part
-	@modules=$$(grep -h '^module ' $@.part | awk '{print $$2}' | sort | uniq -d); \
-		if [ -n "$$modules" ]; then echo "modules defined twice: $$modules"; rm -f $@.part; exit 1; fi
-	@mv $@.part $@
-
-# sign-off reports of revision 1.1's own configuration
-handoff-signoff-eco:
-	@mkdir -p $(ECO_HANDOFF)/signoff
-	@for file in report.json report.txt $(foreach corner,$(HANDOFF_CORNERS),parasitics/$(corner).spef); do \
-		source=build/signoff/pasiphae_acl_eco/$$file; target=$(ECO_HANDOFF)/signoff/$$(basename $$file); \
-		if [ ! -f $$source ]; then rm -f $$target; \
-		elif ! cmp -s $$source $$target; then cp $$source $$target; fi; \
-	done
-
 # The manifest is written again on every run, because the checkout and the
 # sign-off reports can change without a file here changing. Each part of the
 # folder is given with its revisions and the sign-off configurations whose
 # verdict it carries.
-HANDOFF_PARTS := --part set_engine 1.0,1.1 set_engine --part pasiphae_acl 1.0 pasiphae_acl \
-	--part liberty_check.txt 1.0 set_engine,pasiphae_acl --part pasiphae_acl_1.1 1.1 pasiphae_acl_eco
+HANDOFF_PARTS := --part set_engine 1.0,1.1,1.1.1 set_engine --part pasiphae_acl 1.1.1 pasiphae_acl \
+	--part liberty_check.txt 1.1.1 set_engine,pasiphae_acl
 .PHONY: $(HANDOFF)/MANIFEST.txt
-$(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) handoff-signoff handoff-signoff-eco
+$(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) handoff-signoff
 	python3 scripts/handoff_manifest.py --root $(HANDOFF) --signoff build/signoff $(HANDOFF_PARTS)

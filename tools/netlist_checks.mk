@@ -25,12 +25,11 @@ EQUIV_SYNTH_pasiphae_acl := build/synth/pasiphae_acl/synth.v
 EQUIV_HINTS_set_engine ?= build/synth/set_engine/stages
 EQUIV_HINTS_pasiphae_acl ?= build/synth/pasiphae_acl/stages
 EQUIV_RTL_set_engine = $(RTL)
-EQUIV_RTL_pasiphae_acl = $(RTL)
+EQUIV_RTL_pasiphae_acl = $(REV_RTL)
 PLACED_DB_set_engine := build/pnr/set_engine/place.odb
 PLACED_DB_pasiphae_acl := build/pnr/pasiphae_acl/placed.odb
 
 # levels
-# A level is named as its top module, apart from revision 1.1's top.
 TOP_set_engine := set_engine
 TOP_pasiphae_acl := pasiphae_acl
 FUNC_CLOCKS_set_engine := core_clk:689.6
@@ -55,27 +54,6 @@ EQUIV_CLOCKS_pasiphae_acl := core_clk cfg_clk
 # in both designs, and each block's own check covers its inside.
 EQUIV_TIE_BLOCKS_set_engine :=
 EQUIV_TIE_BLOCKS_pasiphae_acl := set_engine.scan_in=4'b0000
-
-# revision 1.1's top
-# The ECO leaves the chains as release 1.0's placement stitched them, so
-# their report is still that placement's log.
-ECO_LEVEL := pasiphae_acl_eco
-TOP_$(ECO_LEVEL) := pasiphae_acl
-CHECK_NETLIST_$(ECO_LEVEL) ?= $(ECO_BUILD)/pnr/pasiphae_acl/final.v
-RESET_NETLIST_$(ECO_LEVEL) ?= $(CHECK_NETLIST_$(ECO_LEVEL))
-EQUIV_NETLIST_$(ECO_LEVEL) ?= $(CHECK_NETLIST_$(ECO_LEVEL))
-EQUIV_SYNTH_$(ECO_LEVEL) := $(ECO_BUILD)/synth/pasiphae_acl/synth.v
-EQUIV_HINTS_$(ECO_LEVEL) ?= $(ECO_BUILD)/synth/pasiphae_acl/stages
-EQUIV_RTL_$(ECO_LEVEL) = $(ECO_RTL)
-SCAN_REPORT_$(ECO_LEVEL) := $(SCAN_REPORT_pasiphae_acl)
-FUNC_CLOCKS_$(ECO_LEVEL) := $(FUNC_CLOCKS_pasiphae_acl)
-SHIFT_CLOCKS_$(ECO_LEVEL) := $(SHIFT_CLOCKS_pasiphae_acl)
-RESETS_$(ECO_LEVEL) := $(RESETS_pasiphae_acl)
-CONTROLS_$(ECO_LEVEL) := $(CONTROLS_pasiphae_acl)
-EXTRA_CHAINS_$(ECO_LEVEL) := $(EXTRA_CHAINS_pasiphae_acl)
-BLOCKS_$(ECO_LEVEL) := $(BLOCKS_pasiphae_acl)
-EQUIV_CLOCKS_$(ECO_LEVEL) := $(EQUIV_CLOCKS_pasiphae_acl)
-EQUIV_TIE_BLOCKS_$(ECO_LEVEL) := $(EQUIV_TIE_BLOCKS_pasiphae_acl)
 
 .PHONY: netlist-checks scan-shift reset-sim equiv-final scan-shift-bad reset-sim-bad equiv-final-bad netlist-models
 
@@ -168,10 +146,7 @@ equiv-final-$(1): $$(EQUIV_NETLIST_$(1)) $$(EQUIV_SYNTH_$(1)) $(NETLIST_MODELS)
 	@grep -h 'Verdict' $(NETLIST_BUILD)/$(1)/equiv/equiv.log
 endef
 
-$(foreach level,$(LEVELS) $(ECO_LEVEL),$(eval $(call NETLIST_CHECKS,$(level))))
-
-.PHONY: eco-netlist-checks
-eco-netlist-checks: $(addsuffix -$(ECO_LEVEL),scan-shift reset-sim equiv-final)
+$(foreach level,$(LEVELS),$(eval $(call NETLIST_CHECKS,$(level))))
 
 # bad cases, each a faulty copy of a level's netlist that must fail
 NETLIST_BAD := $(NETLIST_BUILD)/set_engine/bad

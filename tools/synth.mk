@@ -13,10 +13,17 @@ synth: $(addprefix synth-,$(LEVELS))
 
 synth-%: build/synth/%/synth.v ;
 
-build/synth/%/synth.v: tools/synth.tcl constraints/%.func.sdc constraints/longlife.sdc $(RTL) $(VIEWS_SETTINGS)
+# The partition comes from rtl/ and the top from the patched copies.
+SYNTH_RTL_set_engine = $(RTL)
+SYNTH_RTL_pasiphae_acl = $(REV_RTL)
+SYNTH_SOURCES_set_engine = $(RTL)
+SYNTH_SOURCES_pasiphae_acl = $(REV_BUILD)/rtl/.patched
+
+.SECONDEXPANSION:
+build/synth/%/synth.v: tools/synth.tcl constraints/%.func.sdc constraints/longlife.sdc $$(SYNTH_SOURCES_$$*) $(VIEWS_SETTINGS)
 	@mkdir -p $(@D)
 	rm -f $(@D)/run.json
-	gatesyn --run-record $(@D)/run.json tools/synth.tcl $* $(@D) $(RTL) > $(@D)/synth.log 2>&1 || { tail -n 40 $(@D)/synth.log; exit 1; }
+	gatesyn --run-record $(@D)/run.json tools/synth.tcl $* $(@D) $(SYNTH_RTL_$*) > $(@D)/synth.log 2>&1 || { tail -n 40 $(@D)/synth.log; exit 1; }
 	@if grep -h "SDC-002" $(@D)/synth.log; then rm -f $@; exit 1; fi
 	@grep -h "FLOW-040" $(@D)/synth.log
 	@cat $(@D)/counts.txt

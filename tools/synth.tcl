@@ -54,6 +54,24 @@ report_checks -path_count 50 -format end > $out/endpoints.txt
 report_checks -path_count 10 > $out/paths.txt
 write_netlist $out/synth.v
 
+# The partition is hardened once, with its default of two lanes, and the
+# netlist's readers take no parameters, so its instances lose the value that
+# the top passes. Any other value has no partition to place and stops here.
+if {$level eq "pasiphae_acl"} {
+    set fh [open $out/synth.v]
+    set netlist [read $fh]
+    close $fh
+    set hardened "set_engine #(.LANES(32'sh00000002)) "
+    set stripped [string map [list $hardened "set_engine "] $netlist]
+    if {[regexp {set_engine\s*#\([^)]*\)} $stripped other]} {
+        file delete $out/synth.v
+        error "a partition instance is given $other, but the partition is hardened with two lanes"
+    }
+    set fh [open $out/synth.v w]
+    puts -nonewline $fh $stripped
+    close $fh
+}
+
 # reference and job for the equivalence check
 # The checker runs in the real folder above OUT_DIR and refuses inputs in its
 # own folder, so the job names them one folder down.

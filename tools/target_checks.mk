@@ -32,17 +32,6 @@ $(2)/$(1)/%/summary.rpt: $(3)/final.v build/pnr/set_engine/final.v \
 endef
 $(foreach mode,$(FLAT_MODES),$(eval $(call FLAT_SESSION,$(mode),$(FLAT_BUILD),build/pnr/pasiphae_acl)))
 
-# revision 1.1's top with release 1.0's partition
-FLAT_ECO_BUILD := build/targets/eco/flat
-FLAT_ECO_SUMMARIES := $(patsubst $(FLAT_BUILD)/%,$(FLAT_ECO_BUILD)/%,$(FLAT_SUMMARIES))
-
-.PHONY: flat-timing-eco
-
-flat-timing-eco: $(FLAT_ECO_SUMMARIES)
-	@if grep -h "WNS -" $^; then echo "flat timing of revision 1.1 has negative slack"; exit 1; fi
-
-$(foreach mode,$(FLAT_MODES),$(eval $(call FLAT_SESSION,$(mode),$(FLAT_ECO_BUILD),$(ECO_BUILD)/pnr/pasiphae_acl)))
-
 # the synthesized netlists without parasitics, which shows that the script
 # reads and links the hierarchy in each mode; its slack is not judged
 flat-timing-dry: build/synth/pasiphae_acl/synth.v build/synth/set_engine/synth.v $(FLAT_INPUTS) \
