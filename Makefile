@@ -9,29 +9,31 @@ RTL := $(sort $(wildcard rtl/*.sv))
 
 all: synth
 
-# revision 1.1
-# Release 1.0's RTL, bench and model stay as they are. Revision 1.1 is a
-# patch on each, applied to a copy under build/eco, and its layout is an ECO
-# on the released top's routed database.
-ECO_BUILD := build/eco
-ECO_SOURCES := $(ECO_BUILD)/rtl/.patched $(ECO_BUILD)/tb/.patched $(ECO_BUILD)/model/.patched
-ECO_RTL = $(addprefix $(ECO_BUILD)/,$(RTL))
+# the top's sources
+# Release 1.0's RTL, bench and model stay as they are. The top is built from
+# copies under build/revision with revision 1.1's patches (eco/) and then the
+# fixes (fixes/) applied. The partition is built from rtl/ as it stands.
+REV_BUILD := build/revision
+REV_SOURCES := $(REV_BUILD)/rtl/.patched $(REV_BUILD)/tb/.patched $(REV_BUILD)/model/.patched
+REV_RTL = $(addprefix $(REV_BUILD)/,$(RTL))
 
-.PHONY: eco-sources
-eco-sources: $(ECO_SOURCES)
+.PHONY: revision-sources
+revision-sources: $(REV_SOURCES)
 
-$(ECO_BUILD)/rtl/.patched: $(RTL) eco/rtl.patch
-$(ECO_BUILD)/tb/.patched: $(wildcard tb/*) eco/tb.patch
-$(ECO_BUILD)/model/.patched: $(wildcard model/*) eco/model.patch
-$(ECO_SOURCES):
-	rm -rf $(@D) && mkdir -p $(ECO_BUILD) && cp -r $(notdir $(@D)) $(@D)
-	if [ -s eco/$(notdir $(@D)).patch ]; then patch -d $(ECO_BUILD) -p1 --no-backup-if-mismatch < eco/$(notdir $(@D)).patch; fi
+$(REV_BUILD)/rtl/.patched: $(RTL) eco/rtl.patch fixes/rtl.patch
+$(REV_BUILD)/tb/.patched: $(wildcard tb/*) eco/tb.patch $(wildcard fixes/tb.patch)
+$(REV_BUILD)/model/.patched: $(wildcard model/*) eco/model.patch $(wildcard fixes/model.patch)
+$(REV_SOURCES):
+	rm -rf $(@D) && mkdir -p $(REV_BUILD) && cp -r $(notdir $(@D)) $(@D)
+	for patch in $(wildcard eco/$(notdir $(@D)).patch fixes/$(notdir $(@D)).patch); do \
+		patch -d $(REV_BUILD) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
 	@touch $@
 
+# tools/eco.mk holds revision 1.1's ECO on release 1.0's top, which runs at
+# the commit of release 1.1 and is not part of this build.
 include $(filter-out tools/eco.mk tools/handoff.mk,$(sort $(wildcard tools/*.mk)))
-# The ECO and hand-off rules read the layout rules' variables, so they come
-# last.
-include $(wildcard tools/eco.mk)
+# The hand-off rules read the layout rules' variables, so they come last.
 include $(wildcard tools/handoff.mk)
 
 # sign-off of the constraints before routing
@@ -47,32 +49,95 @@ early-%: build/synth/%/synth.v
 check: test-model bench coverage equiv-synth early-layout-set_engine early-layout-pasiphae_acl \
 	check-layout check-layout-bad check-arcs-bad
 
-test-model: eco-sources
+test-model: revision-sources
 	python3 -m pytest -q tests
 
-bench:
+bench: revision-sources
 	signoff run signoff/pasiphae_acl.toml -j 4 --only lock,design,bench,mutants --out build/signoff/pasiphae_acl-bench
 
-# revision 1.1's bench on the patched RTL, its ECO's netlist proved equal to
-# the patched RTL, and its constraints on the ECO's DEF
-.PHONY: bench-eco early-eco check-eco-frozen-bad
-check: bench-eco equiv-final-pasiphae_acl_eco early-eco check-eco-frozen-bad
+# the bench with one lane
+# Sign-off runs the bench with the top's default of two lanes. This builds it
+# again with BENCH_ONE_LANE defined, which gives the top one lane, and runs
+# the tests that mean something with one lane: those that drive or read lane
+# 1's tables are left out. The kit's model of the clock-gate cell is read
+# where it lies. The bench's tasks compile as one large function, which the
+# C++ compiler takes minutes to optimise, so it builds without optimisation.
+ONE_LANE_BUILD := build/bench/one_lane
+ONE_LANE_TESTS := scrub_status workload registers padding cases core_reset cfg_reset both_resets \
+	"random +seed=1 +steps=240" revision
+ONE_LANE_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 
-bench-eco: eco-sources
-	signoff run signoff/pasiphae_acl_eco.toml -j 4 --only lock,design,bench,mutants --out build/signoff/pasiphae_acl_eco-bench
+.PHONY: bench-one-lane
+check: bench-one-lane
 
-early-eco: $(ECO_BUILD)/pnr/pasiphae_acl/final.def
-	signoff run signoff/pasiphae_acl_eco.toml --early $< --out $(ECO_BUILD)/pnr/pasiphae_acl/early
+$(ONE_LANE_BUILD)/bench: $(REV_SOURCES) design.json
+	@mkdir -p $(@D)
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -DBENCH_ONE_LANE --top-module pasiphae_acl_tb \
+		-I$(REV_BUILD)/tb -j 4 --build-jobs 4 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" -Mdir $(@D)/obj -o ../bench \
+		$(REV_RTL) $(sort $(wildcard macros/*.sv)) $(ONE_LANE_CELLS) $(BENCH_FILES) > $(@D)/build.log 2>&1 \
+		|| { tail -n 30 $(@D)/build.log; exit 1; }
+
+bench-one-lane: $(ONE_LANE_BUILD)/bench
+	@failed=0; for test in $(ONE_LANE_TESTS); do \
+		log=$(ONE_LANE_BUILD)/$$(echo $$test | tr ' =+' '_._').log; \
+		timeout 300 $(ONE_LANE_BUILD)/bench +test=$$test +period_ns=0.68965 > $$log 2>&1; status=$$?; \
+		last=$$(grep -v '^- ' $$log | tail -n 1); \
+		if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q "BENCH FAIL" $$log; then \
+			tail -n 5 $$log; echo "FAIL  one lane: $$test (exit $$status)"; failed=1; \
+		else echo "PASS  one lane: $$test"; fi; \
+	done; exit $$failed
+
+# the tests of the fixes on the RTL without them
+# Revision 1.1's RTL as it was before the fixes runs the patched bench, and
+# each test of a fix must fail there with its own message: a core reset
+# that acknowledges a request raised in it and drops the lanes' results at
+# the edge that samples it, a register port reset that drops reg_ack at the
+# edge that samples it, and one lane that counts no scrub events.
+BEFORE_BUILD := build/bench/before_fixes
+BEFORE_RTL = $(addprefix $(BEFORE_BUILD)/,$(RTL))
+BEFORE_CASES := \
+	"core_reset" "request raised in the core reset acknowledged" \
+	"core_reset" "at the edge that samples the core reset" \
+	"cfg_reset" "at the edge that samples the register port reset" \
+	"one_lane scrub_status" "scrub pass: CORRECTED_COUNT 0, expected 1"
+
+.PHONY: bench-before-fixes
+check: bench-before-fixes
+
+$(BEFORE_BUILD)/rtl/.patched: $(RTL) eco/rtl.patch
+	rm -rf $(@D) && mkdir -p $(@D) && cp rtl/*.sv $(@D)
+	patch -d $(BEFORE_BUILD) -p1 --no-backup-if-mismatch < eco/rtl.patch
+	@touch $@
+
+$(BEFORE_BUILD)/two_lanes/bench $(BEFORE_BUILD)/one_lane/bench: $(BEFORE_BUILD)/%/bench: $(BEFORE_BUILD)/rtl/.patched \
+		$(REV_BUILD)/tb/.patched design.json
+	@mkdir -p $(@D)
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps $(if $(filter one_lane,$*),-DBENCH_ONE_LANE) \
+		--top-module pasiphae_acl_tb -I$(REV_BUILD)/tb -j 4 --build-jobs 4 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" \
+		-Mdir $(@D)/obj -o ../bench $(BEFORE_RTL) $(sort $(wildcard macros/*.sv)) $(ONE_LANE_CELLS) $(BENCH_FILES) \
+		> $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }
+
+bench-before-fixes: $(BEFORE_BUILD)/two_lanes/bench $(BEFORE_BUILD)/one_lane/bench
+	@rm -f $(BEFORE_BUILD)/*/*.log; failed=0; set -- $(BEFORE_CASES); while [ $$# -gt 1 ]; do \
+		run=$$1; message=$$2; shift 2; \
+		case $$run in one_lane*) bench=one_lane; test=$${run#one_lane }; ;; *) bench=two_lanes; test=$$run; ;; esac; \
+		log=$(BEFORE_BUILD)/$$bench/$$test.log; \
+		[ -f $$log ] || timeout 300 $(BEFORE_BUILD)/$$bench/bench +test=$$test +period_ns=0.68965 > $$log 2>&1; \
+		if grep -v '^- ' $$log | tail -n 1 | grep -qx "BENCH PASS" || ! grep -qF "$$message" $$log; then \
+			tail -n 5 $$log; echo "FAIL  $$test with $$bench did not fail with '$$message' without the fixes"; failed=1; \
+		else echo "the $$test test with $$bench fails without the fixes: $$(grep -m1 -F "$$message" $$log | cut -c1-150)"; fi; \
+	done; exit $$failed
 
 # code coverage of the bench at both levels
 # Both levels run even when the first fails, and the target fails if either does.
-coverage:
+coverage: revision-sources
 	status=0; \
 	signoff run signoff/set_engine.toml -j 4 --only coverage --out build/cov/set_engine || status=1; \
 	signoff run signoff/pasiphae_acl.toml -j 4 --only coverage --out build/cov/top || status=1; \
 	exit $$status
 
-check-layout: layout-set_engine layout-pasiphae_acl eco-layout
+check-layout: layout-set_engine layout-pasiphae_acl
 	python3 scripts/check_layout_results.py
 
 # the gate must fail on a negative slack that the pending list leaves out
@@ -103,9 +168,8 @@ SIGNOFF_FLAGS ?=
 signoff: signoff-levels
 
 # Each run empties its folder first, so its printed report is moved in after it.
-# Revision 1.1's top runs last, on its own configuration.
-SIGNOFF_CONFIGS := $(LEVELS) pasiphae_acl_eco
-signoff-levels: layout-set_engine layout-pasiphae_acl eco-layout eco-sources
+SIGNOFF_CONFIGS := $(LEVELS)
+signoff-levels: layout-set_engine layout-pasiphae_acl revision-sources
 	@mkdir -p build/signoff
 	@for level in $(SIGNOFF_CONFIGS); do \
 		{ signoff run signoff/$$level.toml -j 4 $(SIGNOFF_FLAGS) --out build/signoff/$$level 2>&1; \
@@ -178,34 +242,6 @@ targets-ir:
 		fi; \
 	done
 	$(call target_run,ir,ir --partition $(TARGETS_BUILD)/ir/set_engine.json --top $(TARGETS_BUILD)/ir/$(TOP_SIGNOFF).json)
-
-# the same targets on revision 1.1's top, with release 1.0's partition
-.PHONY: targets-eco eco-checks
-
-targets-eco: $(ECO_BUILD)/pnr/pasiphae_acl/final.def $(PARTITION_FINAL)
-	@$(MAKE) --no-print-directory targets-hold targets-slvt targets-channels targets-trunk targets-cells targets-ir \
-		TOP_FINAL=$< TOP_SIGNOFF=pasiphae_acl_eco TARGETS_BUILD=$(TARGETS_BUILD)/eco
-
-eco-checks: eco-netlist-checks flat-timing-eco targets-eco
-signoff: eco-checks
-
-# The frozen table's exception list of the ECO: the script must find the
-# removed and the placed-again cells of a small case (fill aside), and must
-# fail on a committed list that lacks one of them and on a DEF line it can't read.
-FROZEN_CASES := tests/cases/eco_frozen
-check-eco-frozen-bad:
-	@mkdir -p build/eco-frozen-cases
-	@python3 scripts/eco_frozen_except.py $(FROZEN_CASES)/start.def $(FROZEN_CASES)/final.def \
-		build/eco-frozen-cases/good.toml --against $(FROZEN_CASES)/expected.toml
-	@if python3 scripts/eco_frozen_except.py $(FROZEN_CASES)/start.def $(FROZEN_CASES)/final.def \
-		build/eco-frozen-cases/stale.toml --against $(FROZEN_CASES)/stale.toml > build/eco-frozen-cases/stale.log 2>&1 \
-		|| ! grep -q '^FAIL' build/eco-frozen-cases/stale.log; then \
-		cat build/eco-frozen-cases/stale.log; echo "the frozen list check passed a stale list"; exit 1; fi
-	@if python3 scripts/eco_frozen_except.py $(FROZEN_CASES)/start.def $(FROZEN_CASES)/unread.def \
-		build/eco-frozen-cases/unread.toml > build/eco-frozen-cases/unread.log 2>&1 \
-		|| ! grep -q 'unread component line' build/eco-frozen-cases/unread.log; then \
-		cat build/eco-frozen-cases/unread.log; echo "the frozen list script read a bad DEF line"; exit 1; fi
-	@echo "the frozen list check rejects a stale list and an unread DEF line"
 
 # every target check must fail on its bad case, with the figure worked out by hand
 check-targets-bad:

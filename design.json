@@ -1,29 +1,29 @@
 {
   "top": "pasiphae_acl",
   "files": [
-    "rtl/clock_gate.sv",
-    "rtl/codeword_encoder.sv",
-    "rtl/codeword_syndrome.sv",
-    "rtl/codeword_corrector.sv",
-    "rtl/row_encoder.sv",
-    "rtl/row_syndrome.sv",
-    "rtl/row_corrector.sv",
-    "rtl/separator_count.sv",
-    "rtl/separator_parity.sv",
-    "rtl/separator_node.sv",
-    "rtl/set_config.sv",
-    "rtl/sram_tree.sv",
-    "rtl/sram_rule.sv",
-    "rtl/lookup_lane.sv",
-    "rtl/table_executor.sv",
-    "rtl/set_engine.sv",
-    "rtl/reset_sync.sv",
-    "rtl/cdc_sync.sv",
-    "rtl/register_bridge.sv",
-    "rtl/update_engine.sv",
-    "rtl/dependent_match.sv",
-    "rtl/result_merge.sv",
-    "rtl/pasiphae_acl.sv"
+    "build/revision/rtl/clock_gate.sv",
+    "build/revision/rtl/codeword_encoder.sv",
+    "build/revision/rtl/codeword_syndrome.sv",
+    "build/revision/rtl/codeword_corrector.sv",
+    "build/revision/rtl/row_encoder.sv",
+    "build/revision/rtl/row_syndrome.sv",
+    "build/revision/rtl/row_corrector.sv",
+    "build/revision/rtl/separator_count.sv",
+    "build/revision/rtl/separator_parity.sv",
+    "build/revision/rtl/separator_node.sv",
+    "build/revision/rtl/set_config.sv",
+    "build/revision/rtl/sram_tree.sv",
+    "build/revision/rtl/sram_rule.sv",
+    "build/revision/rtl/lookup_lane.sv",
+    "build/revision/rtl/table_executor.sv",
+    "build/revision/rtl/set_engine.sv",
+    "build/revision/rtl/reset_sync.sv",
+    "build/revision/rtl/cdc_sync.sv",
+    "build/revision/rtl/register_bridge.sv",
+    "build/revision/rtl/update_engine.sv",
+    "build/revision/rtl/dependent_match.sv",
+    "build/revision/rtl/result_merge.sv",
+    "build/revision/rtl/pasiphae_acl.sv"
   ],
   "inc": [],
   "clocks": [
@@ -53,12 +53,12 @@
   "bench": {
     "top": "pasiphae_acl_tb",
     "files": [
-      "tb/pasiphae_acl_tb_pkg.sv",
-      "tb/pasiphae_acl_model_pkg.sv",
-      "tb/pasiphae_acl_tb.sv"
+      "build/revision/tb/pasiphae_acl_tb_pkg.sv",
+      "build/revision/tb/pasiphae_acl_model_pkg.sv",
+      "build/revision/tb/pasiphae_acl_tb.sv"
     ],
     "inc": [
-      "tb"
+      "build/revision/tb"
     ],
     "data": [],
     "seconds": 40,
@@ -74,12 +74,12 @@
       "+test=cfg_reset",
       "+test=both_resets",
       "+test=cases",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=1 +steps=240",
+      "+test=revision"
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "model/pasiphae_model.py",
+  "model": "build/revision/model/pasiphae_model.py",
   "macros": [
     "set_engine",
     "fakeram7_64x256",

@@ -22,6 +22,11 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 set_max_delay -ignore_clock_latency 689.6 -from [get_ports {core_rst_n cfg_rst_n}]
 # Removal is covered by the synchronizers, so hold from the raw reset pins is not checked.
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
+# The core reset synchronizer's output also clears the register bridge's copy
+# of the core reset on cfg_clk at once, and two cfg_clk flops release it. The
+# bounds between the clocks above take that path: its recovery is held to
+# one core period, and its removal goes unchecked because the two flops
+# take a release at any time.
 
 # scan
 # Functional mode never shifts, so scan_en is held at 0 (the clock gates' test enable too).

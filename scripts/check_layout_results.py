@@ -57,26 +57,6 @@ FIGURES = {
         r"^hold at FF: WNS (-?[0-9.]+) ps",
         "slack",
     ),
-    "pasiphae_acl_eco_router_violations": (
-        "build/eco/pnr/pasiphae_acl/eco_functional.log",
-        r"^eco_functional: [0-9]+ added, [0-9]+ removed, ([0-9]+) router violations",
-        "count",
-    ),
-    "pasiphae_acl_eco_wiring_faults": (
-        "build/eco/pnr/pasiphae_acl/eco_functional.log",
-        r"^eco_functional: .* ([0-9]+) wiring faults",
-        "count",
-    ),
-    "pasiphae_acl_eco_final_setup": (
-        "build/eco/pnr/pasiphae_acl/reports/final_summary.rpt",
-        r"^setup at SS: WNS (-?[0-9.]+) ps",
-        "slack",
-    ),
-    "pasiphae_acl_eco_final_hold": (
-        "build/eco/pnr/pasiphae_acl/reports/final_summary.rpt",
-        r"^hold at FF: WNS (-?[0-9.]+) ps",
-        "slack",
-    ),
 }
 
 

@@ -61,8 +61,8 @@ reason = "the four-phase request, raised and lowered by the cfg side only"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_register_bridge.acknowledge_flag", "core_reset_n"]
-reason = "the core side's acknowledge, and the registered core reset that tells the cfg side whether the core runs"
+from = ["u_register_bridge.acknowledge_flag"]
+reason = "the core side's acknowledge"
 
 [[crossing]]
 scheme = "qualified"
@@ -79,6 +79,11 @@ reason = "held by the core side while the acknowledge is up, and loaded into reg
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 reason = "each reset asserts asynchronously and is released through its own reset synchronizer, which has no scan twin and stays off the chains in both modes"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stage_second"]
+reason = "the core reset synchronizer's output clears the register bridge's cfg_clk copy of the core reset at once, and that copy's two flops release it on cfg_clk; like the other synchronizers it has no scan twin"
 
 [[inserted]]
 hold = { scan_en = 0, "set_engine/scan_in" = 0 }

@@ -88,7 +88,7 @@ set units [list \
   column_0 [format $column_pattern 0 3] {centre 0} \
   column_1 [format $column_pattern 1 4] {centre 1} \
   column_2 [format $column_pattern 2 5] {centre 2} \
-  update {^(u_update_engine|u_register_bridge|u_cfg_reset_sync|core_reset_n)} {before column_0} \
+  update {^(u_update_engine|u_register_bridge|u_cfg_reset_sync|core_reset_n|cfg_reset_n)} {before column_0} \
   dependent {^u_dependent_match\.} {between column_0 column_1} \
   output {^(result_|output_)} [list edge $die_high_x]]
 set tall_units [list update dependent]

@@ -6,13 +6,13 @@ from pathlib import Path
 import pytest
 
 ROOT = Path(__file__).resolve().parents[2]
-PATCHED = ROOT / "build" / "eco" / "model" / "pasiphae_model.py"
+PATCHED = ROOT / "build" / "revision" / "model" / "pasiphae_model.py"
 RELEASED = ROOT / "model" / "pasiphae_model.py"
 
 
 def load(name, path):
     if not path.is_file():
-        pytest.fail(f"{path.relative_to(ROOT)} is missing; make eco-sources builds it", pytrace=False)
+        pytest.fail(f"{path.relative_to(ROOT)} is missing; make revision-sources builds it", pytrace=False)
     spec = importlib.util.spec_from_file_location(name, path)
     module = importlib.util.module_from_spec(spec)
     sys.modules[name] = module
