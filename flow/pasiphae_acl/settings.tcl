@@ -45,6 +45,10 @@ set setup_margin 5
 # slower than the flow's extraction did (+9.1 ps in the flow, -1.4 ps at
 # sign-off, pasiphae_acl-route-3).
 set eco_setup_margin 15
+# After them the static timer reads the slews, and the buffers of data pins
+# within the margin of the limit are sized up (pasiphae_acl-route-8).
+set slew_margin 3
+set slew_rounds 4
 
 # placement
 # The fill of the update engine's window, the most that the dependent
