@@ -140,7 +140,9 @@ All core-domain inputs are sampled on the rising edge of ``core_clk`` and all
 core-domain outputs change only after it. The register port inputs are sampled
 on the rising edge of ``cfg_clk``, and ``reg_ack`` and ``reg_rdata`` are driven
 from registers clocked by ``cfg_clk``. While ``res*_valid`` is 0, the lane's
-``hit``, ``index``, ``action`` and ``tag`` outputs are 0.
+``hit``, ``index``, ``action`` and ``tag`` outputs are 0. A block built with
+one lane (``CAPS`` bits [1:0] at 1) ignores ``key1_*`` and ``COMMAND`` bit 8,
+and holds ``res1_*`` at 0.
 
 Key layout
 ~~~~~~~~~~
@@ -415,7 +417,10 @@ waits for an SRAM slot.
      - ``STATUS``
      - RO
      - 0
-     - [5:0] table command busy, one bit per set; [8] row read in flight
+     - [5:0] table command busy, one bit per set; [8] row read in flight.
+       After a row read, bit 8 falls and ``READBACK_STATUS`` bit 0 is set
+       one core cycle before the set's busy bit falls, so one read can show
+       the set busy with bit 8 at 0.
    * - 0x0006
      - ``COMMAND_ERROR``
      - RW1C
@@ -457,7 +462,7 @@ waits for an SRAM slot.
      - ``COMMAND``
      - WO
      -
-     - A write commits a table command, format below
+     - A write commits a table command, format below. A read returns 0.
    * - 0x0019
      - ``INJECT``
      - RW
@@ -502,7 +507,8 @@ Table commands
    * - 24:16
      - Row: leaf 0 to 511 for rule rows, 0 to 63 for tree rows; separator
        *k* (0 to 6) for level 1; 8 × *m* + *k* for separator *k* of level-2
-       node *m*
+       node *m*. Other rows (a tree row above 63, separator index 7) are
+       forbidden.
 
 .. list-table:: Operations
    :header-rows: 1
@@ -545,14 +551,16 @@ Table commands
 Commands are posted. The write to ``COMMAND`` is acknowledged once the
 command and a copy of the staged payload are held for the set, so software
 may restage at once. The set's ``STATUS`` busy bit is 1 from the commit until
-the command is done. A set executes one table operation at a time, its own
-commands in the order committed and scrub operations in between.
+the command is done, and for a row read as ``STATUS`` states. A set executes
+one table operation at a time, its own commands in the order committed and
+scrub operations in between.
 
 A command to a set whose busy bit is 1 is acknowledged, refused and has no
 effect: ``COMMAND_ERROR`` bit 0 is set, and the pending command is unchanged.
 A row read while another row read is in flight in any set is refused the same
-way and sets bit 1. A command to set 6 or 7 has no effect. A row read clears
-``READBACK_STATUS`` bit 0 when committed and sets it when done.
+way and sets bit 1. A row read to a busy set is refused with bit 0 only, even
+while another read is in flight. A command to set 6 or 7 has no effect. A row
+read clears ``READBACK_STATUS`` bit 0 when committed and sets it when done.
 
 A row operation uses an SRAM slot of each copy that it touches, taken only
 when no lookup reads that macro in that cycle: a lane without a key, a lookup
@@ -601,12 +609,13 @@ Error injection
 
 The enables apply to the next write that stores table or configuration
 state, and then clear. On a rule or tree row write, stored row bit A and row
-bit B are inverted in every copy after encoding. On a separator write,
-``SET_CONFIG`` write or ``DEP`` write, enable A inverts the stored parity bit
-of the written separator, configuration or field, and enable B has no
-effect. ``DEP`` word 8 holds three fields, and there enable A inverts the
-priority field's parity bit. Every ``DEP`` write recomputes the parity of the
-field it writes, so it also clears an error injected there earlier.
+bit B are inverted in every copy after encoding. Where A and B name the same
+row bit, that bit is inverted once. On a separator write, ``SET_CONFIG`` write
+or ``DEP`` write, enable A inverts the stored parity bit of the written
+separator, configuration or field, and enable B has no effect. ``DEP`` word 8
+holds three fields, and there enable A inverts the priority field's parity
+bit. Every ``DEP`` write recomputes the parity of the field it writes, so it
+also clears an error injected there earlier.
 
 Error status
 ~~~~~~~~~~~~
@@ -630,17 +639,31 @@ Error status
 
 A lookup for which any set corrected a row adds 1 to ``CORRECTED_COUNT``,
 whatever the number of rows and sets. A lookup with an error result adds 1 to
-``FATAL_COUNT``, whatever the number of error candidates. Where one lookup meets several errors, the status names the
-first in this order: set configuration, level 1, level 2, tree row, rule row.
-A scrub read of one copy adds 1 to ``CORRECTED_COUNT`` when the row was
-corrected, and 1 to ``FATAL_COUNT`` when it was uncorrectable. Where several
-events arrive in one cycle, the counts add them all, and the status, if
-empty, takes the one from the lowest set, lane 0 before lane 1 before scrub,
-and the dependent array last. A set that reports an error in a cycle reports
-no corrected row in that cycle, so a corrected row that comes with an error
-from the same set is counted but does not reach ``CORRECTED_STATUS``. Status
-is therefore defined exactly only where one error or one corrected row is
-met at a time.
+``FATAL_COUNT``, whatever the number of error candidates. A scrub read of
+one copy adds 1 to ``CORRECTED_COUNT`` when the row was corrected, and 1 to
+``FATAL_COUNT`` when it was uncorrectable. Where several events arrive in one
+cycle, the counts add them all.
+
+Each status register holds the first event that arrives while it is empty.
+Keys reach each column of sets one cycle after the last, so the events of one
+lookup arrive over three cycles. The events of a key sampled at edge *n* are
+in the status from edge *n* + 16 for sets 0 and 3 and the dependent array,
+from *n* + 17 for sets 1 and 4, and from *n* + 18 for sets 2 and 5. They are
+in the counters from edge *n* + 22. The status takes one event by these
+rules:
+
+* Among events that arrive in one cycle, it takes the lowest set, lane 0
+  before lane 1 before scrub, and the dependent array last.
+* Within one set, it takes the first in the order set configuration,
+  level 1, level 2, tree row, rule row.
+* Between the sets that scrub one row, the order of their events is free.
+
+For example, a key that meets configuration parity errors in sets 1 and 3
+leaves set 3 in ``FATAL_STATUS``, and an error of the dependent array met by
+the same key is named ahead of one in set 1, 2, 4 or 5. A set that reports
+an error in a cycle reports no corrected row in that cycle, so a corrected
+row that comes with an error from the same set is counted but does not reach
+``CORRECTED_STATUS``.
 
 Scrub
 ~~~~~
@@ -676,10 +699,11 @@ Configuration
 ~~~~~~~~~~~~~
 
 A write to ``SET_CONFIG``\ *s* takes effect for both lanes of set *s* at once,
-and never waits for or refuses against a pending table command. The stored
-value carries one even parity bit over the field code and the enable. A read
-returns the value last written. Before enabling a set, software writes all
-of its separators and rows, because these have no reset.
+and never waits for or refuses against a pending table command. A lookup sees
+a set's configuration wholly old or wholly new. The stored value carries one
+even parity bit over the field code and the enable. A read returns the value
+last written. Before enabling a set, software writes all of its separators
+and rows, because these have no reset.
 
 Dependent entry *e* words: *w* = 0 to 3 hold value bits 32 × *w* + 31 to
 32 × *w* (word 3 bits [7:0]), *w* = 4 to 7 hold the mask the same way, and
@@ -701,7 +725,8 @@ The master raises ``reg_req`` again only after ``reg_ack`` is 0. For a write,
 An access takes at most 12 ``cfg_clk`` cycles from ``reg_req`` to
 ``reg_ack`` and at most 6 from the fall of ``reg_req`` to the fall of
 ``reg_ack``, because the core side executes every access in a fixed number of
-core cycles.
+core cycles. A request raised during the core reset is acknowledged at most
+12 ``cfg_clk`` cycles after ``core_rst_n`` rises.
 
 Resets
 ------
@@ -709,8 +734,11 @@ Resets
 Each reset is asynchronous in assertion and must be held low for at least
 40 ns. This covers the synchronizers of both clocks (three ``cfg_clk``
 cycles, 15 ns), the registered reset distribution to the partitions and the
-drop of a pending request before the core side leaves reset. Both resets may
-be asserted together, in either order and with any overlap.
+drop of a pending request before the core side leaves reset. Both clocks
+must run while either reset is held, because every register but the
+synchronizers is cleared synchronously and the 40 ns are counted in edges of
+both clocks. Both resets may be asserted together, in either order and with
+any overlap.
 
 .. list-table::
    :header-rows: 1
@@ -721,23 +749,35 @@ be asserted together, in either order and with any overlap.
      - All core-domain registers return to their reset values: the
        registers above, the counters, every set disabled with its
        configuration cleared, every dependent entry cleared, every pending
-       command and scrub row dropped. Lookups in flight give no result.
-       SRAM rows and tree separators keep their contents. Keys are ignored
-       until the reset ends, and ``res*_valid`` stays 0 until results of
-       keys after the reset leave.
+       command and scrub row dropped. SRAM rows and tree separators keep
+       their contents, and each lane copy of a row that a dropped command
+       was writing holds the old row or the new row wholly. Keys are ignored
+       until the reset ends. The result due at the first ``core_clk`` edge
+       that samples the reset still leaves there, whole. That edge is the
+       first or the second after ``core_rst_n`` falls. From the next edge on,
+       ``res*_valid`` and every lane output are 0 until results of keys
+       sampled after the release leave, so the other lookups in flight give
+       no result. At every edge a lane's outputs carry either a whole result
+       or 0.
    * - ``core_rst_n`` low, register port
      - The register port keeps its phase. An access that was acknowledged
        stays acknowledged until ``reg_req`` falls. An access that was not yet
        acknowledged is acknowledged once the core reset is seen, with
-       ``reg_rdata`` 0; it may or may not have taken effect before the
-       reset, and never takes effect after it. A new request is not
-       acknowledged until the core domain has left reset.
+       ``reg_rdata`` 0, or with the value read where the read completed in
+       the core domain before the reset. It may or may not have taken effect
+       before the reset, and never takes effect after it. A request first
+       sampled at a ``cfg_clk`` edge after ``core_rst_n`` falls is a new
+       request, and it is not acknowledged until the core domain has left
+       reset.
    * - ``cfg_rst_n`` low
-     - ``reg_ack`` and ``reg_rdata`` return to 0. An access in flight takes
-       effect at most once, and its acknowledge is lost. The master must
-       hold ``reg_req`` low during the reset; a request seen after the reset
-       ends is a new access. The core domain, its tables and lookups are not
-       affected.
+     - ``reg_ack`` and ``reg_rdata`` can still change at the first
+       ``cfg_clk`` edge that samples the reset, which is the first or the
+       second edge after ``cfg_rst_n`` falls, and are 0 from the next
+       ``cfg_clk`` edge on. An access in flight takes effect at most once,
+       and its acknowledge is lost. The master must hold ``reg_req`` low
+       during the reset from the ``cfg_clk`` edge after the one that samples
+       it; a request seen after the reset ends is a new access. The core
+       domain, its tables and lookups are not affected.
 
 An access may start in the first ``cfg_clk`` cycle after either reset ends.
 A key may be presented in the first ``core_clk`` cycle after the core reset

@@ -31,8 +31,9 @@ Levels and names
    * - Sizing parameter
      - ``LANES``, lookup lanes, 1 to 2, built at 2
 
-The six partitions use the same RTL with no parameter override. The set number
-of a partition is known only to the top, which adds it to the index.
+The top passes its ``LANES`` to the six partitions, which otherwise use the
+same RTL with no parameter override. The set number of a partition is known
+only to the top, which adds it to the index.
 
 Size
 ----
@@ -342,14 +343,25 @@ Clocks and resets
 
 Each reset is synchronized in its own domain by a reset synchronizer behind a
 wrapper. Every other flop has a synchronous reset or none, because the ASAP7
-scan flops have no asynchronous reset. The partitions receive the core reset
-from a register in the top.
+scan flops have no asynchronous reset. A synchronizer's output falls as soon
+as its reset pin does, so it is first re-timed by one register on its own
+clock (``core_reset_n``, ``cfg_reset_n``), and the other registers take their
+reset from that copy or from a later one. The result output registers take
+a copy of their own (``result_reset_n``), placed beside them at the east
+edge, and the register port's ``reg_ack`` and ``reg_rdata`` take
+``cfg_reset_n``, so each of them loads either its whole new value or 0 at an
+edge. The partitions receive the core reset from a further register in the
+top (``column_rst_n``). The lookup valid line is held clear from its third
+stage by ``core_reset_n``, and its first two stages have no reset.
 
 The register bridge keeps a four-phase handshake between its ``cfg_clk``
-side and its ``core_clk`` side, each with a two-flop synchronizer. The
-``cfg_clk`` side also synchronizes the state of the core reset, so that it
-drops its request and completes or holds its acknowledge as
-``interface.rst`` states.
+side and its ``core_clk`` side, each with a two-flop synchronizer. Its whole
+``cfg_clk`` side takes ``cfg_reset_n``, so it enters and leaves reset one
+``cfg_clk`` cycle after the ``cfg_clk`` reset synchronizer. That side learns
+of the core reset through a reset synchronizer of its own on ``cfg_clk``,
+which the output of the core reset synchronizer clears at once. It then
+drops its request, completes or holds its acknowledge, and takes no new
+request until the core domain has left reset, as ``interface.rst`` states.
 
 Floorplan
 ---------

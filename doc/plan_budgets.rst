@@ -85,8 +85,10 @@ Clocks
      - 20, 8
      - 1
 
-In ``shift`` both clocks come from the tester in phase, so the paths between
-them are timed as ordinary paths.
+In ``shift`` both clocks come from the tester in phase. The paths between
+them keep the bound of mode ``func``, 689.6 ps, and are not checked for hold,
+because the synchronizer stages are on no scan chain and what they capture
+while shifting is never observed.
 
 Top-level port budgets
 ----------------------
@@ -206,7 +208,7 @@ Crossings and asynchronous inputs
      - Bound
      - Reason
    * - ``cfg_clk`` to ``core_clk`` and back
-     - ``func``
+     - both
      - 689.6 maximum, hold not checked
      - The register bridge passes request and acknowledge through two-flop
        synchronizers and holds address, write and read data until the far

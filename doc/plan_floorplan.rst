@@ -168,7 +168,7 @@ once the cells are placed.
    * - Update engine and register bridge, with the ``cfg_clk`` reset
        synchronizer
      - ``u_update_engine``, ``u_register_bridge``, ``u_cfg_reset_sync``,
-       ``core_reset_n``
+       ``core_reset_n``, ``cfg_reset_n``
      - just west of column 0, at 60% fill
    * - Dependent match
      - ``u_dependent_match``
