@@ -7,15 +7,20 @@ parser beside its west edge and returns two results per cycle on its east
 edge, 17 cycles after their keys (the forwarding pipe reserves 22), to the
 action stage across the die. A copy holds six partitions ``set_engine`` with
 60 SRAM macros, its own clock trees from its two clock pins, its own reset
-synchronizers and a power grid up to M9 with its bump sites. It holds 428,634
+synchronizers and a power grid up to M9 with its bump sites. It holds 430,924
 cells as placed besides the macros, with fill and decap left out
-(``release-1.0``). It is built on ASAP7 for 1.45 GHz on the long-life views
+(``targets-5``). It is built on ASAP7 for 1.45 GHz on the long-life views
 (*Timing budgets and long-life views*).
 
+These notes are of revision 1.1.1, whose top is laid out anew from its RTL.
 Measured figures are those of the final layouts, ``set_engine-route-3`` for
-the partition and ``pasiphae_acl-route-7`` for the top, and each names its
-run. The release run of both levels on them (``release-1.0``) ended SIGNOFF
-PASS at both levels, and it is the source of every sign-off figure below.
+the partition and ``pasiphae_acl-route-8`` for the top, and each names its
+run. The partition's figures come from release 1.0's release run
+(``release-1.0``), and the top's from its whole sign-off run
+(``pasiphae_acl-signoff-5``) and the checks of ``targets-5``. Figures still
+marked ``release-1.0`` for the top were measured on release 1.0's top, which
+has the same outline, pins, grid, bumps and clock root, and have not been
+measured again.
 
 Outline and layers
 ------------------
@@ -135,24 +140,24 @@ Currents are the workload's power from sign-off's power check (bench run
 ``test=workload``, mode ``func``, TT) over VDD = 0.7 V, and flow in each
 rail.
 
-.. list-table:: Currents (``release-1.0``)
+.. list-table:: Currents (``pasiphae_acl-signoff-5``)
    :header-rows: 1
 
    * - Part
      - Power
      - Current in each rail
    * - Block
-     - 599.9 mW
-     - 857.0 mA, 5.10 mA a bump on average over 168 bumps
+     - 601.5 mW
+     - 859.3 mA, 5.11 mA a bump on average over 168 bumps
    * - Each partition
      - 91.8 mW
      - 131.1 mA over 34 M6 supply pins
    * - The top's own logic
-     - 49.4 mW
-     - 70.6 mA
+     - 51.0 mW
+     - 72.9 mA
    * - Four copies
-     - 2,399.7 mW
-     - 3.43 A
+     - 2,406.0 mW
+     - 3.44 A
 
 The activity comes from a run without cell delays, so glitch power is left
 out, and the SRAM power is that of the macro models (see Estimates and open
@@ -179,7 +184,7 @@ partition's at its M6 pins and the top's at the bump sites.
      - 1.4%
      - 1.269% (8.88 mV at ``u_set_2``)
      - 1.290% (9.03 mV at ``u_set_0``)
-     - ``release-1.0``
+     - ``pasiphae_acl-signoff-5``
    * - Both added
      - 2%
      - 1.462%
@@ -191,17 +196,17 @@ feed points, in ``u_set_2`` on VDD and in ``u_set_0`` at x = 100.4 um,
 y = 284.3 um on VSS, and no cell connection of the top lies over 1.4%. At the
 west end of the spine the sixth layout read 2.89% (20.2 mV) on VSS among the
 key input registers and their hold buffers, where the first M7 strap of VSS
-stood 11.8 um in from the edge (``pasiphae_acl-signoff-4``). The final layout
-has a VSS strap at x = 0.7 um beside the VDD strap at 1.5 um, and the worst
-VSS drop there is now 1.021% (7.14 mV at ``hold57211``, x = 6.7 um,
-y = 190.1 um).
+stood 11.8 um in from the edge (``pasiphae_acl-signoff-4``). The grid since
+has a VSS strap at x = 0.7 um beside the VDD strap at 1.5 um, and on release
+1.0's final layout the worst VSS drop there was 1.021% (7.14 mV at
+``hold57211``, x = 6.7 um, y = 190.1 um, ``release-1.0``).
 
 The shares take the whole 2% from the bump site to the cell, so by
 allocation the chip's bumps, package and any grid above M9 get none of it
 and count against the chip's own supply budget. Where the chip must hold 2%
 from its own supply instead, its grid above the bumps may add at most what
 the block leaves, 0.538% (3.8 mV) on VDD and 0.532% (3.7 mV) on VSS on the
-final layouts.
+final layouts (``targets-5``).
 
 Clocks
 ------
@@ -240,26 +245,25 @@ The uncertainty must cover the jitter of the chip's source and tree, because
 the block's timing has no other allowance for it. The pin figures are from
 sign-off's path reports of the release run (``release-1.0``).
 
-.. list-table:: Insertion delay in ps, mean (range) (``release-1.0``)
+.. list-table:: Insertion delay in ps, mean (range) (``pasiphae_acl-signoff-5``)
    :header-rows: 1
 
    * - Corner
-     - ``core_clk``, over 11,121 registers
-     - ``cfg_clk``, over 91 registers
+     - ``core_clk``, over 11,122 registers
+     - ``cfg_clk``, over 92 registers
    * - SS
-     - 454.4 (438.7 to 462.3)
-     - 181.7 (181.4 to 182.0)
+     - 449.1 (438.2 to 457.3)
+     - 182.5 (182.1 to 183.0)
    * - TT
-     - 348.9 (337.3 to 356.0)
-     - 141.0 (140.7 to 141.4)
+     - 343.3 (333.7 to 348.8)
+     - 141.9 (141.4 to 142.3)
    * - FF
-     - 302.0 (291.5 to 308.9)
-     - 121.6 (121.3 to 122.1)
+     - 295.8 (286.6 to 301.3)
+     - 122.5 (121.9 to 123.0)
 
 The registers are the top's own, with the partitions and macros left out.
 Each register's arrival is taken midway between its early and late arrival,
-as sign-off measures it. The skew at the 325 ``core_clk`` port registers is
-at most 15.7 ps at SS, against 34.5 ps allowed.
+as sign-off measures it.
 
 The port budgets count from the mean clock arrival at the top's own
 registers. The SDC picks, in each session and at each corner, the register
@@ -281,21 +285,20 @@ The sessions differ in their parasitics, so they read the mean differently.
      - ``core_clk`` at FF
      - ``cfg_clk`` at SS
      - ``cfg_clk`` at FF
-   * - Sign-off, its own extraction (``release-1.0``)
-     - 454.4, ``u_update_engine.readback[0][10]``
-     - 302.0
-     - 181.7
-     - 121.6
-   * - Flat timing, the layout's extraction (``release-1.0``)
-     - 448.6, ``lookup_tag[3][26]`` at 403.2 early and 494.0 late
-     - 296.2, ``u_dependent_match.gen_entry[1].mask[11]`` at 276.1 early
-       and 316.2 late
-     - 172.0
-     - 112.9
+   * - Sign-off, its own extraction (``pasiphae_acl-signoff-5``)
+     - 449.1, ``ingress_tuple[175]``
+     - 295.8
+     - 182.5
+     - 122.5
+   * - Flat timing, the layout's extraction (``targets-5``)
+     - 439.8, ``ingress_tuple[71]`` at 395.9 early and 483.6 late
+     - 288.0, ``lookup_tag[8][10]`` at 268.4 early and 307.6 late
+     - 170.4
+     - 111.3
 
 The budgets are signed off against sign-off's reference, and the margins in
-Port budgets are sign-off's. Flat timing reads the ``core_clk`` mean 5.8 ps
-earlier at both SS and FF, and a chip-level session that times the block
+Port budgets are sign-off's. Flat timing reads the ``core_clk`` mean 9.3 ps
+earlier at SS and 7.8 ps earlier at FF, and a chip-level session that times the block
 flat from the hand-off netlist and parasitics reads the flat figures. The
 partitions' clock pins are fed by buffer chains of their own, and the top's
 register tree is delayed so that its registers meet the partitions'
@@ -307,37 +310,40 @@ Timing
 Sign-off's worst slack of the whole block, with the partitions timed from
 their views:
 
-.. list-table:: Worst slack in ps (``release-1.0``)
+.. list-table:: Worst slack in ps (``pasiphae_acl-signoff-5``)
    :header-rows: 1
 
    * - Mode, corner
      - Setup and recovery
      - Hold
    * - ``func`` SS
-     - +8.4 (``column_rst_n[1]`` to ``u_set_1/rst_n``)
-     - +31.2
+     - +11.0 (``column_rst_n[1]`` to ``u_set_1/rst_n``)
+     - +27.8
    * - ``func`` TT
-     - +184.5
-     - +19.9
+     - +184.4
+     - +19.7
    * - ``func`` FF
-     - +226.0
-     - +10.7 (``u_dependent_match.gen_entry[2].mask[93]`` to a scan input)
+     - +220.1
+     - +10.5 (``u_dependent_match.write_data[19]`` to a scan input)
    * - ``shift`` SS
-     - +281.5 (recovery at ``cfg_rst_n``)
-     - +31.2
+     - +180.9 (recovery at ``cfg_rst_n``)
+     - +27.8
    * - ``shift`` TT
-     - +423.5
-     - +19.9
+     - +356.1
+     - +19.7
    * - ``shift`` FF
-     - +489.9
-     - +10.7
+     - +438.3
+     - +10.5
 
 The partition alone meets setup by 21.5 ps at SS and hold by 5.4 ps at FF
 in mode ``func`` (``release-1.0``). Flat timing of the top with the six
-partition netlists and the layout's extraction meets setup by 10.7 ps at SS
+partition netlists and the layout's extraction meets setup by 17.6 ps at SS
 (in ``u_set_1``) and hold by 4.6 ps at FF (in every partition copy) in mode
-``func``, and setup by 276.7 ps at SS in mode ``shift``, with no failing
-endpoint (``release-1.0``).
+``func``, and setup by 182.3 ps at SS and hold by 4.6 ps at FF in mode
+``shift``, with no failing endpoint (``targets-5``). The core reset
+synchronizer's output reaches the register bridge's ``cfg_clk`` reset
+synchronizer with 637.5 ps of recovery slack at SS against its bound of one
+core period.
 
 Port budgets
 ------------
@@ -346,7 +352,7 @@ Every input is driven as by a ``BUFx4_ASAP7_75t_R`` and every output carries
 4 fF, with 70 ps the largest transition on any data pin. Delays count from
 the reference arrival of the port's clock. The margins are sign-off's worst
 setup slack at SS and hold slack at FF in mode ``func``
-(``release-1.0``).
+(``pasiphae_acl-signoff-5``).
 
 .. list-table::
    :header-rows: 1
@@ -361,33 +367,33 @@ setup slack at SS and hold slack at FF in mode ``func``
      - ``core_clk``
      - 0, 250
      -
-     - +34.3 ps (``key0_tuple[45]``)
-     - +15.2 ps (``key1_tuple[60]``)
+     - +78.3 ps (``key0_tuple[15]``)
+     - +10.6 ps (``key1_tag[8]``)
    * - ``res*_valid``, ``res*_hit``, ``res*_index``, ``res*_action``,
        ``res*_tag``
      - ``core_clk``
      -
      - 0, 345
-     - +164.5 ps (``res0_tag[8]``)
-     - +42.1 ps (``res0_tag[15]``)
+     - +144.2 ps (``res0_tag[7]``)
+     - +44.8 ps (``res1_action[0]``)
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - ``cfg_clk``
      - 0, 2250
      -
-     - +1,769.6 ps
+     - +1,573.1 ps
      -
    * - ``reg_ack``, ``reg_rdata``
      - ``cfg_clk``
      -
      - 0, 2250
-     - +1,909.2 ps
-     - +234.9 ps
+     - +1,394.4 ps
+     - +266.2 ps
    * - ``scan_in``
      - ``core_clk``
      - 0, 250
      -
-     - +55.3 ps
-     - +26.9 ps
+     - +88.6 ps
+     - +16.9 ps
    * - ``scan_en``
      - ``core_clk``
      - 0, 250
@@ -398,19 +404,19 @@ setup slack at SS and hold slack at FF in mode ``func``
      - ``core_clk``
      -
      - 0, 345
-     - +115.7 ps (``scan_out[0]``)
-     - +63.0 ps
+     - +108.6 ps (``scan_out[4]``)
+     - +44.8 ps
    * - ``scan_in_cfg``, ``scan_out_cfg``
      - ``cfg_clk``
      - 0, 250
      - 0, 345
-     - over 3.9 ns
-     - +186.1 ps
+     - over 3.4 ns
+     - +288.6 ps
    * - ``core_rst_n``, ``cfg_rst_n``
      - none
      - 689.6 at most to the synchronizers, hold not checked
      -
-     - recovery +309.1 ps and +281.5 ps
+     - recovery +198.0 ps and +180.9 ps
      -
 
 The scan ports keep these budgets in mode ``shift``. ``scan_en`` is a
@@ -471,31 +477,31 @@ inverting gives the complement of the bit shifted in.
    * - 0 to 3
      - ``scan_in[k]`` to ``scan_out[k]``
      - chain *k* of ``u_set_0``, ``u_set_1``, ``u_set_2``
-     - 6,540 (1,458), 6,540 (1,458), 6,540 (1,458), 6,544 (1,459)
-     - none
+     - 6,610 (1,528), 6,611 (1,529), 6,610 (1,528), 6,616 (1,531)
+     - chain 1
    * - 4 to 7
      - ``scan_in[k]`` to ``scan_out[k]``
      - chain *k* − 4 of ``u_set_3``, ``u_set_4``, ``u_set_5``
-     - 6,402 (1,320), 6,403 (1,321), 6,403 (1,321), 6,407 (1,322)
-     - chains 5, 6 and 7
+     - 6,332 (1,250), 6,332 (1,250), 6,332 (1,250), 6,337 (1,252)
+     - chain 7
    * - ``cfg_clk``
      - ``scan_in_cfg`` to ``scan_out_cfg``
-     - the register bridge's ``cfg_clk`` side
-     - 85
-     - yes
+     - the register bridge's ``cfg_clk`` side and ``cfg_reset_n``
+     - 86
+     - no
 
-The chains were traced on the final netlists of ``pasiphae_acl-route-7`` and
+The chains were traced on the final netlists of ``pasiphae_acl-route-8`` and
 ``set_engine-route-3`` by the chain trace of the scan shift check
-(``scripts/scan_chains.py``) in the release run, and the shift simulation
-moved a pattern through all nine chains with no wrong bit (``release-1.0``).
-Each partition chain holds 1,694 flops, and 1,695 in chain 3, which inverts.
-The top holds 11,202 scan flops of its own.
+(``scripts/scan_chains.py``), and the shift simulation moved a pattern
+through all nine chains with no wrong bit (``targets-5``). Each partition
+chain holds 1,694 flops, and 1,695 in chain 3, which inverts. The top holds
+11,204 scan flops of its own.
 
 The chains shift with ``scan_en`` at 1, which also opens the clock gates, and
-both clocks at 10 ns (100 MHz). A load of the longest chain takes 6,544
-cycles, 65.4 us, with the unload of the pattern before in the same shift,
-and the ``cfg_clk`` chain shifts its 85 flops within that time. A test of
-1,000 patterns shifts for about 65 ms. ``scan_en`` is held at 0 in
+both clocks at 10 ns (100 MHz). A load of the longest chain takes 6,616
+cycles, 66.2 us, with the unload of the pattern before in the same shift,
+and the ``cfg_clk`` chain shifts its 86 flops within that time. A test of
+1,000 patterns shifts for about 66 ms. ``scan_en`` is held at 0 in
 functional mode.
 
 Updates and scrub
@@ -518,7 +524,10 @@ every pass must be cycles with no key on that lane.
 
 The bench runs ``test=updates`` and ``test=scrub`` measure the cases below
 (``mutants-2``). The bench of both levels in the release run reads the
-same 44, 13,870 and 12,174 cycles (``release-1.0``).
+same 44, 13,870 and 12,174 cycles (``release-1.0``). On revision 1.1.1 the
+top's bench reads 44, 14,348 and 12,174 (``pasiphae_acl-signoff-5``); the
+loaded pass moves by some hundreds of cycles with where the random keys fall
+against it, 13,782 to 14,348 over three seeds.
 
 .. list-table::
    :header-rows: 1
@@ -557,103 +566,76 @@ file's sha256 and the verdict of each level's last whole sign-off
 settings, which the set-up script derives from the kit, and the reference
 procedure of the sign-off installation, so a chip-level session needs both.
 
-The abstract is 623.7 x 358.56 um with 420 pins. It blocks M1 to M7 whole
+The abstract is 623.7 x 358.56 um with 420 pins (``make views-pasiphae_acl``
+on ``pasiphae_acl-route-8``). It blocks M1 to M7 whole
 and gives the M8 and M9 straps as obstructions on their drawn shapes. The
 supply pins are the pieces of M9 strap under the bumps, 511 for VDD and 504
 for VSS under 168 bumps each, and every sign-off source point lies on one.
 
 The timing views are of mode ``func``. Against each level's own timing on
-the final layouts (``release-1.0``, hand-off), setup and hold at the key,
-register and scan inputs agree within 0.2 ps, and the late clock to output
-within 1%. At FF the views' early clock to output is 4.9 to 11.0 ps earlier
-than the level's own timing, most at the results (``res1_tag[13]``), which
-is pessimistic for hold at the chip's receiving registers and stays listed
-in ``signoff/pending``. The earlier layouts gave the same picture
-(``views-1``). Exceptions with ``-to`` are left out of the top's views, so a
+the final layouts (``make check-arcs`` on ``pasiphae_acl-route-8``), setup
+and hold at the key, register and scan inputs agree within 0.1 ps, and the
+late clock to output within 1%. At FF the views' early clock to output is
+4.9 to 5.2 ps (partition) and 5.2 to 10.5 ps (top) earlier than the level's
+own timing, most at the results (``res1_tag[7]``), which is pessimistic for
+hold at the chip's receiving registers and stays listed in
+``signoff/pending``. The earlier layouts gave the same picture
+(``views-1``, ``release-1.0``). Exceptions with ``-to`` are left out of the top's views, so a
 view may be tighter than the top's own timing there. Mode ``shift`` is
 handed off as resolved SDC only.
 
-Revision 1.1
-------------
+Revisions
+---------
 
-Revision 1.1 of the block is an ECO of the top on the release 1.0 layout
-(``eco-1``). It changes which hit wins a tie of priority and adds a revision
-field to ``CAPS`` (*Pasiphae-ACL interface specification*, Lookup and
-Registers). The pins, outline, supply grid, bumps, clocks and port budgets
-are those of release 1.0. The partition ``set_engine`` is not changed, and
-its release 1.0 views serve both revisions.
+Three builds of the block exist. Release 1.0 (commit ``76688ce``) and
+release 1.1 (commit ``19f5f50``, an ECO of the top on release 1.0's layout)
+have three faults at the ports that revision 1.1.1, which these notes
+describe, fixes (*Pasiphae-ACL interface specification*, Resets and Error
+status). The outline, supply grid, bumps, clocks and port budgets are the
+same in all three, the pins follow the same pin plan, and the partition
+``set_engine`` and its views are release 1.0's in all three.
 
 .. list-table:: Differences at the ports and registers
    :header-rows: 1
 
    * - Item
      - Release 1.0
-     - Revision 1.1
+     - Release 1.1
+     - Revision 1.1.1
    * - Result when a set's hit and a hit of the dependent array have equal
        priority
      - The set's hit
      - The dependent array's hit
-   * - ``CAPS[15:8]``, revision
-     - 0
-     - 1
+     - The dependent array's hit
    * - ``CAPS`` as read, two lanes
      - 0x2
      - 0x102
+     - 0x102
+   * - A register request first sampled just after ``core_rst_n`` falls
+     - acknowledged with 0 in the reset, and lost
+     - acknowledged with 0 in the reset, and lost
+     - held, then executed and acknowledged within 12 ``cfg_clk`` cycles of
+       the release
+   * - Lane outputs and ``reg_ack``, ``reg_rdata`` at the edge that samples
+       a reset
+     - may load part of a result
+     - may load part of a result
+     - the whole result or 0
+   * - Scrub events with one lane
+     - lost
+     - lost
+     - counted and reported
 
-Between hits of two sets with equal priority, the lower index wins in both
-revisions. Software tells the revisions apart by ``CAPS[15:8]``.
+Between hits of two sets with equal priority, the lower index wins in all
+three. Software tells release 1.0 from the others by ``CAPS[15:8]``, and
+cannot tell release 1.1 from revision 1.1.1.
 
-``make handoff`` writes the views of the revision 1.1 top to
-``build/handoff/pasiphae_acl_1.1/``, beside those of release 1.0, with the
-same folders and file names as ``build/handoff/pasiphae_acl/``. The
-partition's views are in ``build/handoff/set_engine/`` only. ``MANIFEST.txt``
-gives each file's revision (1.0, 1.1, or both for the partition's files) and
-the verdict of the last whole sign-off run of the configuration that the file
-belongs to, which for revision 1.1 is ``signoff/pasiphae_acl_eco.toml``.
-
-.. list-table:: Views of revision 1.1 under ``build/handoff/pasiphae_acl_1.1/``
-   :header-rows: 1
-
-   * - File
-     - Contents
-   * - ``gds/pasiphae_acl.gds``
-     - Layout of the ECO, merged with the partition's release 1.0 layout
-   * - ``lef/pasiphae_acl.lef``, ``lef/README.txt``
-     - Abstract and pin plan
-   * - ``liberty/pasiphae_acl_SS.lib``, ``pasiphae_acl_TT.lib``,
-       ``pasiphae_acl_FF.lib``
-     - Timing views of mode ``func``, each with the partition's release 1.0
-       view of the same corner inside
-   * - ``netlist/pasiphae_acl.v``, ``netlist/pasiphae_acl_flat.v``
-     - Final netlist, and the same with the partition's module ahead of it
-   * - ``spef/pasiphae_acl.SS.spef``, ``TT``, ``FF``
-     - The layout's extraction at each corner
-   * - ``sdc/pasiphae_acl.func.SS.sdc`` and the other modes and corners,
-       ``sdc/source/``
-     - SDC of modes ``func`` and ``shift`` resolved at each corner, and the
-       source files, which are release 1.0's
-   * - ``liberty_check.txt``
-     - The views' port arcs against the top's own timing
-   * - ``signoff/``
-     - Reports of the last whole sign-off run of revision 1.1, empty while
-       there is none
-
-The views of both revisions name the cell ``pasiphae_acl`` and the libraries
-``pasiphae_acl_SS``, ``pasiphae_acl_TT`` and ``pasiphae_acl_FF``, so a chip
-session must read the views of one revision only.
-
-The abstract of revision 1.1 is byte for byte that of release 1.0
-(``eco-1``, hand-off). Against the top's own timing on the ECO layout, setup
-and hold at the key, register and scan inputs agree within 0.1 ps and the
-late clock to output within 1%. At FF the views' early clock to output is
-5.0 to 11.0 ps earlier than the top's own timing, most at ``res1_tag[13]``,
-as in release 1.0 and for the same cause. The pending entry of the top's FF
-views in ``signoff/pending`` covers both revisions (``eco-1``, hand-off).
-Revision 1.1's whole sign-off run on eco-1 ends SIGNOFF OPEN on one goal
-of the ECO, the count of nets rerouted (``runs/eco-1.rst``), and the release
-run of release 1.1 ends SIGNOFF FAIL on that goal alone with the release bars
-(``release-1.1``), so its views are not signed off, and the manifest gives
-that verdict.
+``make handoff`` writes the views of revision 1.1.1's top to
+``build/handoff/pasiphae_acl/`` and the partition's to
+``build/handoff/set_engine/``. ``MANIFEST.txt`` gives each file's revisions
+(1.1.1 for the top's, and 1.0, 1.1 and 1.1.1 for the partition's) and the
+verdict of the last whole sign-off run of its configuration. The views of
+the earlier releases are built at their commits.
 
 Estimates and open items
 ------------------------
@@ -677,6 +659,8 @@ Estimates and open items
   draw of the top holds 454 of its 2,268 windows, among them the three
   places of those markers in ``u_set_0``, ``u_set_2`` and ``u_set_5``, and
   the top passed on them (``release-1.0``). A second draw of the top with
-  ``--seed 2`` on the final layout passed on 454 windows, none of them at
-  those places. The other windows have not been checked.
+  ``--seed 2`` on release 1.0's final layout passed on 454 windows, none of
+  them at those places. Revision 1.1.1's top passed on the first draw of
+  454 windows (``pasiphae_acl-signoff-5``), and no second draw was made on
+  it. The other windows have not been checked.
 * The kit has no antenna rules, so no antenna check was made.

@@ -432,3 +432,46 @@ without taps and macros.
      - 0, DRC passed at all three
      - 6,905, 10,672, 10,701
      - ``release-1.1.rst``
+   * - fixes 1
+     - ``pasiphae_acl`` revision 1.1.1
+     - three fixes at the ports, each test failing on the RTL without them;
+       bench with one lane
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``fixes-1.rst``
+   * - route 8
+     - ``pasiphae_acl`` revision 1.1.1
+     - layout anew from the fixed RTL to GDS, with the slew rounds of the
+       repair stage
+     - +16.5 (flow)
+     - 0
+     - +10.5 (flow)
+     - 397 places
+     - 0, not yet judged
+     - 11,212
+     - ``pasiphae_acl-route-8.rst``
+   * - signoff 5
+     - ``pasiphae_acl`` revision 1.1.1
+     - whole sign-off, FAIL on levels in run 9 (the partition's GDS streamed
+       again after its own run), SIGNOFF PASS in run 10
+     - +11.0 (sign-off)
+     - 0
+     - +10.5 (sign-off)
+     - 397 places
+     - 0, DRC passed
+     - 11,211
+     - ``pasiphae_acl-signoff-5.rst``
+   * - targets 5
+     - both, revision 1.1.1
+     - target checks, flat timing, netlist checks
+     - +17.6 (flat)
+     - 0
+     - +4.6 (flat)
+     -
+     -
+     -
+     - ``targets-5.rst``
