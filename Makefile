@@ -11,21 +11,24 @@ all: synth
 
 # the top's sources
 # Release 1.0's RTL, bench and model stay as they are. The top is built from
-# copies under build/revision with revision 1.1's patches (eco/) and then the
-# fixes (fixes/) applied. The partition is built from rtl/ as it stands.
+# copies under build/revision with revision 1.1's patches (eco/), then
+# revision 1.1.1's fixes (fixes/rtl.patch, fixes/tb.patch) and then revision
+# 1.1.2's (fixes/bridge_*.patch) applied. The partition is built from rtl/ as
+# it stands.
 REV_BUILD := build/revision
 REV_SOURCES := $(REV_BUILD)/rtl/.patched $(REV_BUILD)/tb/.patched $(REV_BUILD)/model/.patched
 REV_RTL = $(addprefix $(REV_BUILD)/,$(RTL))
+REV_PATCHES = $(wildcard eco/$(1).patch fixes/$(1).patch fixes/bridge_$(1).patch)
 
 .PHONY: revision-sources
 revision-sources: $(REV_SOURCES)
 
-$(REV_BUILD)/rtl/.patched: $(RTL) eco/rtl.patch fixes/rtl.patch
-$(REV_BUILD)/tb/.patched: $(wildcard tb/*) eco/tb.patch $(wildcard fixes/tb.patch)
-$(REV_BUILD)/model/.patched: $(wildcard model/*) eco/model.patch $(wildcard fixes/model.patch)
+$(REV_BUILD)/rtl/.patched: $(RTL) $(call REV_PATCHES,rtl)
+$(REV_BUILD)/tb/.patched: $(wildcard tb/*) $(call REV_PATCHES,tb)
+$(REV_BUILD)/model/.patched: $(wildcard model/*) $(call REV_PATCHES,model)
 $(REV_SOURCES):
 	rm -rf $(@D) && mkdir -p $(REV_BUILD) && cp -r $(notdir $(@D)) $(@D)
-	for patch in $(wildcard eco/$(notdir $(@D)).patch fixes/$(notdir $(@D)).patch); do \
+	for patch in $(call REV_PATCHES,$(notdir $(@D))); do \
 		patch -d $(REV_BUILD) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	@touch $@

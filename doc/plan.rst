@@ -355,11 +355,15 @@ top (``column_rst_n``). The lookup valid line is held clear from its third
 stage by ``core_reset_n``, and its first two stages have no reset.
 
 The register bridge keeps a four-phase handshake between its ``cfg_clk``
-side and its ``core_clk`` side, each with a two-flop synchronizer. Its whole
-``cfg_clk`` side takes ``cfg_reset_n``, so it enters and leaves reset one
-``cfg_clk`` cycle after the ``cfg_clk`` reset synchronizer. That side learns
-of the core reset through a reset synchronizer of its own on ``cfg_clk``,
-which the output of the core reset synchronizer clears at once. It then
+side and its ``core_clk`` side, each with a two-flop synchronizer. Its
+``cfg_clk`` state machine takes ``cfg_reset_n``, so it enters and leaves
+reset one ``cfg_clk`` cycle after the ``cfg_clk`` reset synchronizer. That
+side learns of the core reset through a reset synchronizer of its own on
+``cfg_clk``, which the output of the core reset synchronizer clears at once.
+That output falls at any point of a ``cfg_clk`` period, so it is re-timed by
+one register (``running_sample``) beside one that samples ``reg_req``
+(``request_sample``), and the state machine acts on the two samples a cycle
+later. A request is thus judged by the edge that sampled it. The bridge then
 drops its request, completes or holds its acknowledge, and takes no new
 request until the core domain has left reset, as ``interface.rst`` states.
 

@@ -83,7 +83,7 @@ reason = "each reset asserts asynchronously and is released through its own rese
 [[crossing]]
 scheme = "reset"
 from = ["u_core_reset_sync.stage_second"]
-reason = "the core reset synchronizer's output clears the register bridge's cfg_clk copy of the core reset at once, and that copy's two flops release it on cfg_clk; like the other synchronizers it has no scan twin"
+reason = "the core reset synchronizer's output clears the register bridge's cfg_clk copy of the core reset at once, and that copy's two flops release it on cfg_clk; the copy's fall is data to one flop alone (running_sample), which samples it beside reg_req and which the state machine reads a cycle later, so it may arrive at any point of a cfg_clk period; like the other synchronizers the copy has no scan twin"
 
 [[inserted]]
 hold = { scan_en = 0, "set_engine/scan_in" = 0 }
