@@ -172,8 +172,8 @@ handoff-signoff:
 # sign-off reports can change without a file here changing. Each part of the
 # folder is given with its revisions and the sign-off configurations whose
 # verdict it carries.
-HANDOFF_PARTS := --part set_engine 1.0,1.1,1.1.1 set_engine --part pasiphae_acl 1.1.1 pasiphae_acl \
-	--part liberty_check.txt 1.1.1 set_engine,pasiphae_acl
+HANDOFF_PARTS := --part set_engine 1.0,1.1,1.1.1,1.1.2 set_engine --part pasiphae_acl 1.1.2 pasiphae_acl \
+	--part liberty_check.txt 1.1.2 set_engine,pasiphae_acl
 .PHONY: $(HANDOFF)/MANIFEST.txt
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) handoff-signoff
 	python3 scripts/handoff_manifest.py --root $(HANDOFF) --signoff build/signoff $(HANDOFF_PARTS)
