@@ -451,10 +451,11 @@ its own domain, so the chip may release them at any time against either
 clock. Each must be held low for at least 40 ns, and they may overlap in
 either order. A core reset alone clears the core domain and drops lookups in
 flight while the register port keeps its phase. A ``cfg_rst_n`` pulse alone
-clears the port's handshake and leaves lookups and tables untouched, and the
-register master must hold ``reg_req`` low while it lasts. The exact outcome
-of each and the first access allowed after each are given in
-*Pasiphae-ACL interface specification*, sections Resets and Register port.
+clears the port's handshake and leaves lookups and tables untouched. The
+exact outcome of each, what the register master must do with ``reg_req``
+during a ``cfg_rst_n`` pulse and the edge from which the port samples a
+request after each are given in *Pasiphae-ACL interface specification*,
+sections Resets and Register port.
 
 Scan
 ----

@@ -761,14 +761,16 @@ any overlap.
        or 0.
    * - ``core_rst_n`` low, register port
      - The register port keeps its phase. An access that was acknowledged
-       stays acknowledged until ``reg_req`` falls. An access that was not yet
-       acknowledged is acknowledged once the core reset is seen, with
+       stays acknowledged until ``reg_req`` falls. A request sampled at a
+       ``cfg_clk`` edge before ``core_rst_n`` falls and not yet acknowledged
+       is acknowledged by the second ``cfg_clk`` edge after the fall, with
        ``reg_rdata`` 0, or with the value read where the read completed in
        the core domain before the reset. It may or may not have taken effect
        before the reset, and never takes effect after it. A request first
-       sampled at a ``cfg_clk`` edge after ``core_rst_n`` falls is a new
-       request, and it is not acknowledged until the core domain has left
-       reset.
+       sampled at the first ``cfg_clk`` edge after the fall or later is held
+       until the core domain has left reset, and is then executed and
+       acknowledged. A fall within a flop's setup time of an edge may count
+       as before or after that edge, and either outcome is whole.
    * - ``cfg_rst_n`` low
      - ``reg_ack`` and ``reg_rdata`` can still change at the first
        ``cfg_clk`` edge that samples the reset, which is the first or the
@@ -779,6 +781,10 @@ any overlap.
        it; a request seen after the reset ends is a new access. The core
        domain, its tables and lookups are not affected.
 
-An access may start in the first ``cfg_clk`` cycle after either reset ends.
-A key may be presented in the first ``core_clk`` cycle after the core reset
-ends, and gives a normal result.
+The master may raise ``reg_req`` in the first ``cfg_clk`` cycle after either
+reset ends. The port first samples a request at the third ``cfg_clk`` edge
+after ``cfg_rst_n`` rises, or the fourth where the rise comes within a flop's
+recovery time of the first edge, and at the third or fourth ``cfg_clk`` edge
+after ``core_rst_n`` rises. A request raised earlier is first sampled at that
+edge. A key may be presented in the first ``core_clk`` cycle after the core
+reset ends, and gives a normal result.
