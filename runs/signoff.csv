@@ -2,23 +2,23 @@ name,figure,value
 pasiphae_acl,bench_cycles,3016
 pasiphae_acl,bench_latency_cycles,17
 pasiphae_acl,bench_lookups_per_cycle,2
-pasiphae_acl,bench_rule_write_other_bank_cycles,44
+pasiphae_acl,bench_rule_write_other_bank_cycles,51
 pasiphae_acl,bench_scrub_pass_idle_cycles,12174
-pasiphae_acl,bench_scrub_pass_load75_cycles,14348
+pasiphae_acl,bench_scrub_pass_load75_cycles,14101
 pasiphae_acl,bench_tree_write_free_slots,2
-pasiphae_acl,cell_area_um2,11211.5
+pasiphae_acl,cell_area_um2,10836
 pasiphae_acl,core_area_um2,223634
 pasiphae_acl,die_area_um2,223634
 pasiphae_acl,excepted_endpoints,356
 pasiphae_acl,exceptions,14
-pasiphae_acl,hold_slack_ns,0.010519
+pasiphae_acl,hold_slack_ns,0.010533
 pasiphae_acl,max_delays_ns,0.6896
 pasiphae_acl,period_ns,0.6896
-pasiphae_acl,power_mw,601.547
-pasiphae_acl,setup_slack_ns,0.010975
-pasiphae_acl,synth_cells,38347
-pasiphae_acl,timed_endpoints,50958
-pasiphae_acl,wire_length_um,916492
+pasiphae_acl,power_mw,599.823
+pasiphae_acl,setup_slack_ns,0.014721
+pasiphae_acl,synth_cells,40143
+pasiphae_acl,timed_endpoints,50966
+pasiphae_acl,wire_length_um,868974
 pasiphae_acl_eco,bench_cycles,3016
 pasiphae_acl_eco,bench_latency_cycles,17
 pasiphae_acl_eco,bench_lookups_per_cycle,2

@@ -475,3 +475,44 @@ without taps and macros.
      -
      -
      - ``targets-5.rst``
+   * - bridge 1
+     - register bridge, revisions 1.1.1 and 1.1.2
+     - synthesized alone, each flop that reads the core reset's copy late
+       in turn: 14 of 36 variants fail before the mend, none after
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``bridge-1.rst``
+   * - route 9
+     - ``pasiphae_acl`` revision 1.1.2
+     - layout anew from the mended RTL to GDS
+     - +18.8 (flow)
+     - 0
+     - +10.9 (flow)
+     - 239 places
+     - 0
+     - 10,836
+     - ``pasiphae_acl-route-9.rst``
+   * - signoff 6
+     - ``pasiphae_acl`` revision 1.1.2
+     - whole sign-off, SIGNOFF PASS in run 11
+     - +14.7 (sign-off)
+     - 0
+     - +10.5 (sign-off)
+     - 239 places
+     - 0, DRC passed
+     - 10,836
+     - ``pasiphae_acl-signoff-6.rst``
+   * - targets 6
+     - both, revision 1.1.2
+     - target checks, flat timing, netlist checks
+     - +19.0 (flat)
+     - 0
+     - +4.6 (flat)
+     -
+     -
+     -
+     - ``targets-6.rst``
