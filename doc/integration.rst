@@ -7,17 +7,17 @@ parser beside its west edge and returns two results per cycle on its east
 edge, 17 cycles after their keys (the forwarding pipe reserves 22), to the
 action stage across the die. A copy holds six partitions ``set_engine`` with
 60 SRAM macros, its own clock trees from its two clock pins, its own reset
-synchronizers and a power grid up to M9 with its bump sites. It holds 430,924
+synchronizers and a power grid up to M9 with its bump sites. It holds 429,852
 cells as placed besides the macros, with fill and decap left out
-(``targets-5``). It is built on ASAP7 for 1.45 GHz on the long-life views
+(``targets-6``). It is built on ASAP7 for 1.45 GHz on the long-life views
 (*Timing budgets and long-life views*).
 
-These notes are of revision 1.1.1, whose top is laid out anew from its RTL.
+These notes are of revision 1.1.2, whose top is laid out anew from its RTL.
 Measured figures are those of the final layouts, ``set_engine-route-3`` for
-the partition and ``pasiphae_acl-route-8`` for the top, and each names its
+the partition and ``pasiphae_acl-route-9`` for the top, and each names its
 run. The partition's figures come from release 1.0's release run
 (``release-1.0``), and the top's from its whole sign-off run
-(``pasiphae_acl-signoff-5``) and the checks of ``targets-5``. Figures still
+(``pasiphae_acl-signoff-6``) and the checks of ``targets-6``. Figures still
 marked ``release-1.0`` for the top were measured on release 1.0's top, which
 has the same outline, pins, grid, bumps and clock root, and have not been
 measured again.
@@ -140,24 +140,24 @@ Currents are the workload's power from sign-off's power check (bench run
 ``test=workload``, mode ``func``, TT) over VDD = 0.7 V, and flow in each
 rail.
 
-.. list-table:: Currents (``pasiphae_acl-signoff-5``)
+.. list-table:: Currents (``pasiphae_acl-signoff-6``)
    :header-rows: 1
 
    * - Part
      - Power
      - Current in each rail
    * - Block
-     - 601.5 mW
-     - 859.3 mA, 5.11 mA a bump on average over 168 bumps
+     - 599.8 mW
+     - 856.9 mA, 5.10 mA a bump on average over 168 bumps
    * - Each partition
      - 91.8 mW
      - 131.1 mA over 34 M6 supply pins
    * - The top's own logic
-     - 51.0 mW
-     - 72.9 mA
+     - 49.3 mW
+     - 70.5 mA
    * - Four copies
-     - 2,406.0 mW
-     - 3.44 A
+     - 2,399.3 mW
+     - 3.43 A
 
 The activity comes from a run without cell delays, so glitch power is left
 out, and the SRAM power is that of the macro models (see Estimates and open
@@ -184,11 +184,11 @@ partition's at its M6 pins and the top's at the bump sites.
      - 1.4%
      - 1.269% (8.88 mV at ``u_set_2``)
      - 1.290% (9.03 mV at ``u_set_0``)
-     - ``pasiphae_acl-signoff-5``
+     - ``pasiphae_acl-signoff-6``
    * - Both added
      - 2%
      - 1.462%
-     - 1.468%
+     - 1.469%
      -
 
 The top meets its share on both rails. The worst places are the partitions'
@@ -205,8 +205,8 @@ The shares take the whole 2% from the bump site to the cell, so by
 allocation the chip's bumps, package and any grid above M9 get none of it
 and count against the chip's own supply budget. Where the chip must hold 2%
 from its own supply instead, its grid above the bumps may add at most what
-the block leaves, 0.538% (3.8 mV) on VDD and 0.532% (3.7 mV) on VSS on the
-final layouts (``targets-5``).
+the block leaves, 0.538% (3.8 mV) on VDD and 0.531% (3.7 mV) on VSS on the
+final layouts (``targets-6``).
 
 Clocks
 ------
@@ -229,7 +229,7 @@ two clocks are asynchronous, and in mode ``shift`` both come from the tester.
      - 10 ns
      - 10 ns, in phase with ``core_clk``
    * - Duty cycle
-     - 50%, with 208.9 ps of pulse-width slack at SS
+     - 50%, with 208.5 ps of pulse-width slack at SS
      - 50%
    * - Uncertainty in the block's timing, setup and hold
      - 20 ps, 8 ps
@@ -245,21 +245,21 @@ The uncertainty must cover the jitter of the chip's source and tree, because
 the block's timing has no other allowance for it. The pin figures are from
 sign-off's path reports of the release run (``release-1.0``).
 
-.. list-table:: Insertion delay in ps, mean (range) (``pasiphae_acl-signoff-5``)
+.. list-table:: Insertion delay in ps, mean (range) (``pasiphae_acl-signoff-6``)
    :header-rows: 1
 
    * - Corner
      - ``core_clk``, over 11,122 registers
-     - ``cfg_clk``, over 92 registers
+     - ``cfg_clk``, over 94 registers
    * - SS
-     - 449.1 (438.2 to 457.3)
-     - 182.5 (182.1 to 183.0)
+     - 456.6 (440.5 to 464.9)
+     - 178.1 (177.7 to 178.4)
    * - TT
-     - 343.3 (333.7 to 348.8)
-     - 141.9 (141.4 to 142.3)
+     - 350.9 (339.1 to 358.4)
+     - 138.1 (137.6 to 138.4)
    * - FF
-     - 295.8 (286.6 to 301.3)
-     - 122.5 (121.9 to 123.0)
+     - 303.9 (293.9 to 311.6)
+     - 119.0 (118.4 to 119.4)
 
 The registers are the top's own, with the partitions and macros left out.
 Each register's arrival is taken midway between its early and late arrival,
@@ -285,20 +285,21 @@ The sessions differ in their parasitics, so they read the mean differently.
      - ``core_clk`` at FF
      - ``cfg_clk`` at SS
      - ``cfg_clk`` at FF
-   * - Sign-off, its own extraction (``pasiphae_acl-signoff-5``)
-     - 449.1, ``ingress_tuple[175]``
-     - 295.8
-     - 182.5
-     - 122.5
-   * - Flat timing, the layout's extraction (``targets-5``)
-     - 439.8, ``ingress_tuple[71]`` at 395.9 early and 483.6 late
-     - 288.0, ``lookup_tag[8][10]`` at 268.4 early and 307.6 late
-     - 170.4
-     - 111.3
+   * - Sign-off, its own extraction (``pasiphae_acl-signoff-6``)
+     - 456.6, ``u_update_engine.readback[5][19]``
+     - 303.9
+     - 178.1
+     - 119.0
+   * - Flat timing, the layout's extraction (``targets-6``)
+     - 450.3, ``ingress_tuple[78]`` at 405.3 early and 495.3 late
+     - 297.9, ``u_dependent_match.gen_lane[0].key_copy[1][25]`` at 277.8
+       early and 318.1 late
+     - 168.7
+     - 110.6
 
 The budgets are signed off against sign-off's reference, and the margins in
-Port budgets are sign-off's. Flat timing reads the ``core_clk`` mean 9.3 ps
-earlier at SS and 7.8 ps earlier at FF, and a chip-level session that times the block
+Port budgets are sign-off's. Flat timing reads the ``core_clk`` mean 6.3 ps
+earlier at SS and 6.0 ps earlier at FF, and a chip-level session that times the block
 flat from the hand-off netlist and parasitics reads the flat figures. The
 partitions' clock pins are fed by buffer chains of their own, and the top's
 register tree is delayed so that its registers meet the partitions'
@@ -310,39 +311,39 @@ Timing
 Sign-off's worst slack of the whole block, with the partitions timed from
 their views:
 
-.. list-table:: Worst slack in ps (``pasiphae_acl-signoff-5``)
+.. list-table:: Worst slack in ps (``pasiphae_acl-signoff-6``)
    :header-rows: 1
 
    * - Mode, corner
      - Setup and recovery
      - Hold
    * - ``func`` SS
-     - +11.0 (``column_rst_n[1]`` to ``u_set_1/rst_n``)
-     - +27.8
+     - +14.7 (``column_rst_n[1]`` to ``u_set_4/rst_n``)
+     - +29.1
    * - ``func`` TT
-     - +184.4
-     - +19.7
+     - +176.1
+     - +17.9
    * - ``func`` FF
-     - +220.1
-     - +10.5 (``u_dependent_match.write_data[19]`` to a scan input)
+     - +213.3
+     - +10.5 (``u_update_engine.fatal_count[0]`` to a scan input)
    * - ``shift`` SS
-     - +180.9 (recovery at ``cfg_rst_n``)
-     - +27.8
+     - +188.6 (recovery at ``core_rst_n``)
+     - +29.1
    * - ``shift`` TT
-     - +356.1
-     - +19.7
+     - +369.6
+     - +17.9
    * - ``shift`` FF
-     - +438.3
+     - +450.2
      - +10.5
 
 The partition alone meets setup by 21.5 ps at SS and hold by 5.4 ps at FF
 in mode ``func`` (``release-1.0``). Flat timing of the top with the six
-partition netlists and the layout's extraction meets setup by 17.6 ps at SS
-(in ``u_set_1``) and hold by 4.6 ps at FF (in every partition copy) in mode
-``func``, and setup by 182.3 ps at SS and hold by 4.6 ps at FF in mode
-``shift``, with no failing endpoint (``targets-5``). The core reset
+partition netlists and the layout's extraction meets setup by 19.0 ps at SS
+(in ``u_set_4``) and hold by 4.6 ps at FF (in every partition copy) in mode
+``func``, and setup by 178.0 ps at SS and hold by 4.6 ps at FF in mode
+``shift``, with no failing endpoint (``targets-6``). The core reset
 synchronizer's output reaches the register bridge's ``cfg_clk`` reset
-synchronizer with 637.5 ps of recovery slack at SS against its bound of one
+synchronizer with 597.0 ps of recovery slack at SS against its bound of one
 core period.
 
 Port budgets
@@ -352,7 +353,7 @@ Every input is driven as by a ``BUFx4_ASAP7_75t_R`` and every output carries
 4 fF, with 70 ps the largest transition on any data pin. Delays count from
 the reference arrival of the port's clock. The margins are sign-off's worst
 setup slack at SS and hold slack at FF in mode ``func``
-(``pasiphae_acl-signoff-5``).
+(``pasiphae_acl-signoff-6``).
 
 .. list-table::
    :header-rows: 1
@@ -367,33 +368,33 @@ setup slack at SS and hold slack at FF in mode ``func``
      - ``core_clk``
      - 0, 250
      -
-     - +78.3 ps (``key0_tuple[15]``)
-     - +10.6 ps (``key1_tag[8]``)
+     - +40.1 ps (``key1_tuple[3]``)
+     - +18.3 ps (``key0_tuple[33]``)
    * - ``res*_valid``, ``res*_hit``, ``res*_index``, ``res*_action``,
        ``res*_tag``
      - ``core_clk``
      -
      - 0, 345
-     - +144.2 ps (``res0_tag[7]``)
-     - +44.8 ps (``res1_action[0]``)
+     - +146.1 ps (``res0_tag[4]``)
+     - +35.1 ps (``res1_index[5]``)
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - ``cfg_clk``
      - 0, 2250
      -
-     - +1,573.1 ps
-     -
+     - +1,772.9 ps
+     - +199.9 ps
    * - ``reg_ack``, ``reg_rdata``
      - ``cfg_clk``
      -
      - 0, 2250
-     - +1,394.4 ps
-     - +266.2 ps
+     - +1,548.2 ps
+     - +229.5 ps
    * - ``scan_in``
      - ``core_clk``
      - 0, 250
      -
-     - +88.6 ps
-     - +16.9 ps
+     - +58.0 ps
+     - +29.7 ps
    * - ``scan_en``
      - ``core_clk``
      - 0, 250
@@ -404,19 +405,19 @@ setup slack at SS and hold slack at FF in mode ``func``
      - ``core_clk``
      -
      - 0, 345
-     - +108.6 ps (``scan_out[4]``)
-     - +44.8 ps
+     - +92.2 ps (``scan_out[0]``)
+     - +47.0 ps
    * - ``scan_in_cfg``, ``scan_out_cfg``
      - ``cfg_clk``
      - 0, 250
      - 0, 345
-     - over 3.4 ns
-     - +288.6 ps
+     - over 3.9 ns
+     - +199.5 ps
    * - ``core_rst_n``, ``cfg_rst_n``
      - none
      - 689.6 at most to the synchronizers, hold not checked
      -
-     - recovery +198.0 ps and +180.9 ps
+     - recovery +188.6 ps and +198.3 ps
      -
 
 The scan ports keep these budgets in mode ``shift``. ``scan_en`` is a
@@ -478,31 +479,31 @@ inverting gives the complement of the bit shifted in.
    * - 0 to 3
      - ``scan_in[k]`` to ``scan_out[k]``
      - chain *k* of ``u_set_0``, ``u_set_1``, ``u_set_2``
-     - 6,610 (1,528), 6,611 (1,529), 6,610 (1,528), 6,616 (1,531)
-     - chain 1
+     - 6,501 (1,419), 6,501 (1,419), 6,501 (1,419), 6,507 (1,422)
+     - every chain
    * - 4 to 7
      - ``scan_in[k]`` to ``scan_out[k]``
      - chain *k* − 4 of ``u_set_3``, ``u_set_4``, ``u_set_5``
-     - 6,332 (1,250), 6,332 (1,250), 6,332 (1,250), 6,337 (1,252)
-     - chain 7
+     - 6,441 (1,359), 6,441 (1,359), 6,441 (1,359), 6,447 (1,362)
+     - every chain
    * - ``cfg_clk``
      - ``scan_in_cfg`` to ``scan_out_cfg``
      - the register bridge's ``cfg_clk`` side and ``cfg_reset_n``
-     - 86
+     - 88
      - no
 
-The chains were traced on the final netlists of ``pasiphae_acl-route-8`` and
+The chains were traced on the final netlists of ``pasiphae_acl-route-9`` and
 ``set_engine-route-3`` by the chain trace of the scan shift check
 (``scripts/scan_chains.py``), and the shift simulation moved a pattern
-through all nine chains with no wrong bit (``targets-5``). Each partition
+through all nine chains with no wrong bit (``targets-6``). Each partition
 chain holds 1,694 flops, and 1,695 in chain 3, which inverts. The top holds
-11,204 scan flops of its own.
+11,206 scan flops of its own.
 
 The chains shift with ``scan_en`` at 1, which also opens the clock gates, and
-both clocks at 10 ns (100 MHz). A load of the longest chain takes 6,616
-cycles, 66.2 us, with the unload of the pattern before in the same shift,
-and the ``cfg_clk`` chain shifts its 86 flops within that time. A test of
-1,000 patterns shifts for about 66 ms. ``scan_en`` is held at 0 in
+both clocks at 10 ns (100 MHz). A load of the longest chain takes 6,507
+cycles, 65.1 us, with the unload of the pattern before in the same shift,
+and the ``cfg_clk`` chain shifts its 88 flops within that time. A test of
+1,000 patterns shifts for about 65 ms. ``scan_en`` is held at 0 in
 functional mode.
 
 Updates and scrub
@@ -525,10 +526,12 @@ every pass must be cycles with no key on that lane.
 
 The bench runs ``test=updates`` and ``test=scrub`` measure the cases below
 (``mutants-2``). The bench of both levels in the release run reads the
-same 44, 13,870 and 12,174 cycles (``release-1.0``). On revision 1.1.1 the
-top's bench reads 44, 14,348 and 12,174 (``pasiphae_acl-signoff-5``); the
-loaded pass moves by some hundreds of cycles with where the random keys fall
-against it, 13,782 to 14,348 over three seeds.
+same 44, 13,870 and 12,174 cycles (``release-1.0``). On revision 1.1.2 the
+top's bench reads 51, 14,101 and 12,174 (``pasiphae_acl-signoff-6``), the
+first one cycle of ``cfg_clk`` longer because each register access takes
+one more; the loaded pass moves by some hundreds of cycles with where the
+random keys fall against it, 13,782 to 14,348 over the seeds and revisions
+run.
 
 .. list-table::
    :header-rows: 1
@@ -536,7 +539,7 @@ against it, 13,782 to 14,348 over three seeds.
    * - Traffic and operation
      - Result
    * - Rule-row write, two keys per cycle, keys reading the other bank
-     - needs no key-free cycle, done within 44 core cycles including the
+     - needs no key-free cycle, done within 51 core cycles including the
        ``STATUS`` read
    * - Tree-row write, two keys per cycle
      - needs one key-free cycle on each lane
@@ -568,17 +571,17 @@ settings, which the set-up script derives from the kit, and the reference
 procedure of the sign-off installation, so a chip-level session needs both.
 
 The abstract is 623.7 x 358.56 um with 420 pins (``make views-pasiphae_acl``
-on ``pasiphae_acl-route-8``). It blocks M1 to M7 whole
+on ``pasiphae_acl-route-9``). It blocks M1 to M7 whole
 and gives the M8 and M9 straps as obstructions on their drawn shapes. The
 supply pins are the pieces of M9 strap under the bumps, 511 for VDD and 504
 for VSS under 168 bumps each, and every sign-off source point lies on one.
 
 The timing views are of mode ``func``. Against each level's own timing on
-the final layouts (``make check-arcs`` on ``pasiphae_acl-route-8``), setup
+the final layouts (``make check-arcs`` on ``pasiphae_acl-route-9``), setup
 and hold at the key, register and scan inputs agree within 0.1 ps, and the
 late clock to output within 1%. At FF the views' early clock to output is
-4.9 to 5.2 ps (partition) and 5.2 to 10.5 ps (top) earlier than the level's
-own timing, most at the results (``res1_tag[7]``), which is pessimistic for
+4.9 to 5.2 ps (partition) and 4.9 to 11.0 ps (top) earlier than the level's
+own timing, most at the results (``res0_action[0]``), which is pessimistic for
 hold at the chip's receiving registers and stays listed in
 ``signoff/pending``. The earlier layouts gave the same picture
 (``views-1``, ``release-1.0``). Exceptions with ``-to`` are left out of the top's views, so a
@@ -588,13 +591,15 @@ handed off as resolved SDC only.
 Revisions
 ---------
 
-Three builds of the block exist. Release 1.0 (commit ``76688ce``) and
+Four builds of the block exist. Release 1.0 (commit ``76688ce``) and
 release 1.1 (commit ``19f5f50``, an ECO of the top on release 1.0's layout)
-have three faults at the ports that revision 1.1.1, which these notes
-describe, fixes (*Pasiphae-ACL interface specification*, Resets and Error
+have three faults at the ports that revision 1.1.1 (commit ``7e19f38``)
+fixes. Revision 1.1.1's register bridge can hang the register port when a
+core reset falls near a ``cfg_clk`` edge, which revision 1.1.2, described by
+these notes, mends (*Pasiphae-ACL interface specification*, Resets and Error
 status). The outline, supply grid, bumps, clocks and port budgets are the
-same in all three, the pins follow the same pin plan, and the partition
-``set_engine`` and its views are release 1.0's in all three.
+same in all four, the pins follow the same pin plan, and the partition
+``set_engine`` and its views are release 1.0's in all four.
 
 .. list-table:: Differences at the ports and registers
    :header-rows: 1
@@ -603,13 +608,16 @@ same in all three, the pins follow the same pin plan, and the partition
      - Release 1.0
      - Release 1.1
      - Revision 1.1.1
+     - Revision 1.1.2
    * - Result when a set's hit and a hit of the dependent array have equal
        priority
      - The set's hit
      - The dependent array's hit
      - The dependent array's hit
+     - The dependent array's hit
    * - ``CAPS`` as read, two lanes
      - 0x2
+     - 0x102
      - 0x102
      - 0x102
    * - A register request first sampled just after ``core_rst_n`` falls
@@ -617,26 +625,38 @@ same in all three, the pins follow the same pin plan, and the partition
      - acknowledged with 0 in the reset, and lost
      - held, then executed and acknowledged within 12 ``cfg_clk`` cycles of
        the release
+     - held, then executed and acknowledged within 12 ``cfg_clk`` cycles of
+       the release
+   * - A register access when ``core_rst_n`` falls near a ``cfg_clk`` edge
+     - as in the row above
+     - as in the row above
+     - can hang, leave ``reg_ack`` at 1 or return part of a read value
+     - acknowledged in the reset or held, as the edge that sampled it
+       decides, with whole values
    * - Lane outputs and ``reg_ack``, ``reg_rdata`` at the edge that samples
        a reset
      - may load part of a result
      - may load part of a result
      - the whole result or 0
+     - the whole result or 0
    * - Scrub events with one lane
      - lost
      - lost
      - counted and reported
+     - counted and reported
 
-Between hits of two sets with equal priority, the lower index wins in all
-three. Software tells release 1.0 from the others by ``CAPS[15:8]``, and
-cannot tell release 1.1 from revision 1.1.1.
+An access of revision 1.1.2 takes one ``cfg_clk`` cycle more than one of
+revision 1.1.1: 6 to 7 cycles from ``reg_req`` to ``reg_ack`` on an idle
+block in the register bridge's skew test, against 6 (``bridge-1``). Between
+hits of two sets with equal priority, the lower index wins in all four. Software tells release 1.0 from the others by ``CAPS[15:8]``, and
+cannot tell the later three apart.
 
-``make handoff`` writes the views of revision 1.1.1's top to
+``make handoff`` writes the views of revision 1.1.2's top to
 ``build/handoff/pasiphae_acl/`` and the partition's to
 ``build/handoff/set_engine/``. ``MANIFEST.txt`` gives each file's revisions
-(1.1.1 for the top's, and 1.0, 1.1 and 1.1.1 for the partition's) and the
-verdict of the last whole sign-off run of its configuration. The views of
-the earlier releases are built at their commits.
+(1.1.2 for the top's, and 1.0, 1.1, 1.1.1 and 1.1.2 for the partition's)
+and the verdict of the last whole sign-off run of its configuration. The
+views of the earlier builds are built at their commits.
 
 Estimates and open items
 ------------------------

@@ -82,9 +82,12 @@ case B's request until after the release, and the bridge with
    case B (fall 15 ps before E0): acknowledged in the reset (running_sample); after the release (unskewed)
    PASS  the mended register bridge, without skew and with running_sample late
 
-An access took 7 ``cfg_clk`` cycles from ``reg_req`` to ``reg_ack`` in
-these runs, a request held through the reset 8 after the release, and
-``reg_ack`` fell 1 cycle after ``reg_req`` (limits 12, 12 and 6).
+With the bench's limits lowered in a copy of it, the unskewed bridge of
+revision 1.1.2 took 6 to 7 ``cfg_clk`` cycles from ``reg_req`` to
+``reg_ack``, as the phase of the core clock fell, and acknowledged a
+request held through the reset 7 to 8 cycles after the release, against 6
+and 6 to 7 for revision 1.1.1's; ``reg_ack`` fell 1 cycle after ``reg_req``
+(limits 12, 12 and 6).
 
 Other synchronizer outputs
 --------------------------
