@@ -681,7 +681,7 @@ Estimates and open items
   places of those markers in ``u_set_0``, ``u_set_2`` and ``u_set_5``, and
   the top passed on them (``release-1.0``). A second draw of the top with
   ``--seed 2`` on release 1.0's final layout passed on 454 windows, none of
-  them at those places. Revision 1.1.1's top passed on the first draw of
-  454 windows (``pasiphae_acl-signoff-5``), and no second draw was made on
-  it. The other windows have not been checked.
+  them at those places. Revision 1.1.2's top passed on the first draw of
+  454 windows and on a second with ``--seed 2``
+  (``pasiphae_acl-signoff-6``). The other windows have not been checked.
 * The kit has no antenna rules, so no antenna check was made.

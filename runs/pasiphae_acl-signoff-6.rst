@@ -76,4 +76,11 @@ Figures
 The surviving mutant is ``row_corrector.sv:35`` again, which needs three
 upsets in one tree row. The bench's runs took 54 s of processor time
 together while other runs shared the machine, over sign-off's aim of 40 s.
-The top's DRC rests on one draw of its windows, as in run 10.
+
+A second draw of the DRC windows on the same layout, ``signoff run
+signoff/pasiphae_acl.toml --only drc --seed 2 -j 8``, passed as well:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1892 s
+           note: the deck ran on 454 of the die's 2268 windows; --seed draws others
