@@ -43,7 +43,7 @@ $(TOP_PNR)/bumps_VDD.vsrc $(TOP_PNR)/bumps_VSS.vsrc: $(TOP_PNR)/pdn.odb ;
 # resolved SDC of each level, mode and corner
 # Each mode's files are read on the final database with its parasitics, as
 # sign-off reads them, and written back with every figure resolved.
-HANDOFF_DATABASE_set_engine := $(SET_ENGINE_PNR)/routed.odb
+HANDOFF_DATABASE_set_engine := $(SET_ENGINE_PNR)/eco.odb
 HANDOFF_DATABASE_pasiphae_acl := $(TOP_PNR)/final.odb
 HANDOFF_SDC_set_engine_func := constraints/set_engine.func.sdc
 HANDOFF_SDC_set_engine_shift := constraints/set_engine.shift.sdc
@@ -172,8 +172,8 @@ handoff-signoff:
 # sign-off reports can change without a file here changing. Each part of the
 # folder is given with its revisions and the sign-off configurations whose
 # verdict it carries.
-HANDOFF_PARTS := --part set_engine 1.0,1.1,1.1.1,1.1.2 set_engine --part pasiphae_acl 1.1.2 pasiphae_acl \
-	--part liberty_check.txt 1.1.2 set_engine,pasiphae_acl
+HANDOFF_PARTS := --part set_engine 1.1.3 set_engine --part pasiphae_acl 1.1.3 pasiphae_acl \
+	--part liberty_check.txt 1.1.3 set_engine,pasiphae_acl
 .PHONY: $(HANDOFF)/MANIFEST.txt
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) handoff-signoff
 	python3 scripts/handoff_manifest.py --root $(HANDOFF) --signoff build/signoff $(HANDOFF_PARTS)

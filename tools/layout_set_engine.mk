@@ -1,5 +1,6 @@
 # layout of the partition set_engine: floorplan, power grid, scan, placement,
-# clock tree, routing, extraction, GDS and the views for the top
+# clock tree, routing, slew and timing repair on the routed design,
+# extraction, GDS and the views for the top
 # Each stage is one laypnr session, from the database of the stage before,
 # on eight threads for the clock tree and routing and four elsewhere. Its log
 # is the stage's .log in the build folder.
@@ -13,7 +14,7 @@ SET_ENGINE_CHECK := python3 scripts/check_floorplan.py --level set_engine \
 .PHONY: layout-set_engine floorplan-set_engine pdn-set_engine place-set_engine \
 	picture-set_engine check-floorplan-set_engine check-floorplan-set_engine-bad \
 	early-layout-set_engine ir-estimate-set_engine cts-set_engine groute-set_engine \
-	route-set_engine final-set_engine gds-set_engine views-set_engine routed-picture-set_engine
+	route-set_engine eco-set_engine final-set_engine gds-set_engine views-set_engine routed-picture-set_engine
 
 layout-set_engine: $(SET_ENGINE_PNR)/placed.def $(SET_ENGINE_PNR)/placed.png $(SET_ENGINE_PNR)/final.v \
 	$(SET_ENGINE_PNR)/set_engine.gds views-set_engine $(SET_ENGINE_PNR)/routed.png
@@ -24,6 +25,7 @@ picture-set_engine: $(SET_ENGINE_PNR)/placed.png
 cts-set_engine: $(SET_ENGINE_PNR)/cts.odb
 groute-set_engine: $(SET_ENGINE_PNR)/grouted.odb
 route-set_engine: $(SET_ENGINE_PNR)/routed.odb
+eco-set_engine: $(SET_ENGINE_PNR)/eco.odb
 final-set_engine: $(SET_ENGINE_PNR)/final.v
 gds-set_engine: $(SET_ENGINE_PNR)/set_engine.gds
 views-set_engine: $(SET_ENGINE_PNR)/set_engine.lef $(SET_ENGINE_PNR)/README.txt \
@@ -67,9 +69,16 @@ $(SET_ENGINE_PNR)/routed.odb: $(SET_ENGINE_PNR)/grouted.odb $(SET_ENGINE_SETTING
 	@grep -h "^route:" $(@D)/route.log
 $(SET_ENGINE_PNR)/routed.def: $(SET_ENGINE_PNR)/routed.odb ;
 
+# slew rounds by the static timer and timing repair on the extracted routes
+$(SET_ENGINE_PNR)/eco.odb: $(SET_ENGINE_PNR)/routed.odb $(SET_ENGINE_SETTINGS) flow/set_engine/eco.tcl \
+		tools/eco_hooks.tcl scripts/slew_pins.tcl scripts/check_targets.py
+	$(SET_ENGINE_ROUTE) flow/set_engine/eco.tcl > $(@D)/eco.log 2>&1 || { tail -n 30 $(@D)/eco.log; exit 1; }
+	@cat $(@D)/reports/eco_summary.rpt
+$(SET_ENGINE_PNR)/eco.def: $(SET_ENGINE_PNR)/eco.odb ;
+
 # parasitics, final timing and netlist
 SET_ENGINE_SPEF := $(foreach corner,SS TT FF,$(SET_ENGINE_PNR)/set_engine.$(corner).spef)
-$(SET_ENGINE_PNR)/final.v: $(SET_ENGINE_PNR)/routed.odb $(SET_ENGINE_SETTINGS) flow/set_engine/final.tcl
+$(SET_ENGINE_PNR)/final.v: $(SET_ENGINE_PNR)/eco.odb $(SET_ENGINE_SETTINGS) flow/set_engine/final.tcl
 	$(SET_ENGINE_LAYOUT) flow/set_engine/final.tcl > $(@D)/final.log 2>&1 || { tail -n 30 $(@D)/final.log; exit 1; }
 	@cat $(@D)/reports/final_summary.rpt
 $(SET_ENGINE_SPEF): $(SET_ENGINE_PNR)/final.v ;
@@ -82,7 +91,7 @@ SET_ENGINE_LEFS := $(SET_ENGINE_KIT)/lef/asap7_tech_1x_201209.lef \
 	$(foreach flavour,R L SL,$(SET_ENGINE_KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	$(SET_ENGINE_KIT)/lef/fakeram_256x128.lef $(SET_ENGINE_KIT)/lef/fakeram7_64x256.lef
 SET_ENGINE_CELL_GDS := $(foreach flavour,R L SL,$(SET_ENGINE_KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
-$(SET_ENGINE_PNR)/set_engine.gds: $(SET_ENGINE_PNR)/routed.def flow/common/stream_gds.py
+$(SET_ENGINE_PNR)/set_engine.gds: $(SET_ENGINE_PNR)/eco.def flow/common/stream_gds.py
 	klayout -zz -r flow/common/stream_gds.py -rd def_file=$< -rd lef_files="$(SET_ENGINE_LEFS)" \
 		-rd gds_files="$(SET_ENGINE_CELL_GDS)" -rd tech=$(SET_ENGINE_KIT)/KLayout/asap7.lyt \
 		-rd allow_empty='fakeram.*' -rd out=$@ > $(@D)/gds.log 2>&1 || { tail -n 20 $(@D)/gds.log; exit 1; }
@@ -93,14 +102,14 @@ $(SET_ENGINE_PNR)/set_engine_%.lib: $(SET_ENGINE_PNR)/final.v constraints/set_en
 	VIEW_CORNER=$* $(SET_ENGINE_LAYOUT) flow/set_engine/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -n 30 $(@D)/views_$*.log; exit 1; }
 	@test -s $@
 
-$(SET_ENGINE_PNR)/set_engine.lef: $(SET_ENGINE_PNR)/routed.odb \
+$(SET_ENGINE_PNR)/set_engine.lef: $(SET_ENGINE_PNR)/eco.odb \
 		$(foreach corner,SS TT FF,$(SET_ENGINE_PNR)/set_engine_$(corner).lib) flow/set_engine/abstract.tcl
 	$(SET_ENGINE_LAYOUT) flow/set_engine/abstract.tcl > $(@D)/abstract.log 2>&1 || { tail -n 30 $(@D)/abstract.log; exit 1; }
 	@cat $(@D)/README.txt | head -8
 $(SET_ENGINE_PNR)/README.txt: $(SET_ENGINE_PNR)/set_engine.lef ;
 
 # routed picture
-$(SET_ENGINE_PNR)/routed.png: $(SET_ENGINE_PNR)/routed.def flow/set_engine/picture.tcl
+$(SET_ENGINE_PNR)/routed.png: $(SET_ENGINE_PNR)/eco.def flow/set_engine/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -threads 4 -exit flow/set_engine/picture.tcl \
 		> $(SET_ENGINE_PNR)/routed_picture.log 2>&1 || { tail -n 20 $(SET_ENGINE_PNR)/routed_picture.log; exit 1; }
 	@test -s $@
