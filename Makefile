@@ -246,6 +246,100 @@ targets-ir:
 	done
 	$(call target_run,ir,ir --partition $(TARGETS_BUILD)/ir/set_engine.json --top $(TARGETS_BUILD)/ir/$(TOP_SIGNOFF).json)
 
+# slew at every pin of each level against the SDC's limits, pins on clock
+# paths included, in each mode at each corner
+# The static timer reads each level's final netlist and the layout's
+# parasitics (scripts/slew_pins.tcl with both margins 0), and
+# scripts/slew_report.py judges the lists; targets-slew-signoff below reads
+# sign-off's own parasitics instead. Sign-off's electrical check does not
+# hold the pins on clock paths to the SDC's clock-path limit, so this check
+# does.
+SLEW_BUILD := $(TARGETS_BUILD)/slew
+SLEW_MODES := func shift
+SLEW_CORNERS := SS TT FF
+SLEW_SDC_set_engine = constraints/set_engine.$(1).sdc
+SLEW_SDC_pasiphae_acl = constraints/pasiphae_acl.$(1).sdc constraints/pasiphae_acl.scan_ports.sdc
+SLEW_LIB_set_engine =
+SLEW_LIB_pasiphae_acl = build/pnr/set_engine/set_engine_$(1).lib
+SLEW_ITEMS := $(foreach level,$(LEVELS),$(foreach mode,$(SLEW_MODES),$(foreach corner,$(SLEW_CORNERS),$(level)/$(mode)/$(corner))))
+
+.PHONY: targets-slew check-slew-bad
+targets: targets-slew
+check: targets-slew check-slew-bad
+
+# $(1) is the level, $(2) the mode and $(3) the corner.
+define SLEW_LIST
+$(SLEW_BUILD)/$(1)/$(2)/$(3).txt: build/pnr/$(1)/final.v build/pnr/$(1)/$(1).$(3).spef $(call SLEW_SDC_$(1),$(2)) \
+		$(call SLEW_LIB_$(1),$(3)) constraints/longlife.sdc scripts/slew_pins.tcl flow/common/read_views.tcl $(VIEWS_SETTINGS)
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	SLEW_DESIGN=$(1) SLEW_NETLIST=build/pnr/$(1)/final.v SLEW_SPEF=build/pnr/$(1)/$(1).$(3).spef \
+		SLEW_SDC="$(call SLEW_SDC_$(1),$(2))" SLEW_CORNER=$(3) SLEW_PARTITION_LIB="$(call SLEW_LIB_$(1),$(3))" \
+		SLEW_MARGIN=0 SLEW_CLOCK_MARGIN=0 SLEW_OUT=$$@ sta -no_init -exit scripts/slew_pins.tcl \
+		> $$(@D)/$(3).log 2>&1 || { tail -n 20 $$(@D)/$(3).log; rm -f $$@; exit 1; }
+endef
+$(foreach item,$(SLEW_ITEMS),$(eval $(call SLEW_LIST,$(word 1,$(subst /, ,$(item))),$(word 2,$(subst /, ,$(item))),$(word 3,$(subst /, ,$(item))))))
+
+targets-slew: $(foreach item,$(SLEW_ITEMS),$(SLEW_BUILD)/$(item).txt)
+	@python3 scripts/slew_report.py $(foreach item,$(SLEW_ITEMS),$(subst /, ,$(item)) $(SLEW_BUILD)/$(item).txt) \
+		> $(SLEW_BUILD)/report.txt 2>&1; status=$$?; cat $(SLEW_BUILD)/report.txt; exit $$status
+
+# The check must fail on a flop whose clock pin reads 43.5 ps at TT, under
+# the data limit and over the clock-path limit, and whose data pin reads
+# 254.8 ps, and must not pass a list without its closing line or a clock net
+# without parasitics.
+SLEW_BAD := tests/cases/slew_bad
+check-slew-bad: $(VIEWS_SETTINGS)
+	@mkdir -p $(SLEW_BUILD)/bad
+	@rm -f $(SLEW_BUILD)/bad/TT.txt
+	@SLEW_DESIGN=slew_bad SLEW_NETLIST=$(SLEW_BAD)/slew_bad.v SLEW_SPEF=$(SLEW_BAD)/slew_bad.spef \
+		SLEW_SDC=$(SLEW_BAD)/slew_bad.sdc SLEW_CORNER=TT SLEW_PARTITION_LIB= SLEW_MARGIN=0 SLEW_CLOCK_MARGIN=0 \
+		SLEW_OUT=$(SLEW_BUILD)/bad/TT.txt sta -no_init -exit scripts/slew_pins.tcl > $(SLEW_BUILD)/bad/TT.log 2>&1
+	@python3 scripts/slew_report.py slew_bad func TT $(SLEW_BUILD)/bad/TT.txt > $(SLEW_BUILD)/bad/report.txt 2>&1; \
+	status=$$?; if [ $$status -ne 1 ] || ! grep -qF "u_flop/D 0.25476 ns (at most 0.07000 ns)" $(SLEW_BUILD)/bad/report.txt \
+		|| ! grep -qF "2 are over the SDC's limit on clock paths" $(SLEW_BUILD)/bad/report.txt \
+		|| ! grep -qx "clock u_flop/CLK 43.504 40.000 u_clock BUFx2_ASAP7_75t_R 43.230" $(SLEW_BUILD)/bad/TT.txt; then \
+		cat $(SLEW_BUILD)/bad/TT.txt $(SLEW_BUILD)/bad/report.txt; \
+		echo "the slew check gave $$status on its bad case, not 1 with the clock and data pins"; exit 1; fi; \
+	echo "the slew check rejects its bad case: $$(cat $(SLEW_BUILD)/bad/report.txt)"
+	@grep -v "^done" $(SLEW_BUILD)/bad/TT.txt > $(SLEW_BUILD)/bad/incomplete.txt; \
+	python3 scripts/slew_report.py slew_bad func TT $(SLEW_BUILD)/bad/incomplete.txt > $(SLEW_BUILD)/bad/incomplete.log 2>&1; \
+	status=$$?; if [ $$status -ne 2 ]; then cat $(SLEW_BUILD)/bad/incomplete.log; \
+		echo "the slew check gave $$status on a list without its closing line, not 2"; exit 1; fi; \
+	echo "the slew check rejects an incomplete list: $$(cat $(SLEW_BUILD)/bad/incomplete.log)"
+	@rm -f $(SLEW_BUILD)/bad/unannotated.txt
+	@SLEW_DESIGN=slew_bad SLEW_NETLIST=$(SLEW_BAD)/slew_bad.v SLEW_SPEF=$(SLEW_BAD)/slew_bad_unannotated.spef \
+		SLEW_SDC=$(SLEW_BAD)/slew_bad.sdc SLEW_CORNER=TT SLEW_PARTITION_LIB= SLEW_MARGIN=0 SLEW_CLOCK_MARGIN=0 \
+		SLEW_OUT=$(SLEW_BUILD)/bad/unannotated.txt sta -no_init -exit scripts/slew_pins.tcl \
+		> $(SLEW_BUILD)/bad/unannotated.log 2>&1; \
+	python3 scripts/slew_report.py slew_bad func TT $(SLEW_BUILD)/bad/unannotated.txt > $(SLEW_BUILD)/bad/unannotated_report.txt 2>&1; \
+	status=$$?; if [ $$status -ne 2 ] || ! grep -q "the net of u_clock/Y has 1 loads and no parasitics" $(SLEW_BUILD)/bad/unannotated.log; then \
+		cat $(SLEW_BUILD)/bad/unannotated.log $(SLEW_BUILD)/bad/unannotated_report.txt; \
+		echo "the slew check gave $$status on a clock net without parasitics, not 2 with the net named"; exit 1; fi; \
+	echo "the slew check rejects a clock net without parasitics: $$(grep -o 'the net of .*' $(SLEW_BUILD)/bad/unannotated.log)"
+
+# the same on sign-off's own parasitics, after its whole run of each level
+SLEW_SIGNOFF_BUILD := $(TARGETS_BUILD)/slew_signoff
+.PHONY: targets-slew-signoff
+signoff: targets-slew-signoff
+
+define SLEW_SIGNOFF_LIST
+$(SLEW_SIGNOFF_BUILD)/$(1)/$(2)/$(3).txt: build/pnr/$(1)/final.v build/signoff/$(1)/parasitics/$(3).spef \
+		$(call SLEW_SDC_$(1),$(2)) $(call SLEW_LIB_$(1),$(3)) constraints/longlife.sdc scripts/slew_pins.tcl \
+		flow/common/read_views.tcl $(VIEWS_SETTINGS)
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	SLEW_DESIGN=$(1) SLEW_NETLIST=build/pnr/$(1)/final.v SLEW_SPEF=build/signoff/$(1)/parasitics/$(3).spef \
+		SLEW_SDC="$(call SLEW_SDC_$(1),$(2))" SLEW_CORNER=$(3) SLEW_PARTITION_LIB="$(call SLEW_LIB_$(1),$(3))" \
+		SLEW_MARGIN=0 SLEW_CLOCK_MARGIN=0 SLEW_OUT=$$@ sta -no_init -exit scripts/slew_pins.tcl \
+		> $$(@D)/$(3).log 2>&1 || { tail -n 20 $$(@D)/$(3).log; rm -f $$@; exit 1; }
+endef
+$(foreach item,$(SLEW_ITEMS),$(eval $(call SLEW_SIGNOFF_LIST,$(word 1,$(subst /, ,$(item))),$(word 2,$(subst /, ,$(item))),$(word 3,$(subst /, ,$(item))))))
+
+targets-slew-signoff: $(foreach item,$(SLEW_ITEMS),$(SLEW_SIGNOFF_BUILD)/$(item).txt)
+	@python3 scripts/slew_report.py $(foreach item,$(SLEW_ITEMS),$(subst /, ,$(item)) $(SLEW_SIGNOFF_BUILD)/$(item).txt) \
+		> $(SLEW_SIGNOFF_BUILD)/report.txt 2>&1; status=$$?; cat $(SLEW_SIGNOFF_BUILD)/report.txt; exit $$status
+
 # every target check must fail on its bad case, with the figure worked out by hand
 check-targets-bad:
 	@mkdir -p $(TARGETS_BUILD)

@@ -27,6 +27,16 @@ FIGURES = {
         r"^route: ([0-9]+) router violations",
         "count",
     ),
+    "set_engine_eco_router_violations": (
+        "build/pnr/set_engine/eco.log",
+        r"^eco: ([0-9]+) router violations",
+        "count",
+    ),
+    "set_engine_eco_wiring_faults": (
+        "build/pnr/set_engine/eco.log",
+        r"^eco: [0-9]+ router violations, ([0-9]+) wiring faults",
+        "count",
+    ),
     "pasiphae_acl_placed_setup": (
         "build/pnr/pasiphae_acl/reports/place_timing.rpt",
         r"^wns max (-?[0-9.]+)",

@@ -4,7 +4,7 @@ design = "designs/set_engine.json"
 [files]
 synth = "build/synth/set_engine/synth.v"
 # the router's database is not readable by sign-off's tools, so the DEF stands for it
-def = "build/pnr/set_engine/routed.def"
+def = "build/pnr/set_engine/eco.def"
 gds = "build/pnr/set_engine/set_engine.gds"
 
 # spine budgets, derived in doc/plan_budgets.rst

@@ -45,9 +45,17 @@ set setup_margin 5
 # slower than the flow's extraction did (+9.1 ps in the flow, -1.4 ps at
 # sign-off, pasiphae_acl-route-3).
 set eco_setup_margin 15
-# After them the static timer reads the slews, and the buffers of data pins
-# within the margin of the limit are sized up (pasiphae_acl-route-8).
+# The static timer reads the slews before and after them (tools/eco_hooks.tcl):
+# the buffers of data pins within the margin of the limit are sized up
+# (pasiphae_acl-route-8), and so are those of clock-path pins within theirs;
+# where a clock wire adds clock_wire_share ps or more, the tree buffer that
+# it feeds moves clock_move_share of the way toward its driver, and any
+# other load gets a repeater, the clock tree's largest buffer.
 set slew_margin 3
+set clock_slew_margin 2
+set clock_wire_share 15
+set clock_move_share 0.3
+set clock_repeater BUFx12f_ASAP7_75t_SL
 set slew_rounds 4
 
 # placement

@@ -3,7 +3,7 @@ source flow/common/platform.tcl
 set_thread_count $thread_count
 
 source flow/common/read_lef.tcl
-read_db $result_dir/routed.odb
+read_db $result_dir/eco.odb
 
 # routed abstract for the top
 write_abstract_lef -bloat_occupied_layers $result_dir/$design_name.lef
@@ -74,7 +74,7 @@ foreach corner {SS TT FF} {
   lassign [clock_tree_delays $lib] early late
   puts $readme [format "timing view %s: %s, clock insertion %.1f ps early, %.1f ps late" $corner $lib $early $late]
 }
-puts $readme "layout: $result_dir/$design_name.gds, $result_dir/routed.def"
+puts $readme "layout: $result_dir/$design_name.gds, $result_dir/eco.def"
 puts $readme [format "size: %.3f x %.3f um (die), core inset %.3f um left and right, %.3f um top and bottom" \
   $die_width $die_height $core_margin_x $core_margin_y]
 puts $readme "origin at the lower left corner, pins on the south edge, R0 as written"

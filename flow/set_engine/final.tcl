@@ -6,7 +6,7 @@ set_thread_count $thread_count
 # design and both corners
 source flow/common/read_lef.tcl
 read_longlife_views SS $views_dir
-read_db $result_dir/routed.odb
+read_db $result_dir/eco.odb
 set view_files [read_longlife_libraries {SS FF} $views_dir]
 set ::clock_tree_built 1
 define_longlife_scenes $view_files $func_sdc

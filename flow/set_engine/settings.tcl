@@ -110,3 +110,16 @@ set sram_buffer_gap 3.0
 # repairs after the tree and at global route
 set setup_margin 5
 set hold_margin 8
+
+# slew rounds on the routed design (tools/eco_hooks.tcl): margins below the
+# SDC's data and clock-path limits, in ps, as the static timer reads the
+# extracted routes; the growth along a clock wire, in ps, from which a tree
+# buffer moves toward its driver, or a repeater goes in, rather than the
+# driver growing; the share of the way that the buffer moves; the repeater,
+# the clock tree's largest buffer
+set slew_margin 3
+set clock_slew_margin 2
+set clock_wire_share 15
+set clock_move_share 0.3
+set clock_repeater BUFx12f_ASAP7_75t_SL
+set slew_rounds 4

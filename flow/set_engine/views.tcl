@@ -12,7 +12,7 @@ if {![info exists ::env(VIEW_CORNER)]} {
 set corner $::env(VIEW_CORNER)
 source flow/common/read_lef.tcl
 read_longlife_views $corner $views_dir
-read_db $result_dir/routed.odb
+read_db $result_dir/eco.odb
 
 # The SDC leaves the input drivers out with timing_views set, because a view
 # would count the driver of core_clk into every arc.
