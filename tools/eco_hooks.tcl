@@ -13,37 +13,44 @@ proc eco_repair_timing {setup_margin hold_margin rc_rules} {
 #
 # The router's own timing reads the slew at the end of a long resistive net
 # far lower than the static timer does on the same parasitics (43 against
-# 73.6 ps, pasiphae_acl-route-8), so each round writes the netlist and the
-# SS parasitics and lets the static timer list the pins within a margin of
-# the SDC's limits (scripts/slew_pins.tcl):
+# 73.6 ps, pasiphae_acl-route-8), and its own extraction gives long clock
+# wires less capacitance than OpenROAD's, which sign-off uses (36.1 against
+# 46.0 ps at clkbuf_1_0_0_cfg_clk/A, pasiphae_acl-route-10). So each round
+# writes the netlist and the DEF, extracts the DEF with OpenROAD
+# (scripts/extract_spef.tcl) and lets the static timer list the pins within a
+# margin of the SDC's limits at SS (scripts/slew_pins.tcl):
 # - a data pin: the buffer that drives it gets about twice the drive;
 # - a pin on a clock path whose slew is mostly its driver's own: the driver,
 #   a buffer, gets about twice the drive, which moves every load of the net
 #   alike;
 # - a pin on a clock path whose slew grows by clock_wire_share ps or more
 #   along the wire from its driver, or whose driver has no larger size, of a
-#   buffer or inverter of the tree: that cell moves clock_move_share of the
-#   way toward its driver, which shortens its input wire and lengthens its
-#   output wire by as much, so that the clock behind it arrives nearly as
-#   before. A stronger driver does little on such a wire: the partition's
-#   gated-clock net from clkbuf_0__08320_ read 42.0 ps at its far load with
-#   a BUFx12f and 39.7 with a BUFx24, the driver's own slew 23.1 and
-#   18.2 ps. A repeater halfway along brought it to 33 ps but delayed the
-#   registers behind it, and the partition's late insertion delay in its SS
-#   view rose from 217.1 to 233.3 ps; with the buffer moved 30% of the way
-#   it read 218.0 ps (set_engine-route-4);
-# - such a pin of any other cell: a repeater goes halfway along, which
-#   delays the clock of that load by its own delay. On a trunk its new net
-#   keeps to the trunk layers, without the trunk's spacing rule: with the
-#   rule the router left 0.14 um of it on M3 and M4 in the partition, as
-#   design review B6 records of the trunks, and without it the net stayed
-#   on M5 and M6.
+#   buffer or inverter of the tree whose own loads read clock_move_room ps or
+#   less: that cell moves clock_move_share of the way toward its driver,
+#   which shortens its input wire and lengthens its output wire by as much,
+#   so that the clock behind it arrives nearly as before. A stronger driver
+#   does little on such a wire: the partition's gated-clock net from
+#   clkbuf_0__08320_ read 42.0 ps at its far load with a BUFx12f and 39.7
+#   with a BUFx24, the driver's own slew 23.1 and 18.2 ps. A repeater
+#   halfway along brought it under 36 ps but delayed the registers behind
+#   it, and the partition's late insertion delay in its SS view rose from
+#   217.1 to 233.3 ps; with the buffer moved 30% of the way it read 218.0
+#   ps, its loads going from 21.6 to 37.4 ps (set_engine-route-4);
+# - such a pin of any other cell, or of a buffer whose loads have less room:
+#   a repeater goes halfway along, which delays the clock of that load by
+#   its own delay. Moving buffers with loads near the limit only passed the
+#   long wire on down the top's cfg_clk tree, to 59 ps at one leaf. On a
+#   trunk the repeater's new net keeps to the trunk layers, without the
+#   trunk's spacing rule: with the rule the router left 0.14 um of it on M3
+#   and M4 in the partition, as design review B6 records of the trunks, and
+#   without it the net stayed on M5 and M6.
 # The cells that a round edits are placed and their nets routed again, and
 # the rounds end when the timer finds no pin.
 #
 # The caller sets, in a dict: design, sdc (the func mode's files),
-# partition_lib (or empty), data_margin and clock_margin (ps), clock_wire_share
-# (ps), clock_move_share, repeater (the cell), trunk_layers, rounds, rc_rules,
+# partition_lib (or empty), extract_lefs (LEFs beyond the kit's, or empty),
+# data_margin and clock_margin (ps), clock_wire_share (ps), clock_move_share,
+# clock_move_room (ps), repeater (the cell), trunk_layers, rounds, rc_rules,
 # fillers and dir.
 
 set ::slew_stronger {BUFx2 BUFx4 BUFx3 BUFx6f BUFx4 BUFx8 BUFx4f BUFx8 BUFx5 BUFx10 BUFx6f BUFx12f
@@ -52,7 +59,11 @@ set ::slew_stronger {BUFx2 BUFx4 BUFx3 BUFx6f BUFx4 BUFx8 BUFx4f BUFx8 BUFx5 BUF
 proc slew_list {settings round} {
   set dir [dict get $settings dir]
   write_verilog -remove_cells [dict get $settings fillers] $dir/netlist.v
-  write_spef $dir/SS.spef
+  write_def $dir/routes.def
+  exec env EXTRACT_DEF=$dir/routes.def EXTRACT_LEFS=[dict get $settings extract_lefs] \
+    EXTRACT_SPEF=$dir/SS.spef openroad -no_init -no_splash -threads 4 -exit scripts/extract_spef.tcl \
+    > $dir/extract_$round.log 2>@1
+  file delete $dir/routes.def
   set env_words [list SLEW_DESIGN=[dict get $settings design] SLEW_NETLIST=$dir/netlist.v \
     SLEW_SPEF=$dir/SS.spef SLEW_SDC=[dict get $settings sdc] SLEW_CORNER=SS \
     SLEW_PARTITION_LIB=[dict get $settings partition_lib] \
@@ -210,6 +221,7 @@ proc slew_movable {block pin} {
 # Runs the rounds and returns a summary; fails if pins stay after the last.
 proc slew_rounds {settings} {
   set block [ord::get_db_block]
+  file delete -force [dict get $settings dir]
   file mkdir [dict get $settings dir]
   set summary {}
   set edited 0
@@ -221,7 +233,7 @@ proc slew_rounds {settings} {
     set move {}
     set repeat {}
     foreach line $lines {
-      lassign $line kind pin slew limit instance cell driver_slew
+      lassign $line kind pin slew limit instance cell driver_slew next_slew
       if {$cell eq "port"} {
         error "slew: $pin is driven by the port $instance"
       }
@@ -229,7 +241,8 @@ proc slew_rounds {settings} {
         && [dict exists $::slew_stronger $size]}]
       if {$kind eq "over" || $instance eq [file dirname $pin] || ($slew - $driver_slew < $share && $can_grow)} {
         dict set resize $instance $cell
-      } elseif {[slew_movable $block $pin]} {
+      } elseif {[slew_movable $block $pin] && $next_slew >= 0
+          && $next_slew <= [dict get $settings clock_move_room]} {
         lappend move $pin
       } else {
         lappend repeat [list $pin $instance]
@@ -285,6 +298,7 @@ set ::slew_freed {}
 proc eco_trunk_mend {settings} {
   set block [ord::get_db_block]
   set dir [dict get $settings dir]
+  file delete -force $dir
   file mkdir $dir
   set layers [dict get $settings trunk_layers]
   set mended {}

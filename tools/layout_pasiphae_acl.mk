@@ -78,7 +78,7 @@ $(TOP_PNR)/routed.odb: $(TOP_PNR)/grouted.odb $(TOP_SETTINGS) flow/pasiphae_acl/
 
 # slew rounds by the static timer and repair rounds on the extracted routes
 $(TOP_PNR)/eco.odb: $(TOP_PNR)/routed.odb $(TOP_SETTINGS) flow/pasiphae_acl/eco.tcl tools/eco_hooks.tcl \
-		scripts/slew_pins.tcl scripts/check_targets.py
+		scripts/slew_pins.tcl scripts/extract_spef.tcl scripts/check_targets.py
 	$(TOP_ENV) $(TOP_ROUTE) flow/pasiphae_acl/eco.tcl > $(@D)/eco.log 2>&1 || { tail -n 30 $(@D)/eco.log; exit 1; }
 	@cat $(@D)/reports/eco_summary.rpt
 

@@ -71,7 +71,7 @@ $(SET_ENGINE_PNR)/routed.def: $(SET_ENGINE_PNR)/routed.odb ;
 
 # slew rounds by the static timer and timing repair on the extracted routes
 $(SET_ENGINE_PNR)/eco.odb: $(SET_ENGINE_PNR)/routed.odb $(SET_ENGINE_SETTINGS) flow/set_engine/eco.tcl \
-		tools/eco_hooks.tcl scripts/slew_pins.tcl scripts/check_targets.py
+		tools/eco_hooks.tcl scripts/slew_pins.tcl scripts/extract_spef.tcl scripts/check_targets.py
 	$(SET_ENGINE_ROUTE) flow/set_engine/eco.tcl > $(@D)/eco.log 2>&1 || { tail -n 30 $(@D)/eco.log; exit 1; }
 	@cat $(@D)/reports/eco_summary.rpt
 $(SET_ENGINE_PNR)/eco.def: $(SET_ENGINE_PNR)/eco.odb ;
