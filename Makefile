@@ -248,10 +248,12 @@ targets-ir:
 
 # slew at every pin of each level against the SDC's limits, pins on clock
 # paths included, in each mode at each corner
-# The static timer reads each level's final netlist and the layout's
-# parasitics (scripts/slew_pins.tcl with both margins 0), and
-# scripts/slew_report.py judges the lists; targets-slew-signoff below reads
-# sign-off's own parasitics instead. Sign-off's electrical check does not
+# The static timer reads each level's final netlist with the parasitics
+# that OpenROAD extracts from its final DEF (scripts/extract_spef.tcl, the
+# kit's rules and the platform's via resistance, one file for every corner
+# as the kit has one set of rules) and lists the pins over the limits
+# (scripts/slew_pins.tcl with both margins 0); scripts/slew_report.py judges
+# the lists. targets-slew-signoff below reads sign-off's own parasitics. Sign-off's electrical check does not
 # hold the pins on clock paths to the SDC's clock-path limit, so this check
 # does.
 SLEW_BUILD := $(TARGETS_BUILD)/slew
@@ -261,19 +263,34 @@ SLEW_SDC_set_engine = constraints/set_engine.$(1).sdc
 SLEW_SDC_pasiphae_acl = constraints/pasiphae_acl.$(1).sdc constraints/pasiphae_acl.scan_ports.sdc
 SLEW_LIB_set_engine =
 SLEW_LIB_pasiphae_acl = build/pnr/set_engine/set_engine_$(1).lib
+SLEW_LEFS_set_engine :=
+SLEW_LEFS_pasiphae_acl := build/pnr/set_engine/set_engine.lef
 SLEW_ITEMS := $(foreach level,$(LEVELS),$(foreach mode,$(SLEW_MODES),$(foreach corner,$(SLEW_CORNERS),$(level)/$(mode)/$(corner))))
 
 .PHONY: targets-slew check-slew-bad
 targets: targets-slew
 check: targets-slew check-slew-bad
 
+# $(1) is the level.
+define SLEW_EXTRACT
+$(SLEW_BUILD)/$(1)/extracted.spef: build/pnr/$(1)/final.def $(SLEW_LEFS_$(1)) scripts/extract_spef.tcl \
+		flow/common/platform.tcl flow/common/read_lef.tcl
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	EXTRACT_DEF=build/pnr/$(1)/final.def EXTRACT_LEFS="$(SLEW_LEFS_$(1))" EXTRACT_SPEF=$$@ \
+		openroad -no_init -no_splash -threads 4 -exit scripts/extract_spef.tcl > $$(@D)/extract.log 2>&1 \
+		|| { tail -n 20 $$(@D)/extract.log; rm -f $$@; exit 1; }
+	@test -s $$@ || { tail -n 20 $$(@D)/extract.log; exit 1; }
+endef
+$(foreach level,$(LEVELS),$(eval $(call SLEW_EXTRACT,$(level))))
+
 # $(1) is the level, $(2) the mode and $(3) the corner.
 define SLEW_LIST
-$(SLEW_BUILD)/$(1)/$(2)/$(3).txt: build/pnr/$(1)/final.v build/pnr/$(1)/$(1).$(3).spef $(call SLEW_SDC_$(1),$(2)) \
+$(SLEW_BUILD)/$(1)/$(2)/$(3).txt: build/pnr/$(1)/final.v $(SLEW_BUILD)/$(1)/extracted.spef $(call SLEW_SDC_$(1),$(2)) \
 		$(call SLEW_LIB_$(1),$(3)) constraints/longlife.sdc scripts/slew_pins.tcl flow/common/read_views.tcl $(VIEWS_SETTINGS)
 	@mkdir -p $$(@D)
 	@rm -f $$@
-	SLEW_DESIGN=$(1) SLEW_NETLIST=build/pnr/$(1)/final.v SLEW_SPEF=build/pnr/$(1)/$(1).$(3).spef \
+	SLEW_DESIGN=$(1) SLEW_NETLIST=build/pnr/$(1)/final.v SLEW_SPEF=$(SLEW_BUILD)/$(1)/extracted.spef \
 		SLEW_SDC="$(call SLEW_SDC_$(1),$(2))" SLEW_CORNER=$(3) SLEW_PARTITION_LIB="$(call SLEW_LIB_$(1),$(3))" \
 		SLEW_MARGIN=0 SLEW_CLOCK_MARGIN=0 SLEW_OUT=$$@ sta -no_init -exit scripts/slew_pins.tcl \
 		> $$(@D)/$(3).log 2>&1 || { tail -n 20 $$(@D)/$(3).log; rm -f $$@; exit 1; }
@@ -298,7 +315,7 @@ check-slew-bad: $(VIEWS_SETTINGS)
 	@python3 scripts/slew_report.py slew_bad func TT $(SLEW_BUILD)/bad/TT.txt > $(SLEW_BUILD)/bad/report.txt 2>&1; \
 	status=$$?; if [ $$status -ne 1 ] || ! grep -qF "u_flop/D 0.25476 ns (at most 0.07000 ns)" $(SLEW_BUILD)/bad/report.txt \
 		|| ! grep -qF "2 are over the SDC's limit on clock paths" $(SLEW_BUILD)/bad/report.txt \
-		|| ! grep -qx "clock u_flop/CLK 43.504 40.000 u_clock BUFx2_ASAP7_75t_R 43.230" $(SLEW_BUILD)/bad/TT.txt; then \
+		|| ! grep -qx "clock u_flop/CLK 43.504 40.000 u_clock BUFx2_ASAP7_75t_R 43.230 -1.000" $(SLEW_BUILD)/bad/TT.txt; then \
 		cat $(SLEW_BUILD)/bad/TT.txt $(SLEW_BUILD)/bad/report.txt; \
 		echo "the slew check gave $$status on its bad case, not 1 with the clock and data pins"; exit 1; fi; \
 	echo "the slew check rejects its bad case: $$(cat $(SLEW_BUILD)/bad/report.txt)"

@@ -11,7 +11,8 @@
 # Lists each pin whose slew comes within its margin of the SDC's limit, with
 # the cell that drives its net, one line each:
 #   over PIN SLEW LIMIT DRIVER CELL                   a data pin
-#   clock PIN SLEW LIMIT DRIVER CELL DRIVER_SLEW      a pin on a clock path
+#   clock PIN SLEW LIMIT DRIVER CELL DRIVER_SLEW NEXT_SLEW
+#                                                   a pin on a clock path
 # and ends with a line "done pins N clock_pins K worst_clock PIN SLEW": the
 # pins looked at, and the slowest edge on a clock path.
 # With both margins 0 the list is every pin over its limit.
@@ -84,6 +85,29 @@ proc net_driver {pin} {
   return [list [get_full_name $instance] [get_property $instance ref_name] [get_property $driver slew_max]]
 }
 
+# For an input of a buffer or inverter, the slowest slew among the loads of
+# its output net, which grows if the cell moves toward its driver; -1 for
+# any other pin.
+proc next_slew {pin} {
+  if {[get_property $pin direction] ne "input"} {
+    return -1
+  }
+  set instance [get_cells -quiet -of_objects $pin]
+  if {[llength $instance] != 1 || ![regexp {^(BUF|INV|CKINV)} [get_property $instance ref_name]]} {
+    return -1
+  }
+  set outputs [get_pins -of_objects $instance -filter "direction == output"]
+  if {[llength $outputs] != 1} {
+    return -1
+  }
+  set net [get_nets -of_objects $outputs]
+  set worst 0.0
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $load slew_max])}]
+  }
+  return $worst
+}
+
 set out [open $::env(SLEW_OUT) w]
 
 # pins on clock paths, each against the clock-path limit
@@ -127,7 +151,8 @@ foreach pin [concat [get_pins -hierarchical *] $clock_ports] {
       set driver [net_driver $pin]
     }
     lassign $driver instance cell driver_slew
-    puts $out [format "clock %s %.3f %.3f %s %s %.3f" $name $slew $clock_limit $instance $cell $driver_slew]
+    puts $out [format "clock %s %.3f %.3f %s %s %.3f %.3f" $name $slew $clock_limit $instance $cell $driver_slew \
+      [next_slew $pin]]
     incr clock_over
   }
 }

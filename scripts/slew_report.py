@@ -28,7 +28,7 @@ def read_list(path):
         try:
             if words and words[0] == "over" and len(words) == 6:
                 data.append((words[1], float(words[2]), float(words[3])))
-            elif words and words[0] == "clock" and len(words) == 7:
+            elif words and words[0] == "clock" and len(words) == 8:
                 clock.append((words[1], float(words[2]), float(words[3])))
             elif words and words[0] == "done" and len(words) == 8 and done is None:
                 done = {"pins": int(words[2]), "clock_pins": int(words[4]),

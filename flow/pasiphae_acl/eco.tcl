@@ -22,8 +22,10 @@ puts $summary [format "routed: setup WNS %.1f ps TNS %.1f ps at SS, hold WNS %.1
 # behind it
 set slew_settings [dict create design $design_name \
   sdc [list $func_sdc constraints/pasiphae_acl.scan_ports.sdc] partition_lib $partition_lib \
+  extract_lefs [list $partition_lef] \
   data_margin $slew_margin clock_margin $clock_slew_margin clock_wire_share $clock_wire_share \
-  clock_move_share $clock_move_share repeater $clock_repeater trunk_layers $trunk_layers \
+  clock_move_share $clock_move_share clock_move_room $clock_move_room repeater $clock_repeater \
+  trunk_layers $trunk_layers \
   rounds $slew_rounds rc_rules $rc_rules \
   fillers $filler_masters dir $result_dir/slew_clock]
 set slew_summary [slew_rounds $slew_settings]

@@ -49,12 +49,14 @@ set eco_setup_margin 15
 # the buffers of data pins within the margin of the limit are sized up
 # (pasiphae_acl-route-8), and so are those of clock-path pins within theirs;
 # where a clock wire adds clock_wire_share ps or more, the tree buffer that
-# it feeds moves clock_move_share of the way toward its driver, and any
-# other load gets a repeater, the clock tree's largest buffer.
+# it feeds moves clock_move_share of the way toward its driver if its own
+# loads read clock_move_room ps or less, and any other load gets a
+# repeater, the clock tree's largest buffer.
 set slew_margin 3
-set clock_slew_margin 2
+set clock_slew_margin 1
 set clock_wire_share 15
 set clock_move_share 0.3
+set clock_move_room 25
 set clock_repeater BUFx12f_ASAP7_75t_SL
 set slew_rounds 4
 

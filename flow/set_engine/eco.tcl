@@ -25,9 +25,10 @@ puts $summary [format "routed: setup WNS %.1f ps TNS %.1f ps at SS, hold WNS %.1
   [worst_slack -max -scene SS] [total_negative_slack -max -scene SS] [worst_slack -min -scene FF]]
 
 # slew rounds by the static timer (tools/eco_hooks.tcl)
-set slew_settings [dict create design $design_name sdc [list $func_sdc] partition_lib "" \
+set slew_settings [dict create design $design_name sdc [list $func_sdc] partition_lib "" extract_lefs "" \
   data_margin $slew_margin clock_margin $clock_slew_margin clock_wire_share $clock_wire_share \
-  clock_move_share $clock_move_share repeater $clock_repeater trunk_layers $trunk_layers \
+  clock_move_share $clock_move_share clock_move_room $clock_move_room repeater $clock_repeater \
+  trunk_layers $trunk_layers \
   rounds $slew_rounds rc_rules $rc_rules \
   fillers $filler_masters dir $result_dir/slew]
 set slew_summary [slew_rounds $slew_settings]

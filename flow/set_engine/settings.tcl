@@ -115,11 +115,13 @@ set hold_margin 8
 # SDC's data and clock-path limits, in ps, as the static timer reads the
 # extracted routes; the growth along a clock wire, in ps, from which a tree
 # buffer moves toward its driver, or a repeater goes in, rather than the
-# driver growing; the share of the way that the buffer moves; the repeater,
-# the clock tree's largest buffer
+# driver growing; the share of the way that the buffer moves, and the
+# slowest slew of its own loads, in ps, with which it still may; the
+# repeater, the clock tree's largest buffer
 set slew_margin 3
-set clock_slew_margin 2
+set clock_slew_margin 1
 set clock_wire_share 15
 set clock_move_share 0.3
+set clock_move_room 25
 set clock_repeater BUFx12f_ASAP7_75t_SL
 set slew_rounds 4
