@@ -80,8 +80,9 @@ their plusargs in ``design.json``.
        every strap (``-route-4``), 42 with the rails joined to M3 shunts and
        the shunts to M7 through M4 ties (``-route-5``), 27 on the 66%
        outline with setup repaired against mode func's constants
-       (``-route-6``), 102 on release 1.0's final layout (``-route-7``)
-       and 239 on revision 1.1.2's (``-route-9``), each a
+       (``-route-6``), 102 on release 1.0's final layout (``-route-7``),
+       239 on revision 1.1.2's (``-route-9``) and 84 on revision 1.1.3's
+       (``-route-10``), each a
        few tracks over its capacity less the 25% reserve and none over its
        tracks, which detailed routing finishes with no violation. They are
        the spine's own east-west wiring and stay open in

@@ -7,19 +7,19 @@ parser beside its west edge and returns two results per cycle on its east
 edge, 17 cycles after their keys (the forwarding pipe reserves 22), to the
 action stage across the die. A copy holds six partitions ``set_engine`` with
 60 SRAM macros, its own clock trees from its two clock pins, its own reset
-synchronizers and a power grid up to M9 with its bump sites. It holds 429,852
+synchronizers and a power grid up to M9 with its bump sites. It holds 437,223
 cells as placed besides the macros, with fill and decap left out
-(``targets-6``). It is built on ASAP7 for 1.45 GHz on the long-life views
+(``targets-7``). It is built on ASAP7 for 1.45 GHz on the long-life views
 (*Timing budgets and long-life views*).
 
-These notes are of revision 1.1.2, whose top is laid out anew from its RTL.
-Measured figures are those of the final layouts, ``set_engine-route-3`` for
-the partition and ``pasiphae_acl-route-9`` for the top, and each names its
-run. The partition's figures come from release 1.0's release run
-(``release-1.0``), and the top's from its whole sign-off run
-(``pasiphae_acl-signoff-6``) and the checks of ``targets-6``. Figures still
-marked ``release-1.0`` for the top were measured on release 1.0's top, which
-has the same outline, pins, grid, bumps and clock root, and have not been
+These notes are of revision 1.1.3, whose partition and top are both laid out
+anew. Measured figures are those of the final layouts, ``set_engine-route-4``
+for the partition and ``pasiphae_acl-route-10`` for the top, and each names
+its run. The partition's figures come from its whole sign-off run
+(``set_engine-signoff-1``), and the top's from its whole sign-off run
+(``pasiphae_acl-signoff-7``) and the checks of ``targets-7``. Figures still
+marked ``release-1.0`` were measured on release 1.0's layouts, which have
+the same outline, pins, grid, bumps and clock root, and have not been
 measured again.
 
 Outline and layers
@@ -140,23 +140,23 @@ Currents are the workload's power from sign-off's power check (bench run
 ``test=workload``, mode ``func``, TT) over VDD = 0.7 V, and flow in each
 rail.
 
-.. list-table:: Currents (``pasiphae_acl-signoff-6``)
+.. list-table:: Currents (``pasiphae_acl-signoff-7``)
    :header-rows: 1
 
    * - Part
      - Power
      - Current in each rail
    * - Block
-     - 599.8 mW
-     - 856.9 mA, 5.10 mA a bump on average over 168 bumps
+     - 600.8 mW
+     - 858.2 mA, 5.11 mA a bump on average over 168 bumps
    * - Each partition
-     - 91.8 mW
-     - 131.1 mA over 34 M6 supply pins
+     - 92.0 mW
+     - 131.4 mA over 34 M6 supply pins
    * - The top's own logic
-     - 49.3 mW
-     - 70.5 mA
+     - 48.7 mW
+     - 69.5 mA
    * - Four copies
-     - 2,399.3 mW
+     - 2,403.0 mW
      - 3.43 A
 
 The activity comes from a run without cell delays, so glitch power is left
@@ -178,17 +178,17 @@ partition's at its M6 pins and the top's at the bump sites.
    * - Partition
      - 0.6%
      - 0.193% (1.35 mV)
-     - 0.178% (1.25 mV)
-     - ``release-1.0``
+     - 0.179% (1.25 mV)
+     - ``set_engine-signoff-1``
    * - Top
      - 1.4%
-     - 1.269% (8.88 mV at ``u_set_2``)
-     - 1.290% (9.03 mV at ``u_set_0``)
-     - ``pasiphae_acl-signoff-6``
+     - 1.273% (8.91 mV at ``u_set_2``)
+     - 1.294% (9.06 mV at ``u_set_0``)
+     - ``pasiphae_acl-signoff-7``
    * - Both added
      - 2%
-     - 1.462%
-     - 1.469%
+     - 1.466%
+     - 1.473%
      -
 
 The top meets its share on both rails. The worst places are the partitions'
@@ -205,8 +205,8 @@ The shares take the whole 2% from the bump site to the cell, so by
 allocation the chip's bumps, package and any grid above M9 get none of it
 and count against the chip's own supply budget. Where the chip must hold 2%
 from its own supply instead, its grid above the bumps may add at most what
-the block leaves, 0.538% (3.8 mV) on VDD and 0.531% (3.7 mV) on VSS on the
-final layouts (``targets-6``).
+the block leaves, 0.534% (3.7 mV) on VDD and 0.527% (3.7 mV) on VSS on the
+final layouts (``targets-7``).
 
 Clocks
 ------
@@ -245,21 +245,21 @@ The uncertainty must cover the jitter of the chip's source and tree, because
 the block's timing has no other allowance for it. The pin figures are from
 sign-off's path reports of the release run (``release-1.0``).
 
-.. list-table:: Insertion delay in ps, mean (range) (``pasiphae_acl-signoff-6``)
+.. list-table:: Insertion delay in ps, mean (range) (``pasiphae_acl-signoff-7``)
    :header-rows: 1
 
    * - Corner
      - ``core_clk``, over 11,122 registers
      - ``cfg_clk``, over 94 registers
    * - SS
-     - 456.6 (440.5 to 464.9)
-     - 178.1 (177.7 to 178.4)
+     - 451.9 (441.5 to 457.8)
+     - 195.8 (195.5 to 196.2)
    * - TT
-     - 350.9 (339.1 to 358.4)
-     - 138.1 (137.6 to 138.4)
+     - 344.6 (337.3 to 349.9)
+     - 149.0 (148.7 to 149.5)
    * - FF
-     - 303.9 (293.9 to 311.6)
-     - 119.0 (118.4 to 119.4)
+     - 296.5 (289.9 to 301.8)
+     - 127.3 (126.8 to 127.7)
 
 The registers are the top's own, with the partitions and macros left out.
 Each register's arrival is taken midway between its early and late arrival,
@@ -285,22 +285,21 @@ The sessions differ in their parasitics, so they read the mean differently.
      - ``core_clk`` at FF
      - ``cfg_clk`` at SS
      - ``cfg_clk`` at FF
-   * - Sign-off, its own extraction (``pasiphae_acl-signoff-6``)
-     - 456.6, ``u_update_engine.readback[5][19]``
-     - 303.9
-     - 178.1
-     - 119.0
-   * - Flat timing, the layout's extraction (``targets-6``)
-     - 450.3, ``ingress_tuple[78]`` at 405.3 early and 495.3 late
-     - 297.9, ``u_dependent_match.gen_lane[0].key_copy[1][25]`` at 277.8
-       early and 318.1 late
-     - 168.7
-     - 110.6
+   * - Sign-off, its own extraction (``pasiphae_acl-signoff-7``)
+     - 451.9, ``lookup_tag[5][24]``
+     - 296.5
+     - 195.8
+     - 127.3
+   * - Flat timing, the layout's extraction (``targets-7``)
+     - 446.9, ``ingress_valid[1]`` at 402.0 early and 491.8 late
+     - 291.5, ``column_key_tuple[0][125]`` at 272.0 early and 311.0 late
+     - 190.4
+     - 122.9
 
 The budgets are signed off against sign-off's reference, and the margins in
-Port budgets are sign-off's. Flat timing reads the ``core_clk`` mean 6.3 ps
-earlier at SS and 6.0 ps earlier at FF, and a chip-level session that times the block
-flat from the hand-off netlist and parasitics reads the flat figures. The
+Port budgets are sign-off's. Flat timing reads the ``core_clk`` mean 5.0 ps
+earlier at SS and at FF, and a chip-level session that times the block flat
+from the hand-off netlist and parasitics reads the flat figures. The
 partitions' clock pins are fed by buffer chains of their own, and the top's
 register tree is delayed so that its registers meet the partitions'
 registers on average (*Pasiphae-ACL implementation plan*, Clock tree).
@@ -311,39 +310,39 @@ Timing
 Sign-off's worst slack of the whole block, with the partitions timed from
 their views:
 
-.. list-table:: Worst slack in ps (``pasiphae_acl-signoff-6``)
+.. list-table:: Worst slack in ps (``pasiphae_acl-signoff-7``)
    :header-rows: 1
 
    * - Mode, corner
      - Setup and recovery
      - Hold
    * - ``func`` SS
-     - +14.7 (``column_rst_n[1]`` to ``u_set_4/rst_n``)
-     - +29.1
+     - +15.3 (``column_rst_n[1]`` to ``u_set_4/rst_n``)
+     - +29.6
    * - ``func`` TT
-     - +176.1
-     - +17.9
+     - +171.4
+     - +18.7
    * - ``func`` FF
-     - +213.3
-     - +10.5 (``u_update_engine.fatal_count[0]`` to a scan input)
+     - +209.7
+     - +9.3 (``key0_tuple[15]`` to ``ingress_tuple[15]``)
    * - ``shift`` SS
-     - +188.6 (recovery at ``core_rst_n``)
-     - +29.1
+     - +275.6 (recovery at ``cfg_rst_n``)
+     - +29.6
    * - ``shift`` TT
-     - +369.6
-     - +17.9
+     - +418.6
+     - +18.7
    * - ``shift`` FF
-     - +450.2
-     - +10.5
+     - +486.5
+     - +9.3
 
-The partition alone meets setup by 21.5 ps at SS and hold by 5.4 ps at FF
-in mode ``func`` (``release-1.0``). Flat timing of the top with the six
-partition netlists and the layout's extraction meets setup by 19.0 ps at SS
-(in ``u_set_4``) and hold by 4.6 ps at FF (in every partition copy) in mode
-``func``, and setup by 178.0 ps at SS and hold by 4.6 ps at FF in mode
-``shift``, with no failing endpoint (``targets-6``). The core reset
+The partition alone meets setup by 21.5 ps at SS and hold by 9.2 ps at FF
+in mode ``func`` (``set_engine-signoff-1``). Flat timing of the top with the
+six partition netlists and the layout's extraction meets setup by 16.1 ps at
+SS (in ``u_set_4``) and hold by 9.2 ps at FF (in every partition copy) in
+mode ``func``, and setup by 271.5 ps at SS and hold by 9.2 ps at FF in mode
+``shift``, with no failing endpoint (``targets-7``). The core reset
 synchronizer's output reaches the register bridge's ``cfg_clk`` reset
-synchronizer with 597.0 ps of recovery slack at SS against its bound of one
+synchronizer with 636.4 ps of recovery slack at SS against its bound of one
 core period.
 
 Port budgets
@@ -353,7 +352,7 @@ Every input is driven as by a ``BUFx4_ASAP7_75t_R`` and every output carries
 4 fF, with 70 ps the largest transition on any data pin. Delays count from
 the reference arrival of the port's clock. The margins are sign-off's worst
 setup slack at SS and hold slack at FF in mode ``func``
-(``pasiphae_acl-signoff-6``).
+(``pasiphae_acl-signoff-7``).
 
 .. list-table::
    :header-rows: 1
@@ -368,33 +367,33 @@ setup slack at SS and hold slack at FF in mode ``func``
      - ``core_clk``
      - 0, 250
      -
-     - +40.1 ps (``key1_tuple[3]``)
-     - +18.3 ps (``key0_tuple[33]``)
+     - +79.9 ps (``key1_valid``)
+     - +9.3 ps (``key0_tuple[15]``)
    * - ``res*_valid``, ``res*_hit``, ``res*_index``, ``res*_action``,
        ``res*_tag``
      - ``core_clk``
      -
      - 0, 345
-     - +146.1 ps (``res0_tag[4]``)
-     - +35.1 ps (``res1_index[5]``)
+     - +136.3 ps (``res0_tag[10]``)
+     - +46.0 ps (``res1_index[6]``)
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - ``cfg_clk``
      - 0, 2250
      -
-     - +1,772.9 ps
-     - +199.9 ps
+     - +1,798.3 ps
+     - +166.7 ps
    * - ``reg_ack``, ``reg_rdata``
      - ``cfg_clk``
      -
      - 0, 2250
-     - +1,548.2 ps
-     - +229.5 ps
+     - +1,972.8 ps
+     - +219.4 ps
    * - ``scan_in``
      - ``core_clk``
      - 0, 250
      -
-     - +58.0 ps
-     - +29.7 ps
+     - +101.7 ps
+     - +18.0 ps
    * - ``scan_en``
      - ``core_clk``
      - 0, 250
@@ -405,19 +404,19 @@ setup slack at SS and hold slack at FF in mode ``func``
      - ``core_clk``
      -
      - 0, 345
-     - +92.2 ps (``scan_out[0]``)
-     - +47.0 ps
+     - +88.6 ps (``scan_out[0]``)
+     - +59.4 ps
    * - ``scan_in_cfg``, ``scan_out_cfg``
      - ``cfg_clk``
      - 0, 250
      - 0, 345
      - over 3.9 ns
-     - +199.5 ps
+     - +159.7 ps
    * - ``core_rst_n``, ``cfg_rst_n``
      - none
      - 689.6 at most to the synchronizers, hold not checked
      -
-     - recovery +188.6 ps and +198.3 ps
+     - recovery +309.3 ps and +275.6 ps
      -
 
 The scan ports keep these budgets in mode ``shift``. ``scan_en`` is a
@@ -492,10 +491,10 @@ inverting gives the complement of the bit shifted in.
      - 88
      - no
 
-The chains were traced on the final netlists of ``pasiphae_acl-route-9`` and
-``set_engine-route-3`` by the chain trace of the scan shift check
+The chains were traced on the final netlists of ``pasiphae_acl-route-10`` and
+``set_engine-route-4`` by the chain trace of the scan shift check
 (``scripts/scan_chains.py``), and the shift simulation moved a pattern
-through all nine chains with no wrong bit (``targets-6``). Each partition
+through all nine chains with no wrong bit (``targets-7``). Each partition
 chain holds 1,694 flops, and 1,695 in chain 3, which inverts. The top holds
 11,206 scan flops of its own.
 
@@ -526,8 +525,9 @@ every pass must be cycles with no key on that lane.
 
 The bench runs ``test=updates`` and ``test=scrub`` measure the cases below
 (``mutants-2``). The bench of both levels in the release run reads the
-same 44, 13,870 and 12,174 cycles (``release-1.0``). On revision 1.1.2 the
-top's bench reads 51, 14,101 and 12,174 (``pasiphae_acl-signoff-6``), the
+same 44, 13,870 and 12,174 cycles (``release-1.0``). On revisions 1.1.2 and
+1.1.3 the top's bench reads 51, 14,101 and 12,174 (``pasiphae_acl-signoff-6``,
+``pasiphae_acl-signoff-7``), the
 first one cycle of ``cfg_clk`` longer because each register access takes
 one more; the loaded pass moves by some hundreds of cycles with where the
 random keys fall against it, 13,782 to 14,348 over the seeds and revisions
@@ -571,35 +571,39 @@ settings, which the set-up script derives from the kit, and the reference
 procedure of the sign-off installation, so a chip-level session needs both.
 
 The abstract is 623.7 x 358.56 um with 420 pins (``make views-pasiphae_acl``
-on ``pasiphae_acl-route-9``). It blocks M1 to M7 whole
+on ``pasiphae_acl-route-10``). It blocks M1 to M7 whole
 and gives the M8 and M9 straps as obstructions on their drawn shapes. The
 supply pins are the pieces of M9 strap under the bumps, 511 for VDD and 504
 for VSS under 168 bumps each, and every sign-off source point lies on one.
 
 The timing views are of mode ``func``. Against each level's own timing on
-the final layouts (``make check-arcs`` on ``pasiphae_acl-route-9``), setup
-and hold at the key, register and scan inputs agree within 0.1 ps, and the
-late clock to output within 1%. At FF the views' early clock to output is
-4.9 to 5.2 ps (partition) and 4.9 to 11.0 ps (top) earlier than the level's
-own timing, most at the results (``res0_action[0]``), which is pessimistic for
-hold at the chip's receiving registers and stays listed in
-``signoff/pending``. The earlier layouts gave the same picture
-(``views-1``, ``release-1.0``). Exceptions with ``-to`` are left out of the top's views, so a
-view may be tighter than the top's own timing there. Mode ``shift`` is
-handed off as resolved SDC only.
+the final layouts (``make check-arcs`` on ``set_engine-route-4`` and
+``pasiphae_acl-route-10``), setup and hold at the key, register and scan
+inputs agree within 0.1 ps, and the late clock to output within 1%. At FF
+the views' early clock to output is 4.9 to 5.0 ps (partition) and 5.5 to
+10.9 ps (top) earlier than the level's own timing, most at the results
+(``res0_tag[10]``), which is pessimistic for hold at the chip's receiving
+registers and stays listed in ``signoff/pending``. The earlier layouts gave
+the same picture (``views-1``, ``release-1.0``). Exceptions with ``-to`` are
+left out of the top's views, so a view may be tighter than the top's own
+timing there. Mode ``shift`` is handed off as resolved SDC only.
 
 Revisions
 ---------
 
-Four builds of the block exist. Release 1.0 (commit ``76688ce``) and
+Five builds of the block exist. Release 1.0 (commit ``76688ce``) and
 release 1.1 (commit ``19f5f50``, an ECO of the top on release 1.0's layout)
 have three faults at the ports that revision 1.1.1 (commit ``7e19f38``)
 fixes. Revision 1.1.1's register bridge can hang the register port when a
-core reset falls near a ``cfg_clk`` edge, which revision 1.1.2, described by
-these notes, mends (*Pasiphae-ACL interface specification*, Resets and Error
-status). The outline, supply grid, bumps, clocks and port budgets are the
-same in all four, the pins follow the same pin plan, and the partition
-``set_engine`` and its views are release 1.0's in all four.
+core reset falls near a ``cfg_clk`` edge, which revision 1.1.2 (commit
+``6a80be8``) mends (*Pasiphae-ACL interface specification*, Resets and Error
+status). Revision 1.1.3, described by these notes, has revision 1.1.2's RTL
+with both levels laid out anew, every pin on a clock path held to the SDC's
+40 ps clock-path limit; the layouts of the earlier four were not read
+against that limit. The outline, supply grid, bumps, clocks and port
+budgets are the same in all five, and the pins follow the same pin plan. The
+partition ``set_engine`` and its views are release 1.0's in the first four
+and laid out anew in revision 1.1.3.
 
 .. list-table:: Differences at the ports and registers
    :header-rows: 1
@@ -645,18 +649,19 @@ same in all four, the pins follow the same pin plan, and the partition
      - counted and reported
      - counted and reported
 
-An access of revision 1.1.2 takes one ``cfg_clk`` cycle more than one of
-revision 1.1.1: 6 to 7 cycles from ``reg_req`` to ``reg_ack`` on an idle
+Revision 1.1.3 behaves as revision 1.1.2 in every row. An access of
+revision 1.1.2 takes one ``cfg_clk`` cycle more than one of revision 1.1.1:
+6 to 7 cycles from ``reg_req`` to ``reg_ack`` on an idle
 block in the register bridge's skew test, against 6 (``bridge-1``). Between
-hits of two sets with equal priority, the lower index wins in all four. Software tells release 1.0 from the others by ``CAPS[15:8]``, and
-cannot tell the later three apart.
+hits of two sets with equal priority, the lower index wins in all five.
+Software tells release 1.0 from the others by ``CAPS[15:8]``, and cannot tell
+the later four apart.
 
-``make handoff`` writes the views of revision 1.1.2's top to
+``make handoff`` writes the views of revision 1.1.3's top to
 ``build/handoff/pasiphae_acl/`` and the partition's to
-``build/handoff/set_engine/``. ``MANIFEST.txt`` gives each file's revisions
-(1.1.2 for the top's, and 1.0, 1.1, 1.1.1 and 1.1.2 for the partition's)
-and the verdict of the last whole sign-off run of its configuration. The
-views of the earlier builds are built at their commits.
+``build/handoff/set_engine/``. ``MANIFEST.txt`` gives each file's revision
+(1.1.3) and the verdict of the last whole sign-off run of its configuration.
+The views of the earlier builds are built at their commits.
 
 Estimates and open items
 ------------------------
@@ -676,12 +681,16 @@ Estimates and open items
   run 8 found 28 markers of the M4 minimum spacing rule (``M4.S.2``) on the
   sixth layout, at x = 167.1 um, y = 68.6 to 87 um in the partition's frame
   (``pasiphae_acl-signoff-4``). The final partition has no supply via within
-  40 nm of a macro's signal pins (``set_engine-route-3``). The release run's
-  draw of the top holds 454 of its 2,268 windows, among them the three
+  40 nm of a macro's signal pins (``set_engine-route-3``, and ``-route-4``
+  by the same grid script). The release run's draw of the top holds 454 of
+  its 2,268 windows, among them the three
   places of those markers in ``u_set_0``, ``u_set_2`` and ``u_set_5``, and
   the top passed on them (``release-1.0``). A second draw of the top with
   ``--seed 2`` on release 1.0's final layout passed on 454 windows, none of
   them at those places. Revision 1.1.2's top passed on the first draw of
   454 windows and on a second with ``--seed 2``
-  (``pasiphae_acl-signoff-6``). The other windows have not been checked.
+  (``pasiphae_acl-signoff-6``). Revision 1.1.3's partition and top, laid
+  out anew, passed on one draw each, 63 and 454 windows
+  (``set_engine-signoff-1``, ``pasiphae_acl-signoff-7``). The other windows
+  have not been checked.
 * The kit has no antenna rules, so no antenna check was made.

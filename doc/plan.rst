@@ -387,7 +387,7 @@ the 16 um that 14 um of rows and the macro halos need. One height step would
 instead take 2.16 um from every column of logic and already passes the target
 (66.24%). At 200.88 um the floorplan reads 65.96%, the channels are 16.58 um,
 and one width step less would read 66.11%. Placement and repair add about 5
-points (71.34% placed, 72.74% routed, ``set_engine-route-3``).
+points (71.34% placed, 73.08% routed, ``set_engine-route-4``).
 
 The top is 623.7 x 358.6 um. ``u_set_0`` to ``u_set_2`` stand north of a
 64.8 um spine in R0 and ``u_set_3`` to ``u_set_5`` south of it in MX, with
@@ -410,6 +410,29 @@ The trunks carry a rule of twice the width and spacing, but the kit's width
 tables for M5 and M6 hold no width of twice the default, so the router draws
 them at the default width (``runs/set_engine-trunk-1.rst``). The nine clock gates are sized up to
 ``ICGx2`` so that their outputs meet the slew limit.
+
+Every pin on a clock path, the tree's own buffers included, stays within the
+SDC's 40 ps clock-path limit, and not only the registers' clock pins, whose
+slew is all that the tree builder aims at. At the end of each level's layout
+a repair stage on the routed database has OpenROAD extract the routes with
+the kit's rules and the platform's via resistance, as sign-off's parasitics
+are made, lets the static timer read the slews, and edits the tree where a
+pin comes within 1 ps of the limit: a buffer whose own slew decides it is
+sized up; where the wire decides it, the tree buffer at the wire's end
+moves 30% of the way toward its driver if its own loads read 25 ps or
+less, which keeps the length of wire in the tree and so its delay, and any
+other load gets a repeater halfway along. In the partition the roots of two
+gated trees fed buffers 65 and 68 um away, whose inputs read 39.1 and
+42.4 ps at SS with loads of their own at 21 ps; moved, they left the
+slowest pin on a clock path at 38.4 ps, and the view's late insertion delay
+moved from 217.1 to 218.0 ps (``set_engine-route-4``). A repeater there
+would have delayed the registers behind it and raised that delay to
+233.3 ps, which the top then matches by delaying its own registers. At the
+top two long wires of the ``cfg_clk`` tree, into buffers whose own loads
+read 29 and 40 ps, got repeaters (``pasiphae_acl-route-10``). A trunk net
+that the stage's routing takes off the trunk layers is routed again without
+the spacing rule. The project's slew check reads every pin of both levels
+in both modes at each corner (``make targets-slew``).
 
 The SRAM clock pins are not sinks of that tree. Each macro is fed by a short
 chain of buffers from a trunk net whose arrival puts its clock pin a planned

@@ -281,238 +281,54 @@ without taps and macros.
      - 10,537
      - ``pasiphae_acl-signoff-2.rst``
    * - route 4
-     - ``pasiphae_acl``
-     - GDS
-     - +15.6
+     - ``set_engine`` revision 1.1.3
+     - routing and the new repair stage: slew rounds with pins on clock
+       paths, timing repair, trunk-layer mend
+     - +18.6 (flow)
      - 0
-     - +10.3
-     - 620 places
+     - +9.2 (flow)
      - 0
-     - 10,539
-     - ``pasiphae_acl-route-4.rst``
-   * - sign-off 6
-     - ``pasiphae_acl``
-     - whole sign-off, PASS
-     - +9.4 (sign-off)
      - 0
-     - +10.2 (sign-off)
-     - 620 places
-     - 0, DRC passed
-     - 10,539
-     - ``pasiphae_acl-signoff-2.rst``
-   * - targets 2
-     - ``pasiphae_acl``
-     - target checks and flat timing
-     - -22.8 (flat, ``scan_out``)
-     - -71.8 (flat)
-     - +0.4 (flat)
-     - 620 places
-     - not counted
-     - 10,539
-     - ``targets-2.rst``
-   * - route 5
-     - ``pasiphae_acl``
-     - GDS
-     - +15.7
+     - 7,007
+     - ``set_engine-route-4.rst``
+   * - signoff 1
+     - ``set_engine`` revision 1.1.3
+     - whole sign-off, SIGNOFF PASS
+     - +21.5 (sign-off)
      - 0
-     - +8.7
-     - 42 places
-     - 0
-     - 10,597
-     - ``pasiphae_acl-route-5.rst``
-   * - sign-off 7
-     - ``pasiphae_acl``
-     - whole sign-off, PASS
-     - +15.7 (sign-off)
-     - 0
-     - +8.0 (sign-off)
-     - 42 places
-     - 0, DRC passed
-     - 10,597
-     - ``pasiphae_acl-signoff-3.rst``
-   * - targets 3
-     - ``pasiphae_acl``
-     - target checks and flat timing
-     - -7.1 (flat, ``scan_out``)
-     - -7.8 (flat)
-     - -4.1 (flat)
-     - 42 places
-     - not counted
-     - 10,597
-     - ``targets-3.rst``
-   * - route 2
-     - ``set_engine``
-     - whole sign-off, PASS
-     - +25.3 (sign-off)
-     - 0
-     - +7.7 (sign-off)
+     - +9.2 (sign-off)
      - 0
      - 0, DRC passed
-     - 6,951
-     - ``set_engine-route-2.rst``
-   * - route 6
-     - ``pasiphae_acl``
-     - GDS
-     - +15.9
+     - 7,007
+     - ``set_engine-signoff-1.rst``
+   * - route 10
+     - ``pasiphae_acl`` revision 1.1.3
+     - layout anew against route 4's views, with the clock-path slew rounds
+       on OpenROAD's extraction
+     - +15.9 (flow)
      - 0
-     - +11.3
-     - 27 places
+     - +10.8 (flow)
+     - 84 places
      - 0
-     - 10,723
-     - ``pasiphae_acl-route-6.rst``
-   * - sign-off 8
-     - ``pasiphae_acl``
-     - whole sign-off, FAIL (VSS drop, M4 spacing)
-     - +17.8 (sign-off)
+     - 10,705
+     - ``pasiphae_acl-route-10.rst``
+   * - signoff 7
+     - ``pasiphae_acl`` revision 1.1.3
+     - whole sign-off, SIGNOFF PASS in run 13
+     - +15.3 (sign-off)
      - 0
-     - +11.2 (sign-off)
-     - 27 places
-     - 28 (M4.S.2)
-     - 10,723
-     - ``pasiphae_acl-signoff-4.rst``
-   * - route 3
-     - ``set_engine``
-     - GDS
-     - +18.8
-     - 0
-     - +4.6
-     - 0
-     - 0
-     - 6,905
-     - ``set_engine-route-3.rst``
-   * - route 7
-     - ``pasiphae_acl``
-     - GDS
-     - +10.4
-     - 0
-     - +11.0
-     - 102 places
-     - 0
-     - 10,672
-     - ``pasiphae_acl-route-7.rst``
-   * - targets 4
-     - both
-     - target checks, flat timing, netlist checks
-     - +10.7 (flat)
-     - 0
-     - +4.6 (flat)
-     - 102 places
-     - not counted
-     - 10,672
-     - ``targets-4.rst``
-   * - release 1.0
-     - both
-     - whole sign-off with release bars, PASS at both levels
-     - +21.5, +8.4 (sign-off)
-     - 0
-     - +5.4, +10.7 (sign-off)
-     - 102 places
+     - +9.3 (sign-off)
+     - 84 places
      - 0, DRC passed
-     - 6,905, 10,672
-     - ``release-1.0.rst``
-   * - eco 1
-     - ``pasiphae_acl`` revision 1.1
-     - ECO on the released top to GDS: 643 cells added, 377 removed, 1,767
-       nets rerouted
-     - +9.1 (flow), +8.4 (sign-off)
+     - 10,705
+     - ``pasiphae_acl-signoff-7.rst``
+   * - targets 7
+     - both, revision 1.1.3
+     - target checks, slew checks, flat timing, netlist checks
+     - +16.1 (flat)
      - 0
-     - +8.5 (flow), +4.8 (sign-off)
-     - 9 after the incremental route
-     - 0, DRC passed, SIGNOFF OPEN on the nets_rerouted goal
-     - 10,701
-     - ``eco-1.rst``
-   * - release 1.1
-     - both, and ``pasiphae_acl`` revision 1.1
-     - whole sign-off of the three configurations with release bars: PASS at
-       both release 1.0 levels, FAIL on the ECO's nets_rerouted goal alone
-     - +21.5, +8.4, +8.4 (sign-off)
-     - 0
-     - +5.4, +10.7, +4.8 (sign-off)
-     - 102 places (1.0), 9 after the incremental route (1.1)
-     - 0, DRC passed at all three
-     - 6,905, 10,672, 10,701
-     - ``release-1.1.rst``
-   * - fixes 1
-     - ``pasiphae_acl`` revision 1.1.1
-     - three fixes at the ports, each test failing on the RTL without them;
-       bench with one lane
+     - +9.2 (flat)
      -
      -
      -
-     -
-     -
-     -
-     - ``fixes-1.rst``
-   * - route 8
-     - ``pasiphae_acl`` revision 1.1.1
-     - layout anew from the fixed RTL to GDS, with the slew rounds of the
-       repair stage
-     - +16.5 (flow)
-     - 0
-     - +10.5 (flow)
-     - 397 places
-     - 0, not yet judged
-     - 11,212
-     - ``pasiphae_acl-route-8.rst``
-   * - signoff 5
-     - ``pasiphae_acl`` revision 1.1.1
-     - whole sign-off, FAIL on levels in run 9 (the partition's GDS streamed
-       again after its own run), SIGNOFF PASS in run 10
-     - +11.0 (sign-off)
-     - 0
-     - +10.5 (sign-off)
-     - 397 places
-     - 0, DRC passed
-     - 11,211
-     - ``pasiphae_acl-signoff-5.rst``
-   * - targets 5
-     - both, revision 1.1.1
-     - target checks, flat timing, netlist checks
-     - +17.6 (flat)
-     - 0
-     - +4.6 (flat)
-     -
-     -
-     -
-     - ``targets-5.rst``
-   * - bridge 1
-     - register bridge, revisions 1.1.1 and 1.1.2
-     - synthesized alone, each flop that reads the core reset's copy late
-       in turn: 14 of 36 variants fail before the mend, none after
-     -
-     -
-     -
-     -
-     -
-     -
-     - ``bridge-1.rst``
-   * - route 9
-     - ``pasiphae_acl`` revision 1.1.2
-     - layout anew from the mended RTL to GDS
-     - +18.8 (flow)
-     - 0
-     - +10.9 (flow)
-     - 239 places
-     - 0
-     - 10,836
-     - ``pasiphae_acl-route-9.rst``
-   * - signoff 6
-     - ``pasiphae_acl`` revision 1.1.2
-     - whole sign-off, SIGNOFF PASS in run 11
-     - +14.7 (sign-off)
-     - 0
-     - +10.5 (sign-off)
-     - 239 places
-     - 0, DRC passed
-     - 10,836
-     - ``pasiphae_acl-signoff-6.rst``
-   * - targets 6
-     - both, revision 1.1.2
-     - target checks, flat timing, netlist checks
-     - +19.0 (flat)
-     - 0
-     - +4.6 (flat)
-     -
-     -
-     -
-     - ``targets-6.rst``
+     - ``targets-7.rst``
